@@ -1,0 +1,162 @@
+=========================
+Lingen-VTX design review
+=========================
+
+The plan of Lingen-VTX was checked before design work by working concrete
+cases through it against the requirements. Every fault below was shown with
+a failing case, and the plan was fixed before any RTL was written. Rows 11
+to 15 come from a second pass over the fixed plan. Testbench runs are named
+by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a reset or restart the receiver still holds four frames while
+       the link restarts with four credits. The old credits retire new
+       frames, so bank 0 is freed while lane 0 still reads it and the writer
+       takes it. A credit line held high at reset release also counts as an
+       edge.
+     - high
+     - After any reset or restart the link ignores credit until
+       ``link_credit`` has been low for one full timeout, then gets four
+       credits. The edge detector has no reset and follows the input. A
+       credit with no frame owed is dropped and counted.
+     - ``+test=restart_credit``, ``+test=resets``
+   * - 2
+     - A part reset clears one side of a Gray-pointer FIFO. A pixel path
+       reset with the FIFO empty at pointer 21 lets the core side read 11
+       stale words, which repeats pixels or applies a configuration twice.
+       A datapath reset does the same to each link FIFO.
+     - high
+     - Part resets are self-clearing pulses that cover both sides of every
+       FIFO inside them, each side through its own reset synchronizer. The
+       writer frees a partly written bank and waits for the next line.
+     - ``+test=resets``
+   * - 3
+     - A link FIFO depth of 13, chosen for the cell count, wraps its Gray
+       pointer at 26 with a three-bit change, and the read side decodes a
+       wrong pointer several times a line.
+     - high
+     - The depth is 4, 8 or 16.
+     - Gray pointer assertion in every run, cell count of each depth at
+       first synthesis
+   * - 4
+     - A lane reset alone stops a frame half way without an abort
+       acknowledge. The bank stays with the lane, and the link waits for
+       its timeout and a second restart.
+     - high
+     - A lane reset is a scheduler event like a timeout. The link goes down,
+       its lines are reissued, and the bank is freed once the lane is in
+       reset.
+     - ``+test=lane_reset``
+   * - 5
+     - Padding a short line on the write side stalls the writer for up to
+       381 cycles, and the pixel FIFO overflows into the next line.
+     - medium
+     - The writer never stalls. It stores the word count, and the framer
+       sends zeros past it. A full pixel FIFO drops words and flags the line.
+     - ``+test=short_long``, ``+test=overflow``
+   * - 6
+     - The link output window left out on-chip delay. Data went through
+       both clock trees, a 1.5 to 2 mm route and the test multiplexer while
+       the forwarded clock did not, so the far links missed setup by 0.15
+       to 0.6 ns.
+     - high
+     - The output registers sit beside their pads on one ``clk_link`` leaf
+       level, and the forwarded clock's inverter sits beside its pad on the
+       same level, so the tree insertion cancels.
+     - sign-off timing of ``func`` at both corners, output setup and hold
+       against ``clk_link_fwd`` with 10 pF
+   * - 7
+     - The CRC went out as a whole 64-bit word, so a frame was 1,576 bytes
+       and the receiver read the unused half as the CRC.
+     - medium
+     - The gearbox sends only the four CRC bytes, and a frame is 1,572
+       bytes.
+     - ``+test=workload`` (frame length and CRC against the reference
+       model)
+   * - 8
+     - The pad ring filled two sides to the last slot, but some supply pads
+       need an I/O filler beside them, so the ring failed DRC with no room
+       to mend it.
+     - high
+     - The link side holds 46 pads in 48 slots, the core supply pairs move
+       to the other sides, and every supply pad has a filler on each side.
+       The die stays 3,200 um.
+     - DRC of the placed pad ring before RTL freeze
+   * - 9
+     - The lane's 0.7 ns share of core clock insertion is too small. Its
+       tree needs a root, a second level, the clock gate and a leaf level,
+       about 0.95 ns at the slow corner.
+     - medium
+     - The lane keeps 1.0 ns and the pad and top tree 2.5 ns of 3.5 ns.
+     - lane clock latency after its clock tree, then flat latency from the
+       pad to every ``clk_core`` register
+   * - 10
+     - Metal5 runs east to west and the SRAMs block Metal1 to Metal4, so
+       north-south clock branches could not cross a bank row.
+     - medium
+     - North-south clock branches and buses use the spine and the strips
+       beside the field. Metal5 carries east-west routes over the rows.
+     - global route of the top with the placed trunk, no overflow in the
+       spine
+   * - 11
+     - The EOF form was fixed. After a frame that ends at positive
+       disparity, K28.5 and D21.4 leave the link positive, the idles keep
+       it there, and the next SOF starts at positive disparity, which a
+       receiver rejects. A byte compare does not see it.
+     - high
+     - The gearbox tracks running disparity over every byte sent and
+       chooses each EOF and EOFa form from it. A part reset never clears
+       the tracker.
+     - ``+test=workload`` (the link monitor tracks disparity and checks
+       every EOF form), model selftest
+   * - 12
+     - A quiet credit input does not show that the receiver is empty. A
+       link restarted while its receiver is stalled with four frames gets
+       four credits, sends two lines into a full receiver, and the old
+       credits that follow free both banks. Both lines are lost without an
+       error.
+     - high
+     - The link sends LR while quiet, and the receiver must discard its
+       buffered frames and cancel the credits it owes on LR. The quiet time
+       stays as a check. A receiver that ignores LR is outside what the
+       chip can detect.
+     - ``+test=restart_credit`` (the receiver holds four frames through the
+       restart)
+   * - 13
+     - A link that fails during vertical blanking owes no frame, so its
+       timeout does not run. It takes the next ancillary frame, loses it,
+       and goes down later, and the ancillary frame was never reissued.
+     - medium
+     - The snapshot is held until its frame is credited and is reissued
+       ahead of the lines if its link goes down.
+     - ``+test=link_down``
+   * - 14
+     - A lane reset cleared the output registers that must send idles
+       during the reset, so the serializer got a constant byte, and the
+       clear changed ``link_data`` asynchronously to ``clk_link``.
+     - high
+     - The byte output, byte phase, running disparity and idle generator
+       are reset only by the chip reset. The link side switches to idles at
+       a four-byte boundary on ``clk_link``.
+     - ``+test=lane_reset`` (legal ordered sets through the pulse),
+       clock-domain crossing check
+   * - 15
+     - If the test clock multiplexers follow ``test_mode``, one capture
+       pulse on ``clk_core`` clocks all three domains, and a link FIFO
+       entry can race the unbalanced link tree on a path that neither mode
+       checks for hold.
+     - medium
+     - The multiplexers select ``clk_core`` only when ``test_mode`` and
+       ``scan_en`` are both high. Capture pulses one pad clock at a time,
+       so ``func`` timing covers every capture path.
+     - scan shift simulation through every chain, sign-off timing of
+       ``func``

@@ -1,0 +1,563 @@
+==========================
+Lingen-VTX specification
+==========================
+
+Lingen-VTX takes one 1024x768 video stream at 60 Hz from a graphics
+processor and sends it as ARINC 818 over four bonded Fibre Channel links to
+external 8b/10b serializers. Pixels are packed into 64-bit words and written
+one line per SRAM bank. A scheduler hands whole lines to four lane framers.
+Each framer reads its bank, builds two Fibre Channel frames per line with a
+CRC-32, and passes the words through a clock-crossing FIFO to a byte gearbox
+on the link clock. Each link returns buffer-to-buffer credit on its own pin.
+A link that stops returning credit is declared down, and its uncredited
+lines are sent again on the others.
+
+The chip is built in IHP SG13G2 with OpenROAD-flow-scripts. It has two
+levels. The lane (``vtx_lane``) is a hardened partition placed four times,
+and the top (``vtx_chip``) holds the pad ring, the eight SRAMs and the rest
+of the logic. What is seen at the pins and at the lane boundary is given in
+the interface specification.
+
+Targets
+=======
+
+==================  ==============================================================
+Target              Value
+==================  ==============================================================
+Corner              slow, 1.08 V, 125 C, with OCV, and hold also at the fast corner
+Clocks              ``clk_core`` 115 MHz, ``clk_pix`` 65 MHz, ``clk_link`` 100 MHz
+Scan shift          25 MHz, every domain from the ``clk_core`` pad
+Uncertainty         setup 3% of the period, hold 50 ps
+Core clock          insertion at most 3.5 ns from the pad, skew at most 0.6 ns
+Bank read latency   at most 6 ``clk_core`` cycles from address issue to link FIFO
+Throughput          any two links sustain 60 containers a second
+Size                about 32,000 cells and eight 512x64 SRAM macros
+Supply              static IR drop at most 3% per rail, DC electromigration in LEF
+Layers              signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2
+==================  ==============================================================
+
+Units
+=====
+
+==========================  ===================  ============  ====================================================
+Instance                    Module               Clock         Job
+==========================  ===================  ============  ====================================================
+``u_core``                  ``vtx_core``         all           everything inside the pad ring
+``u_clock_ctl``             ``vtx_clock_ctl``    all           test clock multiplexers of ``clk_pix`` and ``clk_link``
+``u_reset_ctl``             ``vtx_reset_ctl``    all           reset synchronizers, part reset combination
+``u_pix_capture``           ``vtx_pix_capture``  pix           capture, packing into 64-bit words, run tags
+``u_pix_fifo``              ``vtx_async_fifo``   pix to core   16 entries of 68 bits
+``u_writer``                ``vtx_writer``       core          line and container numbering, bank writes
+``u_cfg``                   ``vtx_cfg``          core          packet parser, registers, part reset pulses
+``u_status``                ``vtx_status``       core          counters, FLAGS, ``irq``, snapshot (bank 8)
+``u_sched``                 ``vtx_sched``        core          bank table, credits, timeouts, descriptors
+``u_bank0`` to ``u_bank7``  ``vtx_bank``         core          owner register, SRAM, output register
+``u_xbar``                  ``vtx_xbar``         none          nine-to-one read select per lane
+``u_lane0`` to ``u_lane3``  ``vtx_lane``         core, link    framer, CRC-32, link FIFO, gearbox, credit input
+``u_link_out``              ``vtx_link_out``     link          36 output registers, scan output multiplexers
+==========================  ===================  ============  ====================================================
+
+SRAMs, clock gates, clock multiplexers, synchronizers and the clock inverter
+are used only through the wrappers ``vtx_sram``, ``vtx_clock_gate``,
+``vtx_clock_mux``, ``vtx_sync``, ``vtx_reset_sync`` and ``vtx_clock_inv``.
+The SRAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, pins on
+one long edge) with ``A_DLY`` tied high, the bit mask tied to all ones and
+the BIST port tied inactive. A line of 384 words leaves words 384 to 511 of
+each bank unused.
+
+Data path
+=========
+
+Pixel path
+----------
+
+The capture registers ``pix_rgb``, ``pix_de`` and ``pix_vsync`` on
+``clk_pix``. A run of ``pix_de`` high while ``pix_vsync`` is low is a line,
+and a run while ``pix_vsync`` is high is a configuration packet. Eight
+pixels make three 64-bit words, and each run ends with one end-of-run entry.
+The packer writes at most 0.375 words per pixel clock inside a line and one
+entry per pixel clock inside a configuration run.
+
+The pixel FIFO is 16 entries deep. The writer pops every entry at once, one
+per ``clk_core`` cycle, which is 1.77 times the pixel clock. An entry stays
+counted as used for the write, two ``clk_core`` edges of pointer
+synchronization, the pop, and two ``clk_pix`` edges back, about 90 ns or six
+pixel clocks. At most about six entries are therefore ever seen as used,
+and the FIFO overflows only if ``clk_core`` slows or stops, which is also
+the only way a testbench can reach it. Overflow is still handled, because a
+lost end-of-run entry would merge two lines.
+
+Writer and line store
+---------------------
+
+At the first word of a line the writer takes the lowest-numbered free bank.
+It never stalls. A line without a free bank, or numbered 768 or higher, is
+dropped and counted. Words past the 384th are dropped and the line is
+flagged long. The word count is stored with the line, and the framer sends
+zero words past it, so a short line costs no writer cycles. The write bus is
+broadcast to all eight banks and only one write enable rises. A bank writes
+whenever its enable is high, whatever its owner, and an assertion checks
+that the writer and a lane never use one bank in the same cycle.
+
+Each bank has the states free, writing, ready, sending and sent. A bank is
+owned by at most one agent at a time. It returns to free when every frame of
+its line is credited, or when the line is dropped. The status snapshot
+behaves as a ninth bank with the same states, so the ancillary frame is
+held, credited and reissued like a line.
+
+Read pipeline
+-------------
+
+A lane issues one read per cycle while its link FIFO has room for every word
+already in flight. Edges count from the one that launches the address.
+
+====  ==========================================  ==============================
+Edge  Register                                    Place
+====  ==========================================  ==============================
+0     ``rd_en``, ``rd_addr``                      lane output
+1     SRAM samples through the owner multiplexer  bank
+2     bank output register                        channel beside the SRAM pins
+3     ``rd_data`` input register                  lane input
+4     framer register (CRC-32 update)             lane
+5     link FIFO write                             lane
+====  ==========================================  ==============================
+
+That is five cycles against the limit of six, and the sixth is kept for a
+crossbar register if placement needs one. The status snapshot, read as
+bank 8, has its address register at edge 1 and its data register at edge 2
+in ``vtx_status``, the same timing as an SRAM bank. The descriptor is sampled two
+edges before the first read, because the bank's owner register loads one
+cycle after the scheduler's table.
+
+The SRAM's clock-to-output is 6.3 to 6.7 ns at the slow corner. Of the
+8.695 ns period, 0.26 ns is uncertainty and about 0.15 ns the register's
+setup, so about 1.5 ns is left for the wire to the bank output register and
+for clock skew. The bank output register is therefore placed at the SRAM
+pins, and the SRAM clock pin may lead that register by up to 0.3 ns.
+
+Framer and link output
+----------------------
+
+A video frame is SOF (4 bytes), a 24-byte header, 192 payload words, the
+CRC-32 (4 bytes) and EOF (4 bytes), 1,572 bytes in all. The header is built
+whole by the scheduler and passed in the descriptor, so the lane only places
+it. The CRC is updated over 64 bits per cycle and written in the low half of
+a word of its own, which the gearbox sends as four bytes before the EOF.
+
+The gearbox sends one byte per ``clk_link`` cycle, least significant byte
+first. It tracks the 8b/10b running disparity of every byte sent and
+chooses the EOF form from it, so that the link returns to negative
+disparity after every frame. The tracker is cleared only by the chip reset.
+
+Line cost and throughput
+------------------------
+
+The link needs at least six idle ordered sets between frames, so one frame
+costs 1,572 + 24 = 1,596 link cycles and one line 3,192 cycles, or 31.9 us.
+One link carries 31,328 lines a second, and two links 62,656, which is
+81.6 containers a second against the 60 required.
+
+The source sends 46,080 lines a second on average. Inside the active part
+of a frame the XGA line period is 1,344 pixel clocks (20.7 us), or 48,363
+lines a second, and two links still exceed that by 30%. Lines therefore do
+not pile up in the banks during the active part, and the eight banks only
+cover credit latency and a link failure.
+
+Link FIFO
+---------
+
+The link FIFO uses Gray pointers, and a depth that is not a power of two
+wraps with a multi-bit pointer change, so the depth is 4, 8 or 16. The
+gearbox takes one word every 8 link cycles (80 ns). After a pop, the refill takes about three
+``clk_core`` cycles to see the free entry, six to read and frame the word,
+and three ``clk_link`` cycles to make it visible, about 110 ns in all. Four
+entries hold 240 ns beyond the word being sent, so 4, 8 and 16 all keep a
+frame running. The depth is chosen after first synthesis as the one that
+brings the chip nearest 32,000 cells. One entry costs about 150 cells per
+lane.
+
+The header words enter the FIFO as soon as the descriptor is taken, and the
+first payload word follows seven cycles later (61 ns), while the gearbox is
+still sending SOF and header (280 ns). Between frames the lane is idle from
+the cycle its CRC word enters the FIFO, and the words still queued cover the
+next issue, so the line cost above holds at every depth.
+
+Link scheduling
+===============
+
+The unit of credit is a frame, and the unit of striping and reissue is a
+line. The rules below are exact, and the interface specification gives the
+outcome of every event that can meet another.
+
+- Lines issue in write order, round-robin over the links that are up, have
+  no line in progress, have an idle lane and hold at least one credit.
+  Reissued lines, oldest first, go ahead of new lines.
+- Both frames of a line go to the same link, one after the other, and each
+  needs its own credit.
+- Each link starts with four credits once it is up. Issuing a frame takes
+  one, and the frame joins the link's ordered list of uncredited frames.
+- Each rising edge of ``link_credit`` returns one credit and retires the
+  oldest frame of the list. A credit that finds the list empty is dropped
+  and counted.
+- A bank is freed when the last frame of its line is retired.
+- The timeout counter of a link runs while the list is not empty and
+  restarts at each credit. At ``TIMEOUT`` x 1024 ``clk_core`` cycles the
+  link goes down.
+- A link also goes down on a lane reset, or on a restart while it is up.
+  The lane aborts its frame, and every line with a frame in the list, with
+  the line in progress, returns to ready with its reissue count raised.
+- A down link returns only through ``RESTART``. After a chip reset, a
+  datapath reset or a restart, the link is quiet. It sends LR, ignores
+  credit, and is up with four credits once ``link_credit`` has been low for
+  one full timeout.
+- The ancillary frame of a container is taken from the status snapshot at
+  the first word of line 0 and is ready ahead of that line. It is held until
+  credited and reissued like a line. If the snapshot is still held, the
+  container has no ancillary frame and FLAGS bit 6 is set.
+
+The timeout must exceed two frame times (31.9 us), so ``TIMEOUT`` should be
+at least 4 (35.6 us). The reset value 16 gives 142 us.
+
+The table changes on one event per cycle, in the fixed order credit return,
+timeout or lane reset, abort acknowledge, issue. Credit edges wait in
+per-link counters that saturate at 7, so credits on several links in one
+cycle are not lost. Writer updates (allocation, completion, drop and the
+snapshot) touch only free and writing banks and are applied in the same
+cycle.
+
+Scheduler event order
+---------------------
+
+The rules below settle what the fixed order leaves open. They bind the
+scheduler and its testbench.
+
+- When a credit edge and the timeout of the same link fall in one cycle,
+  the credit restarts the counter and the link stays up.
+- When a lane reset and an issue to that lane fall in one cycle, the lane
+  reset is taken and no descriptor is sent.
+- When an abort acknowledge and the lane's ``sent`` pulse fall in one
+  cycle, the frame is already in the uncredited list, so its line is
+  reissued either way.
+- When a credit retires the last frame of bank 8 in the cycle of an
+  ancillary request, the request sees bank 8 held and the container has no
+  ancillary frame.
+- The timeout count restarts in the cycle a credit edge is detected, before
+  the table takes the credit, so a waiting credit never loses against a
+  timeout of its link.
+- A frame joins its link's uncredited list in the cycle it is issued, not
+  when it is sent.
+- Waiting credit edges of a link are discarded when it goes down or turns
+  quiet.
+- The quiet count of a link starts once its lane is out of reset and
+  restarts in every cycle that ``credit_level`` is high.
+- The round-robin search starts at link 0 after a chip or datapath reset,
+  and after each issue of a new or reissued line (the ancillary frame
+  included) it starts at the next link. Frame 1 of a line does not move it.
+
+.. The integrator adds the scheduler's own event-order decisions to this
+   list, each with the testbench run that covers it.
+
+Protocol model
+--------------
+
+The credit, timeout and reissue protocol is model-checked in Murphi before
+the scheduler's RTL is written (``make model``). The model sizes, what they
+leave out and what they found are recorded here.
+
+.. Filled from the model runs.
+
+Model results: not run yet.
+
+Clocks, modes and resets
+========================
+
+==================  ===================================  ==========  ======================================================
+Clock               Source                               Period      Domain
+==================  ===================================  ==========  ======================================================
+``clk_core``        pad, south-west corner               8.695 ns    line store, writer, scheduler, framers, configuration
+``clk_pix``         pad, forwarded with the pixel bus    15.384 ns   capture and the pixel FIFO storage
+``clk_link``        pad, board reference                 10.0 ns     link FIFO read side, gearbox, output registers
+``clk_link_fwd``    output ``link_clk_fwd``              10.0 ns     ``clk_link`` inverted, reference of the link outputs
+==================  ===================================  ==========  ======================================================
+
+Every crossing is an asynchronous FIFO with Gray pointers, a two-flop
+``vtx_sync``, or a ``vtx_reset_sync``. Crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and
+``set_false_path -hold``. There are no clock groups. Each FIFO keeps its
+storage in the write domain, and an assertion checks that every
+synchronized Gray pointer changes by at most one bit per edge.
+
+Modes
+-----
+
+``func`` runs the three clocks from their pads. ``shift`` is scan shift at
+25 MHz with ``test_mode`` and ``scan_en`` high. The two test multiplexers
+then feed ``clk_core`` into the pixel and link domains, every clock gate is
+forced open, and every reset synchronizer output follows ``rst_n``.
+
+The multiplexers select ``clk_core`` only when ``test_mode`` and
+``scan_en`` are both high. For capture, ``scan_en`` falls with the clocks
+stopped, each domain is back on its own pad, and the tester pulses one
+clock pad per capture. Every capture path is then a ``func`` path, so
+capture is not a separate sign-off mode.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. Each domain has its own
+``vtx_reset_sync`` (asynchronous assertion, release after two edges of its
+own clock). The configuration can also reset one part while the rest runs.
+Each part reset is a self-clearing pulse of 64 ``clk_core`` cycles from a
+register in ``vtx_cfg``, and a new write during the pulse restarts it. A
+part reset covers both sides of every FIFO inside it, each side through its
+own reset synchronizer, because a Gray pointer reset on one side only makes
+the other side read stale entries.
+
+No clock domain is reset alone. The pixel domain is reset only with the
+pixel path, which also resets the pixel FIFO's read side in the core
+domain. The link domain has no reset of its own besides the chip reset, and
+a lane reset acts on its link side synchronously, as described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Resets
+     - Keeps
+   * - chip (``rst_n``)
+     - everything
+     -
+   * - datapath
+     - pixel path, writer, bank owner and output registers, scheduler,
+       counters, FLAGS and snapshot, packet parser, every lane as a lane
+       reset
+     - configuration registers, part reset pulses, each lane's byte output,
+       byte phase, running disparity and idle state, the top's link output
+       registers
+   * - pixel path
+     - capture, packer, both sides of the pixel FIFO
+     - the writer, which frees a partly written bank and waits for the next
+       line start
+   * - lane n
+     - framer and link FIFO write side asynchronously, link FIFO read side
+       and gearbox framing synchronously
+     - byte output register, byte phase counter, running disparity and idle
+       generator
+
+A lane reset reaches the link side through a ``vtx_sync``. The gearbox then
+finishes its four-byte unit, sends EOFa if it was inside a frame, and sends
+idles until the reset ends. The link output therefore stays a legal byte
+stream and changes only on ``clk_link``. A ``RESTART`` pulses the same lane
+reset, and the link is quiet after it.
+
+Timing budgets
+==============
+
+Core clock
+----------
+
+Insertion is at most 3.5 ns from the ``clk_core`` pad to any ``clk_core``
+register, flat across both levels. The lane keeps 1.0 ns for its root, its
+clock gates and a leaf level under the fanout limit of 8, which takes about
+0.95 ns at the slow corner. The pad and the top tree to the lane clock pins
+keep 2.5 ns. Skew is at most 0.6 ns over the whole chip.
+
+Link outputs
+------------
+
+The serializer needs 2.0 ns setup and 1.0 ns hold against the forwarded
+clock, and the board adds 0.4 ns of skew each way. The forwarded clock is
+``clk_link`` inverted, so it samples 5 ns after the data launches. Data may
+therefore arrive up to 5.0 - 2.4 = 2.6 ns later than the forwarded clock's
+own path, and must not change before 5.0 + 1.4 = 6.4 ns, which leaves
+10.0 - 6.4 = 3.6 ns for an early change.
+
+This window holds only with matched paths. The 36 output registers sit
+beside their pads on one leaf level of the ``clk_link`` tree, and
+``link_clk_fwd`` comes from an inverter (``u_link_fwd``) beside its pad on
+that same level,
+so the tree's insertion cancels. What remains is the register's
+clock-to-output, the ``test_mode`` multiplexer, the route difference and
+the pads' rise and fall mismatch, about 1 ns at the slow corner against
+2.6 ns.
+
+Pixel input
+-----------
+
+The pixel bus is valid from 3.0 ns before to 2.0 ns after ``clk_pix`` at
+the pins. Clock and data enter through the same pad cell, so the margin is
+set by what follows the pads. The ``clk_pix`` insertion after its pad may
+exceed the data route by at most 2.0 ns less the register's hold time, and
+the data route may exceed the clock insertion by at most 3.0 ns less its
+setup time. The capture registers therefore sit under the north pads on a
+short ``clk_pix`` tree.
+
+Supply
+------
+
+The limit of 3% per rail (36 mV at 1.2 V) is shared out because the drops
+of the two levels add at a lane cell. The top keeps 2.0% (24 mV) from the
+pads to the lane's supply pins, and the lane keeps 1.0% (12 mV) from its
+pins to its cells.
+
+Test
+====
+
+The design uses full scan. Scan flops replace every flop after floorplan,
+and chains are stitched by location after global placement. A chain never
+mixes clock domains and holds at most 400 flops, so one pattern shifts in
+16 us at 25 MHz. There are 27 chains, which allows up to 10,800 flops.
+
+==========  ==================  ==================  ========================
+Chain       Flops of            Scan input          Scan output
+==========  ==================  ==================  ========================
+0 to 15     lane i/4, chain     ``pix_rgb[i]``      ``link_data[i]``
+            i mod 4
+16 to 23    top                 ``pix_rgb[i]``      ``link_data[i]``
+24          top                 ``pix_de``          ``link_data[24]``
+25          top                 ``pix_hsync``       ``link_data[25]``
+26          top                 ``pix_vsync``       ``link_data[26]``
+==========  ==================  ==================  ========================
+
+The lane declares its four chains in RTL, ties ``scan_out`` to zero, and
+the flow stitches them inside the partition. ``link_data[31:27]`` and
+``link_k`` show their output registers in test mode too.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``vtx_clock_gate``, with the test
+enable on ``scan_en``. They gate each FIFO entry, the bank output registers
+and the status snapshot. In capture the gates work from their functional
+enables, so the enable logic is tested.
+
+Floorplan
+=========
+
+Die and pad ring
+----------------
+
+The die is square and set by the pad ring. A pad slot is 80 um wide, and the
+ring is 320 um deep on each side (180 um I/O cell, 70 um bond pad, 70 um to
+the seal ring). The kit's supply pads need an I/O filler on each side, so
+no side is filled to its last slot.
+
+The link group (42 pads and two I/O supply pairs, 46 pads) takes the east
+edge and the east half of the south edge, one and a half sides of S slots.
+With at least one slot kept free on the east edge, 1.5 x S must be at least
+47, so S = 32 slots a side. The die is 32 x 80 + 2 x 320 = 3,200 um.
+
+The area inside the pad ring is 2,560 um square, and the core is 2,480 um
+square (6.15 mm2) after a 40 um margin for the core ring. It holds 1.20 mm2 of SRAM (8 x 784.48 x
+191.34 um) and about 0.76 mm2 of cells (32,000 cells at about 24 um2, an
+estimate). At the 52% starting utilization the core would need about
+3.8 mm2, or 1,940 um square, and the die about 2,650 um. The pad ring
+therefore sets the outline, and the core will be about 32% used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Side
+     - Pads
+     - Slots used
+   * - north
+     - ``pix_rgb[23:0]``, one core pair, one I/O pair
+     - 28 of 32
+   * - west
+     - ``clk_pix``, ``pix_de``, ``pix_hsync`` and ``pix_vsync`` at the north
+       end, ``rst_n``, ``test_mode``, ``scan_en`` and ``irq`` in the south
+       half, one core pair, one I/O pair
+     - 12 of 32
+   * - south, west half
+     - ``clk_core`` in the first slot, two core pairs
+     - 5 of 16
+   * - south, east half, and east
+     - 42 link pads, two I/O pairs
+     - 46 of 48
+
+There are 75 signal pads and 16 supply pads. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``, since the board load
+is 10 pF.
+
+Core
+----
+
+The blocks follow the data flow and keep every ``clk_core`` load within
+about 3 mm of wire from the ``clk_core`` pad.
+
+- The macro field is two columns of four banks in the south-west and centre
+  of the core, 2 x 784.5 um wide plus a 100 um spine between the columns.
+  Rows are paired with their pin edges facing a shared horizontal channel
+  (upper row R0, lower row MX), and the bank wrappers sit in those channels.
+- The spine carries the clock trunk and the crossbar.
+- The four lanes form a 2x2 cluster in the south-east quadrant, between the
+  field and the link pads. Lanes route Metal1 to Metal5, so top nets go
+  around them.
+- The scheduler, crossbar, configuration and status sit between the field
+  and the lanes.
+- The pixel capture sits under the north pads. The pixel FIFO storage sits
+  beside the writer at the north edge of the field, so that the long wires
+  are on the 65 MHz side.
+- The north-east of the core holds decap and the output routes of the links
+  whose pads lie north of the lanes.
+
+The SRAM rows block Metal1 to Metal4, and Metal5 runs east to west in this
+kit, so no north-south route can cross a bank. Every north-south clock
+branch and bus goes through the spine or beside the field, and Metal5
+carries east-west routes over the rows.
+
+Clock trees
+-----------
+
+The ``clk_core`` tree starts from a placed trunk on Metal5 from the pad
+along the south channel, with branches up the spine and into the lane
+cluster. The ``clk_link`` tree has two parts, the lane cluster and one leaf
+level along the link pads for the output registers and the forwarded clock
+inverter. The ``clk_pix`` tree covers the capture under the north pads and
+the pixel FIFO storage.
+
+Power grid
+----------
+
+The grid has Metal1 followpins, TopMetal1 vertical straps and TopMetal2
+horizontal straps, fed by a core ring from the four ``VDD``/``VSS`` pad
+pairs. SRAM supply pins on Metal4 are joined through Metal5 to the grid.
+The lane has its supply pins on TopMetal1, and the top joins them from
+TopMetal2.
+
+Figures from synthesis and layout
+=================================
+
+The figures below rest on synthesis, placement and routing, and are entered
+from the runs. Figures that rest on a typical-only or abstract SRAM model
+are marked as estimates.
+
+=============================================  ==============  ==================
+Figure                                         Plan            Measured
+=============================================  ==============  ==================
+cells, top's own logic                         11,000          not measured yet
+cells, one lane                                4,500           not measured yet
+cells, whole chip                              about 32,000    not measured yet
+``LINK_FIFO_DEPTH``                            4, 8 or 16      not measured yet
+longest scan chain (flops)                     at most 400     not measured yet
+core utilization                               about 32%       not measured yet
+``clk_core`` insertion, top and lane (ns)      2.5 and 1.0     not measured yet
+``clk_core`` skew (ns)                         0.6             not measured yet
+link output setup and hold margin (ns)         2.6 and 3.6     not measured yet
+static IR drop, top and lane                   2.0% and 1.0%   not measured yet
+sustained rate of two links (containers/s)     81.6            not measured yet
+=============================================  ==============  ==================
+
+Reference model
+===============
+
+``model/vtx_model.py`` is the reference for everything the interface
+specification defines at the frame level. It takes pixel runs, vsync,
+configuration packets, resets and credit events, and gives each link's
+frames as byte lists with the EOF chosen by running disparity. It is a
+transaction model. It issues a ready line at once, so the link a line lands
+on and the counters that depend on timing (frames sent, lines reissued) can
+differ from the chip, while the bytes of a frame for a given container,
+line, frame index and link never do. ``python3 model/vtx_model.py
+crosscheck`` writes the frame file used by the testbench, and
+``python3 model/vtx_model.py selftest`` checks the model against known
+values.
