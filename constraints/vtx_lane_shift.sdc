@@ -70,7 +70,6 @@ set_false_path -hold -through $read_pointer -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.695 -through $fifo_words -to [get_clocks clk_link]
 # No hold check, because every flop loads SCD in shift and the crossing carries nothing.
 set_false_path -hold -through $fifo_words -to [get_clocks clk_link]
-# The part reset and link_lr are clk_core registers at the top and enter two-flop synchronizers on clk_link.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_part_n link_lr}] -to [get_clocks clk_link]
-# No hold check, because every flop loads SCD in shift and the crossing carries nothing.
-set_false_path -hold -from [get_ports {rst_part_n link_lr}] -to [get_clocks clk_link]
+# The part reset and link_lr keep no bound of their own here. In shift both
+# lane clocks come from the one tester clock, so their path into the
+# clk_link synchronizers is timed as an ordinary port path.
