@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is the
+slow-corner setup figure unless the column says otherwise. Records of
+the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lane_r1
+     - vtx_lane
+     - 6fd7452
+     - GDS and abstracts, sign-off without the bench
+     - +0.57 func, -8.98 shift
+     - 0 func
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 115,766
+     - lane_r1.rst
