@@ -65,7 +65,8 @@ module vtx_chip (
   sg13g2_IOPadIn      u_pad_pix_rgb_22       (.pad (pix_rgb[22]), .p2c (core_pix_rgb[22]));
   sg13g2_IOPadIn      u_pad_pix_rgb_23       (.pad (pix_rgb[23]), .p2c (core_pix_rgb[23]));
   sg13g2_IOPadIn      u_pad_pix_de           (.pad (pix_de), .p2c (core_pix_de));
-  sg13g2_IOPadIn      u_pad_pix_hsync        (.pad (pix_hsync), .p2c (core_pix_hsync));
+  // only a scan chain reads this pad, and chains are stitched after synthesis
+  (* keep *) sg13g2_IOPadIn u_pad_pix_hsync (.pad (pix_hsync), .p2c (core_pix_hsync));
   sg13g2_IOPadIn      u_pad_pix_vsync        (.pad (pix_vsync), .p2c (core_pix_vsync));
 
   // CONTROL

@@ -1,0 +1,66 @@
+export DESIGN_NAME     = vtx_chip
+export DESIGN_NICKNAME = vtx_chip
+export PLATFORM        = ihp-sg13g2
+
+CHIP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT   := $(abspath $(CHIP_FLOW)/../..)
+
+export WORK_HOME = $(PROJECT)/build/vtx_chip
+export NUM_CORES = 4
+export OR_SEED   = 1
+
+# MACROS
+SRAM         = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS   = $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_LIBS    = $(WORK_HOME)/views
+LANE_RESULTS ?= $(PROJECT)/build/vtx_lane/results/$(PLATFORM)/vtx_lane/base
+
+export ADDITIONAL_LEFS      += $(SRAM_VIEWS)/lef/$(SRAM).lef $(LANE_RESULTS)/vtx_lane.lef
+export ADDITIONAL_GDS       += $(SRAM_VIEWS)/gds/$(SRAM).gds $(LANE_RESULTS)/6_final.gds
+export ADDITIONAL_SLOW_LIBS += $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib $(LANE_RESULTS)/vtx_lane_slow.lib
+export ADDITIONAL_FAST_LIBS += $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(LANE_RESULTS)/vtx_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  += $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(LANE_RESULTS)/vtx_lane_typ.lib
+# Synthesis keeps the lane and the SRAM as black boxes because their Liberty views are listed here.
+export ADDITIONAL_LIBS      = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(LANE_RESULTS)/vtx_lane_typ.lib
+
+# The kit's SRAM Liberty gives the A_DOUT capacitance limit in farads (6.4e-14) under a picofarad
+# unit, which stops the resizer, so the flow reads copies with 0.064 pF, the end of its load table.
+$(SRAM_LIBS)/%.lib: $(SRAM_VIEWS)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# The slow and fast copies are made with the typical one, which every stage already needs.
+$(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib: $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib \
+                                        $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+
+# TIMING CORNERS
+export CORNERS  = slow fast
+export CHIP_SDC = $(PROJECT)/constraints/vtx_chip_func.sdc
+export SDC_FILE = $(CHIP_SDC)
+
+# SYNTHESIS
+# The lane enters as its Liberty view only: a blackboxed copy of its RTL would keep a parameter
+# that the view lacks.
+export VERILOG_FILES      = $(filter-out %/vtx_lane.sv,$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+# Without this, ABC takes input pads for buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# FLOORPLAN
+export DIE_AREA      = 0 0 3200 3200
+export CORE_AREA     = 360 360 2840 2840
+export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
+export PDN_TCL       = $(CHIP_FLOW)/pdn.tcl
+export MAKE_TRACKS   = $(CHIP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
+# The pads are the ports' buffers.
+export DONT_BUFFER_PORTS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+# Repair buffers that land over an SRAM column may be a whole SRAM height from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 500}
