@@ -20,6 +20,8 @@
     "rtl/vtx_writer.sv",
     "rtl/vtx_cfg.sv",
     "rtl/vtx_status.sv",
+    "rtl/vtx_sched_link.sv",
+    "rtl/vtx_sched_desc.sv",
     "rtl/vtx_sched.sv",
     "rtl/vtx_bank.sv",
     "rtl/vtx_xbar.sv",
@@ -50,7 +52,34 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "vtx_chip_tb",
+    "files": [
+      "tb/vtx_tb_pkg.sv",
+      "tb/vtx_pixel_source.sv",
+      "tb/vtx_link_receiver.sv",
+      "tb/vtx_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/crosscheck_frames.hex"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=crosscheck",
+      "+test=ancillary",
+      "+test=config",
+      "+test=short_long",
+      "+test=overflow",
+      "+test=link_down",
+      "+test=resets_core",
+      "+test=resets_lanes",
+      "+test=credit_hold",
+      "+test=scenarios +scenario=simultaneous_credits,credit_burst"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/vtx_model.py",
   "macros": [
