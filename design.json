@@ -83,7 +83,8 @@
   "spec": "doc/spec.rst",
   "model": "model/vtx_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "vtx_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -29,7 +29,53 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "vtx_chip_tb",
+    "files": [
+      "rtl/vtx_clock_mux.sv",
+      "rtl/vtx_clock_inv.sv",
+      "rtl/vtx_sram.sv",
+      "rtl/vtx_scan_tap.sv",
+      "rtl/vtx_clock_ctl.sv",
+      "rtl/vtx_reset_ctl.sv",
+      "rtl/vtx_pix_capture.sv",
+      "rtl/vtx_writer.sv",
+      "rtl/vtx_cfg.sv",
+      "rtl/vtx_status.sv",
+      "rtl/vtx_sched_link.sv",
+      "rtl/vtx_sched_desc.sv",
+      "rtl/vtx_sched.sv",
+      "rtl/vtx_bank.sv",
+      "rtl/vtx_xbar.sv",
+      "rtl/vtx_link_out.sv",
+      "rtl/vtx_core.sv",
+      "rtl/vtx_chip.sv",
+      "tb/vtx_tb_pkg.sv",
+      "tb/vtx_pixel_source.sv",
+      "tb/vtx_link_receiver.sv",
+      "tb/vtx_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/crosscheck_frames.hex"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=crosscheck",
+      "+test=ancillary",
+      "+test=config",
+      "+test=short_long",
+      "+test=overflow",
+      "+test=link_down",
+      "+test=resets_core",
+      "+test=resets_lanes",
+      "+test=credit_hold",
+      "+test=scenarios +scenario=simultaneous_credits,credit_burst"
+    ],
+    "instance": "dut.u_core.u_lane0"
+  },
   "spec": "doc/spec.rst",
   "model": "model/vtx_model.py",
   "macros": [],
