@@ -5,14 +5,16 @@ Lingen-VTX design review
 The plan of Lingen-VTX was checked before design work by working concrete
 cases through it against the requirements. Every fault below was shown with
 a failing case, and the plan was fixed before any RTL was written. Rows 11
-to 15 come from a second pass over the fixed plan. Testbench runs are named
-by their ``+test`` argument.
+to 15 come from a second pass over the fixed plan. Rows 16 to 18 are
+counterexamples from the scheduler's protocol models (the specification,
+section Protocol model), fixed before the scheduler's RTL was written.
+Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 32 20
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
@@ -28,7 +30,8 @@ by their ``+test`` argument.
        ``link_credit`` has been low for one full timeout, then gets four
        credits. The edge detector has no reset and follows the input. A
        credit with no frame owed is dropped and counted.
-     - ``+test=restart_credit``, ``+test=resets``
+     - ``+test=credit_hold``, ``+test=resets_core`` (a credit in the first
+       cycle after a chip reset)
    * - 2
      - A part reset clears one side of a Gray-pointer FIFO. A pixel path
        reset with the FIFO empty at pointer 21 lets the core side read 11
@@ -36,9 +39,10 @@ by their ``+test`` argument.
        A datapath reset does the same to each link FIFO.
      - high
      - Part resets are self-clearing pulses that cover both sides of every
-       FIFO inside them, each side through its own reset synchronizer. The
+       FIFO inside them, the pixel FIFO through a reset synchronizer per
+       side and a link FIFO's read side through a synchronous hold. The
        writer frees a partly written bank and waits for the next line.
-     - ``+test=resets``
+     - ``+test=resets_core``, ``+test=resets_lanes``
    * - 3
      - A link FIFO depth of 13, chosen for the cell count, wraps its Gray
        pointer at 26 with a three-bit change, and the read side decodes a
@@ -55,7 +59,7 @@ by their ``+test`` argument.
      - A lane reset is a scheduler event like a timeout. The link goes down,
        its lines are reissued, and the bank is freed once the lane is in
        reset.
-     - ``+test=lane_reset``
+     - ``+test=resets_lanes``, ``+test=link_down``
    * - 5
      - Padding a short line on the write side stalls the writer for up to
        381 cycles, and the pixel FIFO overflows into the next line.
@@ -80,8 +84,8 @@ by their ``+test`` argument.
      - medium
      - The gearbox sends only the four CRC bytes, and a frame is 1,572
        bytes.
-     - ``+test=workload`` (frame length and CRC against the reference
-       model)
+     - ``+test=crosscheck`` (frame bytes against the reference model), and
+       the receiver checks frame length and CRC in every run
    * - 8
      - The pad ring filled two sides to the last slot, but some supply pads
        need an I/O filler beside them, so the ring failed DRC with no room
@@ -116,8 +120,8 @@ by their ``+test`` argument.
      - The gearbox tracks running disparity over every byte sent and
        chooses each EOF and EOFa form from it. A part reset never clears
        the tracker.
-     - ``+test=workload`` (the link monitor tracks disparity and checks
-       every EOF form), model selftest
+     - every run (the link receiver tracks disparity and checks every EOF
+       form), model selftest
    * - 12
      - A quiet credit input does not show that the receiver is empty. A
        link restarted while its receiver is stalled with four frames gets
@@ -129,8 +133,8 @@ by their ``+test`` argument.
        buffered frames and cancel the credits it owes on LR. The quiet time
        stays as a check. A receiver that ignores LR is outside what the
        chip can detect.
-     - ``+test=restart_credit`` (the receiver holds four frames through the
-       restart)
+     - ``+test=credit_hold`` (receivers hold four frames through each reset
+       and restart, and one cancels its owed credits on LR)
    * - 13
      - A link that fails during vertical blanking owes no frame, so its
        timeout does not run. It takes the next ancillary frame, loses it,
@@ -138,7 +142,7 @@ by their ``+test`` argument.
      - medium
      - The snapshot is held until its frame is credited and is reissued
        ahead of the lines if its link goes down.
-     - ``+test=link_down``
+     - not covered yet (``+test=link_down`` should cover it)
    * - 14
      - A lane reset cleared the output registers that must send idles
        during the reset, so the serializer got a constant byte, and the
@@ -147,8 +151,8 @@ by their ``+test`` argument.
      - The byte output, byte phase, running disparity and idle generator
        are reset only by the chip reset. The link side switches to idles at
        a four-byte boundary on ``clk_link``.
-     - ``+test=lane_reset`` (legal ordered sets through the pulse),
-       clock-domain crossing check
+     - ``+test=resets_lanes`` (the receiver checks every ordered set through
+       each lane pulse), crossing check of sign-off
    * - 15
      - If the test clock multiplexers follow ``test_mode``, one capture
        pulse on ``clk_core`` clocks all three domains, and a link FIFO
@@ -158,5 +162,45 @@ by their ``+test`` argument.
      - The multiplexers select ``clk_core`` only when ``test_mode`` and
        ``scan_en`` are both high. Capture pulses one pad clock at a time,
        so ``func`` timing covers every capture path.
-     - scan shift simulation through every chain, sign-off timing of
-       ``func``
+     - sign-off timing of ``func``. A scan shift simulation through every
+       chain is not covered yet.
+   * - 16
+     - Link 1 times out with a frame in lane 1, and ``RESTART`` 1 comes
+       before ``abort_ack``. The reset releases the bank but leaves
+       ``abort_req`` high, and after the pulse lane 1 acknowledges an abort
+       that nothing waits for.
+     - high
+     - The lane reset event drops ``abort_req`` with the abort wait, and a
+       late or repeated ``abort_ack`` is ignored.
+     - not covered yet (``+test=link_down`` should cover it: hold link 1's
+       credit until it times out in mid-frame, write ``RESTART`` 1 within a
+       few cycles, and check that the line arrives once on another link, no
+       bank stays with lane 1, and link 1 carries traffic after its quiet
+       time)
+   * - 17
+     - A line is issued to link 1, which times out at once. Lane 1 sees
+       ``abort_req`` while idle and acknowledges it, the bank is reissued to
+       link 0, and lane 1 then takes the old descriptor and reads a bank
+       owned by lane 0.
+     - high
+     - ``abort_req`` is held low in any cycle that ``desc_valid`` is high
+       for that lane, and a descriptor whose link goes down in the cycle it
+       would leave the issue stage is dropped.
+     - not covered yet (``+test=scenarios`` should cover it: ``TIMEOUT`` 2,
+       no credit on link 1, and a sweep of the line start so that frame 1
+       of a line is issued to link 1 in each cycle around its timeout. Lane
+       1 must not read after its ``abort_ack``, and the line must arrive
+       whole on another link.)
+   * - 18
+     - Frame 1 of a line is issued to link 0 in the first cycle of a
+       ``RESTART`` pulse while credit edges on link 1 hold the reset event
+       back. The descriptor leaves the issue stage after the pulse, and
+       lane 0 reads a bank that the reset event has just put back to ready.
+     - high
+     - No line is issued to a link whose ``part_lane`` is high or whose
+       reset request is pending, and such a link never gets a descriptor
+       from the issue stage.
+     - not covered yet (``+test=resets_lanes`` should cover it: ``RESTART``
+       0 starting in the cycle frame 1 of a line on link 0 is issued, with
+       credits returning on link 1 at the same time. Lane 0 must get no
+       descriptor after its reset, and the line must be reissued.)

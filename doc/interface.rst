@@ -123,7 +123,8 @@ In test mode the pixel pins are the scan inputs and ``link_data[26:0]`` the
 scan outputs. Chain i enters on ``pix_rgb[i]`` for i below 24, and on
 ``pix_de``, ``pix_hsync`` and ``pix_vsync`` for 24, 25 and 26. It leaves on
 ``link_data[i]`` whenever ``test_mode`` is high. ``link_data[31:27]`` and
-``link_k`` show their output registers in test mode too.
+``link_k`` show their output registers in test mode too, and ``irq`` is not
+a scan output.
 
 Port timing
 -----------
@@ -161,8 +162,9 @@ The capture samples the pixel pins on the rising edge of ``clk_pix``. A run
 of ``pix_de`` high while ``pix_vsync`` is low is a line. A run of
 ``pix_de`` high while ``pix_vsync`` is high is a configuration packet, one
 entry per pixel. The frame start is the first line after a falling edge of
-``pix_vsync``. The level of ``pix_vsync`` at the first pixel of a run
-decides its kind.
+``pix_vsync``. Runs are delimited by ``pix_de`` alone, and ``pix_hsync`` is
+not used. The level of ``pix_vsync`` at the first pixel of a run decides its
+kind, and a change of ``pix_vsync`` inside a run does not split it.
 
 Pixel p of a line contributes ``pix_rgb[7:0]``, ``pix_rgb[15:8]`` and
 ``pix_rgb[23:16]``, in that order, to the line's byte stream. Byte 8k+j of
@@ -172,26 +174,28 @@ the stream is byte j (bits 8j+7 to 8j) of word k. A 1024-pixel line is
 Lines and containers
 --------------------
 
-The writer numbers lines from 0 after a chip or datapath reset. At a frame
-start the line number returns to 0 and the container count (32 bits,
-wrapping) increments, unless no line has been taken since the last frame
-start or reset. The first container after a reset is therefore container 0.
-The line number advances for every line, stored or dropped, and stops at
-768.
+The writer numbers lines from 0 after a chip or datapath reset. At every
+frame start the line number returns to 0 and the container count (32 bits,
+wrapping) increments, except at the first line after a reset, so the first
+container after a reset is container 0. The line number advances for every
+line, stored or dropped, and stops at 768, so every later line is dropped
+until the next frame start.
 
-- A line numbered 768 or higher is dropped and counted in lines dropped.
-- A line that finds no free bank is dropped and counted in lines dropped.
-- Words past the 384th are dropped, and the line is stored as long.
-- A line of fewer than 384 words is stored as short, and the frames carry
-  zero bytes past its last word.
-- If the pixel FIFO was full, the words that did not fit are lost, the
-  rest of the line is stored in order, and the line carries the overflow
-  flag. A run that loses its first word is not seen as a line at all, so
-  it takes no line number and its frame start is lost.
+- A line numbered 768, or one that finds no free bank, is dropped. It is
+  counted in lines dropped at its first word, and never as short or long.
+- Words past the 384th are dropped, and the line is stored as long (more
+  than 1,024 pixels).
+- A line of fewer than 384 words (at most 1,021 pixels) is stored as short,
+  and the frames carry zero bytes past its last word.
+- Once an entry of a run is lost to a full pixel FIFO, the rest of the run
+  is dropped, and a line keeps the words stored before the loss and carries
+  the overflow flag. A run that loses its first word is seen neither as a
+  line nor as a packet, so it takes no line number, its frame start is
+  lost, and it shows only as an overflow.
 
-A dropped line is counted only in lines dropped, never as short or long.
-Each run that lost words counts once in the pixel FIFO overflows, whether
-it was a line or a configuration packet.
+Every run whose end-of-run entry carries the overflow flag counts once in
+pixel FIFO overflows, line or packet, stored or not. Every line numbered 0
+counts as a container started, stored or dropped.
 
 Configuration
 =============
@@ -224,8 +228,8 @@ Registers
 ---------
 
 The registers are written only by packets and are reset only by the chip
-reset. None can be read back, but ``TIMEOUT`` and ``USER`` appear in the
-snapshot.
+reset. Only the bits listed are stored. None can be read back, but
+``TIMEOUT`` and ``USER`` appear in the snapshot.
 
 =====  ==============  ======  ======  ==================================================================
 Addr   Name            Bits    Reset   Meaning
@@ -238,8 +242,8 @@ Addr   Name            Bits    Reset   Meaning
 0x05   ``RESTART``     3:0             a 1 restarts link n
 =====  ==============  ======  ======  ==================================================================
 
-``TIMEOUT`` 0 acts as 1. ``TIMEOUT`` should be at least 4 (35.6 us), since
-a shorter timeout can take a healthy link down.
+A write of 0 to ``TIMEOUT`` stores 1. ``TIMEOUT`` should be at least 4
+(35.6 us), since a shorter timeout can take a healthy link down.
 
 =====  ==================================================
 Bit    ``RESET``
@@ -255,7 +259,9 @@ Bit    ``RESET``
 Each bit starts a pulse of 64 ``clk_core`` cycles. A write during a pulse
 restarts that pulse. A lane reset takes its link down, and the link stays
 down until a restart. Bit n of ``RESTART`` pulses lane n's reset in the same
-way, and the link is quiet after it (see Credit input).
+way. If any ``RESTART`` of link n was written during the pulse, the link is
+quiet after it (see Quiet period and link reset), and otherwise it is down.
+Only a link that was up counts a link-down event.
 
 FLAGS and interrupt
 -------------------
@@ -281,9 +287,11 @@ Status counters and snapshot
 ----------------------------
 
 Counters are 16 bits wide and wrap. They are cleared by the chip and
-datapath resets. The snapshot copies them, FLAGS and two registers in the
-cycle the writer takes the first word of line 0, before that cycle's own
-events are counted. The snapshot is the payload of the ancillary frame.
+datapath resets. The snapshot copies them, FLAGS, the link-up mask and two
+registers as they stand at the start of the cycle after the writer takes
+the first word of line 0. The counters and FLAGS take an event one cycle
+after it, so an event of the first-word cycle is not in the snapshot. The
+snapshot is the payload of the ancillary frame.
 
 =====  ==========  =========================================================
 Word   Bits        Field
@@ -300,7 +308,7 @@ Word   Bits        Field
 2      31:16       credit errors
 2      47:32       frames sent on all links, counted when the CRC word
                    enters the link FIFO
-2      63:48       containers started (lines numbered 0 taken)
+2      63:48       containers started (lines numbered 0)
 3      7:0         FLAGS
 3      11:8        link-up mask, bit n for link n
 3      15:12       zero
@@ -355,17 +363,23 @@ Stream rules
 - Words are sent byte 0 (bits 7:0) first.
 - A frame starts only at a four-byte boundary of the byte phase, which
   runs from the chip reset, and only after at least six IDLE sets since the
-  previous EOF. LR sets do not count toward the six.
-- Between frames the link sends IDLE, or LR while it is quiet.
+  previous EOF. Only IDLE sets count toward the six, and an LR set starts
+  the count again.
+- Between frames the link sends IDLE, or LR while it is quiet. While its
+  lane is in reset it sends IDLE.
 - A frame that cannot be finished ends with EOFa, followed by idles. On a
   timeout the lane stops reading, and the link sends the words already
   queued and then EOFa. On a lane reset, a restart or a datapath reset the
-  link sends EOFa right after its current four-byte unit.
+  link sends EOFa at the next four-byte boundary, 32 to 66 ns after the
+  lane's ``rst_part_n`` falls, and the last four-byte unit before it can
+  carry zero bytes.
 - Outside normal operation, a link FIFO that runs empty inside a frame
   ends the frame with EOFa at once, since a word boundary is also a
-  four-byte boundary.
-- Whatever the lane had queued for a frame ended by EOFa is discarded, and
-  the link resumes at the next SOF.
+  four-byte boundary. The core side is not told.
+- Between frames the gearbox discards every entry at the head of the link
+  FIFO that is not a SOF, one per ordered set, so the rest of a frame ended
+  by EOFa and a stray ABORT entry never reach the link. The link resumes at
+  the next SOF.
 
 Frame layout
 ------------
@@ -442,22 +456,27 @@ every pulse. The receiver must buffer at least four frames per link and
 return one credit for every frame it has received and freed, whatever its
 EOF.
 
-- A link that is up starts with four credits. Each frame sent takes one.
+- A link that is up starts with four credits. Each frame issued takes one.
 - Credits retire the link's owed frames oldest first. A credit with no
   frame owed is dropped, counted as a credit error, and sets FLAGS bit 5.
 - The timeout count of a link runs while it owes frames and restarts at
-  each credit. When it reaches ``TIMEOUT`` x 1024 ``clk_core`` cycles, the
-  link goes down, its frame in progress ends with EOFa, and its owed lines
-  are sent again on the other links with their link number changed.
+  each credit taken. The link goes down 1024 x ``TIMEOUT`` + 3
+  ``clk_core`` cycles after the credit or issue that last restarted the
+  count, or later if credit events on any link hold the scheduler.
+- When a link goes down, a frame that its lane is still building ends with
+  EOFa, and its owed lines are sent again on the other links with their
+  link number changed.
 - A down link sends idles and ignores its credit input until a restart.
 
 Quiet period and link reset
 ---------------------------
 
 After a chip reset, a datapath reset or a restart, the link is quiet. It
-sends LR and ignores credit edges without counting them. Once the lane is
-out of reset and ``link_credit`` has then been low for one full timeout,
-the link is up with four credits. Any high level restarts that count.
+sends LR and ignores credit edges without counting them. The quiet count
+starts when the scheduler leaves the chip or datapath reset, or when the
+lane's reset pulse ends, and it restarts in every cycle that
+``link_credit`` is high. Once the input has been low for one full timeout,
+the link is up with four credits.
 
 The receiver must treat LR as a Fibre Channel link reset. On LR it must
 discard every buffered frame, cancel every credit it still owes for frames
@@ -494,8 +513,8 @@ and a lane in reset sends idles.
      - registers kept, counters and FLAGS zero, container 0, every link
        quiet
    * - pixel path
-     - ignored, a line in progress is lost and its bank freed, a packet in
-       progress is discarded without being counted
+     - ignored, a line or packet in progress is lost without being
+       counted, and the line's bank is freed
      - unaffected
      - line numbering goes on, and the cut line keeps its number
    * - lane n
@@ -508,11 +527,12 @@ and a lane in reset sends idles.
      - link n up after the quiet period
 
 The first transfer after a reset is taken in the first cycle that the
-logic behind the port is out of reset. The capture starts a run only at a
-rise of ``pix_de`` that it sees after its reset ends, so a run already in
-progress when the reset ends is ignored to its end. A falling edge of
-``pix_vsync`` after the reset ends is a frame start even if ``pix_vsync``
-was high through the reset.
+logic behind the port is out of reset. The capture takes a run only once it
+has sampled ``pix_de`` low after its reset ends. A run under way when the
+reset ends is therefore ignored to its end, and so is a run whose first
+pixel falls on the first ``clk_pix`` edge after the release. A falling edge
+of ``pix_vsync`` after the reset ends is a frame start even if
+``pix_vsync`` was high through the reset.
 
 Where requests meet
 ===================
@@ -530,9 +550,10 @@ Where requests meet
    * - Two writes to one register in one packet
      - the last wins
    * - A ``RESET`` write during that part's pulse
-     - the pulse restarts and lasts 64 cycles from this write
+     - the pulse restarts and lasts 64 cycles from this write, so two
+       writes in consecutive cycles of one packet give 65 cycles
    * - ``RESET`` lane n and ``RESTART`` n, in one packet or during one pulse
-     - the later write decides whether link n ends down or quiet
+     - link n is quiet after the pulse, whatever the order
    * - A ``RESET`` write with bit 1 and later writes in the same packet
      - the later writes are still applied, because the apply sequencer is
        reset only by the chip reset. A write to ``IRQ_CLEAR`` then meets
@@ -542,10 +563,13 @@ Where requests meet
        count already past it expires at once
    * - A ``USER`` write between the two frames of a line
      - each frame carries the value at its own issue, so the two can differ
-   * - A credit edge and the timeout of the same link in one cycle
-     - the credit wins, the timeout count restarts, and the link stays up
+   * - A credit edge and the expiry of the same link's timeout count in one
+       cycle
+     - the credit is taken first, the count restarts, and the link stays up
+   * - A credit edge in the cycle its link goes down
+     - dropped without a credit error
    * - Credit edges on several links in one cycle
-     - all are kept and taken one per cycle, in an order that is free
+     - all are kept and taken one per cycle, lowest link first
    * - A credit edge on a quiet or down link
      - ignored, not counted, and on a quiet link it restarts the quiet count
    * - A restart while the receiver is still returning credits
@@ -557,24 +581,28 @@ Where requests meet
    * - A credit freeing a bank and the writer taking a bank in one cycle
      - the writer takes the lowest bank that was free before that cycle, and
        the freed bank is offered from the next cycle
-   * - A lane reset or restart and an issue to that lane in one cycle
-     - the reset wins, no descriptor is sent, and the line stays ready
+   * - A lane reset or restart and an issue to that lane
+     - no line is issued to the link from the first cycle of the pulse. A
+       descriptor already decided is dropped, and its line returns to ready
+       with its reissue count raised.
    * - A lane reset while its lane holds a descriptor
      - the line returns to ready with its reissue count raised, and the
-       bank is released once the lane is in reset, without an abort
-       acknowledge
-   * - The lane's ``sent`` pulse and an abort request in one cycle
-     - the frame is owed either way, so its line is reissued
+       bank is released once the lane is in reset. No ``abort_ack`` is
+       awaited, ``abort_req`` falls, and a later ``abort_ack`` is ignored.
+   * - ``abort_req`` reaching the lane while its CRC word is in the framer
+       register
+     - the lane pulses ``sent`` and then ``abort_ack`` one cycle later. The
+       frame ends complete on the link, and its line is reissued at the
+       acknowledge.
    * - The ancillary request and the last credit of the previous snapshot
        in one cycle
      - the snapshot counts as held, and the container gets no ancillary
        frame
-   * - An event and the snapshot in one cycle
-     - the snapshot holds the value before the event
    * - A bank write and a lane read of one bank
      - cannot happen. A bank is written only while its line is being
        written and read only by its owner lane, and an assertion in the
-       bank checks it.
+       bank checks it. The write would win, and the read would be dropped
+       without loading the bank's output register.
    * - A pixel path reset during a line or a packet
      - see Resets at the ports
 
@@ -615,7 +643,8 @@ from a register.
      - in
      - 1
      - core
-     - lane or datapath part reset, low during the pulse
+     - lane or datapath part reset, low during the pulse and during the
+       chip reset, ignored in test mode
    * - ``test_mode``
      - in
      - 1
@@ -756,20 +785,25 @@ f held within 0 to 192. The ancillary frame has ``desc_bank`` = 8,
   word tagged EOFn or EOFt.
 - Payload word i is bank word ``desc_base`` + i for i below ``desc_fill``,
   and zero otherwise, without a read.
-- ``rd_en`` rises no earlier than the second ``clk_core`` edge after the
-  edge that samples ``desc_valid``.
+- ``rd_en`` first rises on the fourth ``clk_core`` edge after the edge
+  that samples ``desc_valid``. The bank's owner register needs at least
+  two.
 - The word addressed at edge 0 is on ``rd_data`` at edge 3 and in the link
-  FIFO at edge 5. An assertion checks that no word takes more than six
-  cycles.
+  FIFO at edge 5, exactly, because the pipeline never stalls.
 - The lane reads at most one word per cycle, and only while the link FIFO
-  has room for every word in flight.
+  has room for every word in flight. An assertion checks that the FIFO
+  never refuses a write.
 - ``sent`` pulses once the CRC word is written, and the lane is idle from
   the next cycle.
 - A lane is busy with a frame from the edge that samples ``desc_valid``
-  until its ``sent`` pulse. On ``abort_req`` a busy lane stops reading,
-  drops or drains the words in flight, writes one ABORT entry into the
-  link FIFO and pulses ``abort_ack``. An idle lane pulses ``abort_ack`` at
-  once and writes nothing. The lane is idle after the acknowledge.
+  until it ends the descriptor with ``sent`` or ``abort_ack``. On
+  ``abort_req`` a busy lane stops reading, lets the words in flight drain
+  into the link FIFO, writes one ABORT entry and pulses ``abort_ack``. A
+  CRC word still in the pipeline is written as the ABORT entry. An idle
+  lane pulses ``abort_ack`` about three cycles later and writes nothing.
+- Every descriptor ends in exactly one of ``sent`` and ``abort_ack``,
+  except one whose abort meets its CRC word in the framer register (see
+  Where requests meet). A new descriptor needs ``abort_req`` low first.
 - ``credit_in`` passes through a ``vtx_sync``. Neither it nor the edge
   register is reset, so a line held high at reset release is not an edge.
 
@@ -816,7 +850,8 @@ chip's pads, with the same names.
        ``rst_pixc_n`` (core, chip, datapath or pixel path), ``rst_pix_n``
        (pixel domain, same causes), ``rst_link_n`` (link domain, chip),
        ``lane_rst_part_n[3:0]`` (core register reset by ``rst_cfg_n``, low
-       while ``part_lane[n]`` or ``part_dp``)
+       while ``part_lane[n]`` or ``part_dp`` and during the chip reset, so
+       it rises one edge after ``rst_cfg_n``)
    * - ``vtx_pix_capture``
      - ``clk_pix``, ``rst_pix_n``, ``pix_rgb[23:0]``, ``pix_de``,
        ``pix_hsync``, ``pix_vsync``, ``fifo_full``
@@ -831,15 +866,16 @@ chip's pads, with the same names.
        ``wr_drop_bank[2:0]``, ``anc_req``, ``wr_en[7:0]``,
        ``wr_addr[8:0]``, ``wr_data[63:0]``, ``ev_line_written``,
        ``ev_line_dropped``, ``ev_short``, ``ev_long``, ``ev_overflow``,
-       ``ev_container``
+       ``ev_container`` (``wr_alloc``, ``wr_alloc_bank`` and ``anc_req``
+       combinational, the rest registered)
    * - ``vtx_cfg``
      - ``clk_core``, ``rst_cfg_n``, ``rst_dp_n`` (parser only),
        ``pf_valid``, ``pf_entry[67:0]``
      - ``cfg_timeout[15:0]``, ``cfg_user[7:0]``, ``cfg_irq_mask[7:0]``,
        ``irq_clear[7:0]`` (pulse), ``part_pix``, ``part_dp``,
        ``part_lane[3:0]`` (64-cycle levels), ``part_restart[3:0]`` (the
-       lane pulse in progress was started by ``RESTART``), ``ev_cfg_good``,
-       ``ev_cfg_bad``
+       latest write that started lane n's pulse was ``RESTART``),
+       ``ev_cfg_good``, ``ev_cfg_bad``
    * - ``vtx_status``
      - ``clk_core``, ``rst_dp_n``, ``scan_en``, the ``ev_*`` events of the
        writer, configuration and scheduler, ``ev_frame_sent[3:0]``,
@@ -852,7 +888,7 @@ chip's pads, with the same names.
        ``owner_lane[1:0]``, ``wr_en``, ``wr_addr[8:0]``, ``wr_data[63:0]``,
        ``rd_en[3:0]``, ``rd_addr[3:0][8:0]``
      - ``dout[63:0]`` (clock-gated output register, loaded the cycle after
-       a read)
+       a read and held between reads)
    * - ``vtx_xbar``
      - ``rd_bank[3:0][3:0]``, ``bank_dout[8:0][63:0]``
      - ``rd_data[3:0][63:0]`` (zero for a select above 8)
@@ -867,8 +903,8 @@ chip's pads, with the same names.
        ``desc_base``, ``desc_words``, ``desc_fill``, ``desc_sof_init``,
        ``desc_eof_term``, ``desc_header``), ``abort_req[3:0]``,
        ``link_lr[3:0]``, ``link_up[3:0]``, ``snap_take``,
-       ``ev_reissue[3:0]`` (lines reissued this cycle), ``ev_link_down``,
-       ``ev_credit_error``, ``ev_anc_skipped``
+       ``ev_reissue[3:0]`` (binary number of lines reissued in the cycle),
+       ``ev_link_down``, ``ev_credit_error``, ``ev_anc_skipped``
    * - ``vtx_link_out``
      - ``clk_link``, ``rst_link_n``, ``test_mode``,
        ``lane_data[3:0][7:0]``, ``lane_k[3:0]``, ``scan_out[26:0]``
@@ -880,10 +916,10 @@ The pixel FIFO entry (``pf_entry``, ``fifo_wr_data``) is 68 bits.
 =========  ==========================================================================
 Bits       Field
 =========  ==========================================================================
-63:0       pixel word, or a configuration pixel in bits 23:0, zero in an end-of-run
+63:0       pixel word, or a configuration pixel in bits 23:0 over zeros, zero in an end-of-run
 65:64      kind: 0 pixel word, 1 configuration pixel, 2 end of run, 3 unused
 66         first entry of a run
-67         frame start on a first pixel word, overflow on an end-of-run entry
+67         frame start on a first pixel word, overflow on an end-of-run entry, else zero
 =========  ==========================================================================
 
 The writer and the parser both see every popped entry. A configuration
@@ -898,7 +934,7 @@ open. The wrappers ``vtx_sync`` (``clk``, ``d``, ``q``), ``vtx_reset_sync``
 asynchronous FIFO ``vtx_async_fifo`` has the parameters ``WIDTH`` and
 ``DEPTH`` and the ports ``wr_clk``, ``wr_rst_n``, ``wr_en``, ``wr_data``,
 ``wr_full``, ``wr_space`` (free entries seen by the write side), ``rd_clk``,
-``rd_rst_n``, ``rd_clear`` (synchronous hold of the read side),
-``rd_en``, ``rd_data`` (first-word fall-through), ``rd_empty`` and
-``scan_en``. It keeps its storage in the write domain with one clock gate
+``rd_rst_n``, ``rd_clear`` (synchronous hold of the read pointer at zero,
+with ``rd_empty`` forced), ``rd_en``, ``rd_data`` (first-word
+fall-through), ``rd_empty`` and ``scan_en``. It keeps its storage in the write domain with one clock gate
 per entry.

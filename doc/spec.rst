@@ -85,7 +85,9 @@ synchronization, the pop, and two ``clk_pix`` edges back, about 90 ns or six
 pixel clocks. At most about six entries are therefore ever seen as used,
 and the FIFO overflows only if ``clk_core`` slows or stops, which is also
 the only way a testbench can reach it. Overflow is still handled, because a
-lost end-of-run entry would merge two lines.
+lost end-of-run entry would merge two lines. The capture keeps up to three
+end-of-run entries waiting for room, and a fourth would be lost, which
+cannot happen while the core pops every cycle.
 
 Writer and line store
 ---------------------
@@ -99,11 +101,12 @@ broadcast to all eight banks and only one write enable rises. A bank writes
 whenever its enable is high, whatever its owner, and an assertion checks
 that the writer and a lane never use one bank in the same cycle.
 
-Each bank has the states free, writing, ready, sending and sent. A bank is
-owned by at most one agent at a time. It returns to free when every frame of
-its line is credited, or when the line is dropped. The status snapshot
-behaves as a ninth bank with the same states, so the ancillary frame is
-held, credited and reissued like a line.
+Each bank is free, writing, ready or issued. A bank belongs to the writer
+while it is written, and to one lane from its issue until it is freed or
+reissued, so ``bank_owner_valid`` is exactly the issued state. It returns to
+free when every frame of its line is credited, or when the line is dropped.
+The status snapshot behaves as a ninth bank with the same states, so the
+ancillary frame is held, credited and reissued like a line.
 
 Read pipeline
 -------------
@@ -125,9 +128,10 @@ Edge  Register                                    Place
 That is five cycles against the limit of six, and the sixth is kept for a
 crossbar register if placement needs one. The status snapshot, read as
 bank 8, has its address register at edge 1 and its data register at edge 2
-in ``vtx_status``, the same timing as an SRAM bank. The descriptor is sampled two
-edges before the first read, because the bank's owner register loads one
-cycle after the scheduler's table.
+in ``vtx_status``, the same timing as an SRAM bank. The pipeline never
+stalls. The first read waits behind the three header words, which take the
+same pipeline, and so comes well after the bank's owner register has
+loaded (one cycle after the scheduler's table).
 
 The SRAM's clock-to-output is 6.3 to 6.7 ns at the slow corner. Of the
 8.695 ns period, 0.26 ns is uncertainty and about 0.15 ns the register's
@@ -141,7 +145,9 @@ Framer and link output
 A video frame is SOF (4 bytes), a 24-byte header, 192 payload words, the
 CRC-32 (4 bytes) and EOF (4 bytes), 1,572 bytes in all. The header is built
 whole by the scheduler and passed in the descriptor, so the lane only places
-it. The CRC is updated over 64 bits per cycle and written in the low half of
+it. The descriptor is held in one clock-gated register, the read address
+is preloaded to ``desc_base`` - 1, and the word and fill counts count down.
+The CRC is updated over 64 bits per cycle and written in the low half of
 a word of its own, which the gearbox sends as four bytes before the EOF.
 
 The gearbox sends one byte per ``clk_link`` cycle, least significant byte
@@ -176,97 +182,239 @@ frame running. The depth is chosen after first synthesis as the one that
 brings the chip nearest 32,000 cells. One entry costs about 150 cells per
 lane.
 
-The header words enter the FIFO as soon as the descriptor is taken, and the
-first payload word follows seven cycles later (61 ns), while the gearbox is
-still sending SOF and header (280 ns). Between frames the lane is idle from
-the cycle its CRC word enters the FIFO, and the words still queued cover the
-next issue, so the line cost above holds at every depth.
+The header words enter the FIFO through the read pipeline, and the first
+payload word follows header word 0 by three cycles (26 ns), while the
+gearbox still has 280 ns of SOF and header to send. Between frames the lane
+is idle from the cycle its CRC word enters the FIFO, and the words still
+queued cover the next issue, so the line cost above holds at every depth.
 
 Link scheduling
 ===============
 
 The unit of credit is a frame, and the unit of striping and reissue is a
-line. The rules below are exact, and the interface specification gives the
-outcome of every event that can meet another.
+line. The interface specification gives credits, the timeout and the quiet
+period as seen at the ports, and the outcome of every event that can meet
+another. The rules below are the scheduler's side.
 
 - Lines issue in write order, round-robin over the links that are up, have
-  no line in progress, have an idle lane and hold at least one credit.
-  Reissued lines, oldest first, go ahead of new lines.
+  no line in progress, have an idle lane and hold at least one credit. A
+  reissued line keeps its place in the write order, so reissued lines go
+  ahead of new lines, oldest first.
 - Both frames of a line go to the same link, one after the other, and each
   needs its own credit.
-- Each link starts with four credits once it is up. Issuing a frame takes
-  one, and the frame joins the link's ordered list of uncredited frames.
-- Each rising edge of ``link_credit`` returns one credit and retires the
-  oldest frame of the list. A credit that finds the list empty is dropped
-  and counted.
-- A bank is freed when the last frame of its line is retired.
-- The timeout counter of a link runs while the list is not empty and
-  restarts at each credit. At ``TIMEOUT`` x 1024 ``clk_core`` cycles the
-  link goes down.
-- A link also goes down on a lane reset, or on a restart while it is up.
-  The lane aborts its frame, and every line with a frame in the list, with
-  the line in progress, returns to ready with its reissue count raised.
-- A down link returns only through ``RESTART``. After a chip reset, a
-  datapath reset or a restart, the link is quiet. It sends LR, ignores
-  credit, and is up with four credits once ``link_credit`` has been low for
-  one full timeout.
-- The ancillary frame of a container is taken from the status snapshot at
-  the first word of line 0 and is ready ahead of that line. It is held until
-  credited and reissued like a line. If the snapshot is still held, the
-  container has no ancillary frame and FLAGS bit 6 is set.
+- Issuing a frame takes one of the link's credits and adds the frame to the
+  end of the link's ordered list of uncredited frames. A credit retires the
+  oldest frame of the list, and a bank is freed when the last frame of its
+  line is retired.
+- When a link times out, ``abort_req`` rises only if its lane holds a
+  descriptor. Every other line with a frame in the list, and a line in
+  progress whose lane is idle, returns to ready at once with its reissue
+  count raised. The lane's own line follows at ``abort_ack``.
+- A lane reset also takes the link down, without an abort. Every line
+  issued to the link, the lane's own included, returns to ready at the
+  reset event, when the lane is already in reset.
+- A down link returns only through ``RESTART`` or a datapath or chip
+  reset. Any ``RESTART`` of a lane during its reset pulse makes the link
+  quiet when the pulse ends, and otherwise the link stays down. A ``RESET`` or ``RESTART`` of a link that
+  is not up takes it through the same path without a link-down event. The
+  link drives ``link_lr`` only while quiet, never during the pulse or while
+  down.
+- The ancillary frame is held until credited and reissued like a line. If
+  the snapshot is still held when a container starts, the container has no
+  ancillary frame and FLAGS bit 6 is set.
 
 The timeout must exceed two frame times (31.9 us), so ``TIMEOUT`` should be
 at least 4 (35.6 us). The reset value 16 gives 142 us.
 
-The table changes on one event per cycle, in the fixed order credit return,
-timeout or lane reset, abort acknowledge, issue. Credit edges wait in
-per-link counters that saturate at 7, so credits on several links in one
-cycle are not lost. Writer updates (allocation, completion, drop and the
-snapshot) touch only free and writing banks and are applied in the same
-cycle.
-
 Scheduler event order
 ---------------------
 
+The table changes on one event per cycle, in the fixed order credit return,
+timeout or lane reset, abort acknowledge, issue. Within one kind the lowest
+link number goes first, and any pending credit, down or acknowledge event
+stalls the issue for that cycle. Credit edges wait in per-link counters that
+saturate at 7 without a flag, so credits on several links in one cycle are
+not lost. Writer updates (allocation, completion, drop and the snapshot)
+touch only free and writing banks and are applied in the same cycle.
+
 The rules below settle what the fixed order leaves open. They bind the
-scheduler and its testbench.
+scheduler and its testbench, and each names the testbench run whose stimulus
+reaches it.
 
-- When a credit edge and the timeout of the same link fall in one cycle,
-  the credit restarts the counter and the link stays up.
-- When a lane reset and an issue to that lane fall in one cycle, the lane
-  reset is taken and no descriptor is sent.
-- When an abort acknowledge and the lane's ``sent`` pulse fall in one
-  cycle, the frame is already in the uncredited list, so its line is
-  reissued either way.
-- When a credit retires the last frame of bank 8 in the cycle of an
-  ancillary request, the request sees bank 8 held and the container has no
-  ancillary frame.
-- The timeout count restarts in the cycle a credit edge is detected, before
-  the table takes the credit, so a waiting credit never loses against a
-  timeout of its link.
-- A frame joins its link's uncredited list in the cycle it is issued, not
-  when it is sent.
-- Waiting credit edges of a link are discarded when it goes down or turns
-  quiet.
-- The quiet count of a link starts once its lane is out of reset and
-  restarts in every cycle that ``credit_level`` is high.
-- The round-robin search starts at link 0 after a chip or datapath reset,
-  and after each issue of a new or reissued line (the ancillary frame
-  included) it starts at the next link. Frame 1 of a line does not move it.
+.. list-table::
+   :header-rows: 1
+   :widths: 72 28
 
-.. The integrator adds the scheduler's own event-order decisions to this
-   list, each with the testbench run that covers it.
+   * - Rule
+     - Testbench run
+   * - Frame 1 of a line in progress goes ahead of a new line. New lines
+       rotate over the links from the one after the link that took the
+       last new line (reissued lines and the ancillary frame included), and
+       from link 0 after a chip or datapath reset. Frame 1 does not move the
+       rotation.
+     - ``+test=workload``
+   * - An issue is decided from the registered table in cycle t. The table,
+       the link's list and credits and the owner outputs change at edge
+       t+1, and ``desc_valid`` with the whole descriptor is registered at
+       edge t+2.
+     - every run, through the owner and list assertions
+   * - ``abort_req`` is held low in any cycle that ``desc_valid`` is high
+       for the same lane, so the lane sees a descriptor before an abort. A
+       descriptor whose link goes down in the cycle it would leave the issue
+       stage is dropped.
+     - not covered yet, belongs in ``+test=scenarios``
+   * - No line is issued to a link whose ``part_lane`` is high or whose
+       reset request is pending, and a descriptor already in the issue
+       stage for it is dropped. The reset event reissues the line, awaits
+       no ``abort_ack`` and drops ``abort_req``.
+     - not covered yet, belongs in ``+test=resets_lanes``
+   * - An ``abort_ack`` that no abort waits for, such as a repeated one or
+       one after a lane reset took the line, is ignored.
+     - not covered yet, belongs in ``+test=link_down``
+   * - The snapshot is taken (``snap_take``, one cycle after ``anc_req``)
+       only if bank 8 is free in the registered table, so an ``anc_req`` in
+       the cycle bank 8 is freed counts as skipped. The snapshot becomes
+       ready with the next ``wr_done``, carries that line's container count
+       and sits just ahead of that line. If the container's first line is
+       dropped, it waits for the next line written.
+     - ``+test=ancillary``
+   * - ``ev_reissue`` is the binary number of lines put back to ready in the
+       cycle (0 to 4). ``ev_link_down`` pulses when an up link goes down for
+       any cause, and ``ev_credit_error`` for a credit taken with an empty
+       list. ``snap_take`` and every ``ev_*`` output are registered one
+       cycle after the table change.
+     - ``+test=link_down``
+
+Two weaknesses are accepted. Priority is fixed, so credit edges on
+low-numbered links can hold back every other table event, which the credit
+pin rate bounds to a few cycles. Credits are trusted once a link is up, so a
+receiver that returns a credit for a frame it never received can free a bank
+while a lane still reads it, and only an assertion catches that.
 
 Protocol model
 --------------
 
-The credit, timeout and reissue protocol is model-checked in Murphi before
-the scheduler's RTL is written (``make model``). The model sizes, what they
-leave out and what they found are recorded here.
+We model-checked the credit, timeout and reissue protocol with Rumur before
+the scheduler's RTL was written. ``make model`` runs both models. It needs
+the Debian package ``rumur`` and fails if it is missing or if either model
+reports an error.
 
-.. Filled from the model runs.
+- The link model (``model/murphi/vtx_links.m``) works at message level.
+  Each rule is one message between the scheduler, the lanes, the link wires
+  and the receivers: descriptors, ``sent``, ``abort_req`` and
+  ``abort_ack``, frames, EOFa and LR on the wire, credits, lane resets,
+  restarts and a datapath reset. A receiver holds every frame and every
+  EOFa until it returns the credit, and drops its buffers and owed credits
+  on LR.
+- The pipeline model (``model/murphi/vtx_sched_pipe.m``) works at cycle
+  level, one rule firing per ``clk_core`` edge. Its scheduler copies the
+  RTL registers (bank table, age matrix, uncredited lists, credit and
+  credit edge counters, timeout flag, reset request, abort handshake, issue
+  and descriptor stages). Cycle models of the lanes, the writer, the
+  receivers and the configuration pulses surround it, and every input
+  combination they allow is tried in every cycle, including credit edges
+  on both links and a credit edge in the cycle a timeout expires.
 
-Model results: not run yet.
+Both models check, where it applies, that:
+
+- a lane reads only a bank it owns, through the owner register it sees, and
+  never one the writer is writing
+- the frame a lane sends carries the line written in that bank
+- a bank is freed only when its last frame is credited, and both frames
+  were received by then
+- lines issue in write order with reissued lines ahead of new lines, and
+  the age matrix agrees with the write order
+- credits plus listed frames equal the window while a link is up, no
+  receiver buffer overflows, and no credit finds an empty list
+- ``abort_req`` is never high with ``desc_valid`` for the same lane
+- there is no deadlock
+
+The link model flags any state without a move that is neither drained (all
+lines credited) nor finally down (every link down with no restart left).
+The pipeline model always has an edge to take, so for deadlock it checks
+instead that every issued bank is in a list or with its lane, every busy
+link has its frame on the way, every abort is acknowledged or overtaken by
+a lane reset, and every lane reset is taken.
+
+Both models have two links, three SRAM banks and the snapshot bank, a window
+of two credits and lines of two frames. Round robin over two links with a
+window of two is the smallest size in which lines collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 40 16 16
+
+   * - Model
+     - Line ids
+     - Faults
+     - States
+     - Run time
+   * - link
+     - 2
+     - timeouts, 1 restart, 1 lane reset, 1 datapath reset, 1 ancillary
+       request
+     - 5,543,887
+     - 54 s
+   * - pipeline
+     - 2
+     - timeouts, 1 restart
+     - 626,560
+     - 59 s
+
+The verifiers run on 4 threads, and ``make model`` takes 2 min 23 s with
+compilation. With three line ids the link model has 54.5 million states and
+takes 8.5 to 10 minutes. The pipeline model took over five minutes with
+three ids, a datapath reset or a lane reset of its own, so it has none of
+these. The models leave out:
+
+- four links, nine banks, four credits and 768-line containers
+- header fields, word counts, timer values and the byte stream, so the
+  timeout and the quiet time are nondeterministic events
+- the length of the quiet time, which is abstracted as "the receiver has
+  taken the latest LR and no credit is in flight"
+- in the link model, credit latency (a credit reaches the scheduler at
+  once) and overlap of frames in a lane (a frame starts only after the
+  previous one has left the link FIFO)
+- in the pipeline model, a datapath reset and a lane reset of its own (a
+  restart takes the same scheduler path), and more than one lane ending a
+  frame or an abort in one cycle
+- fairness, since Rumur's liveness pass on the pipeline model was stopped
+  with 1.7 million states still to prove
+
+The models rest on three timing facts of the lane and the receiver, and the
+chip-level testbench should check them:
+
+- A lane's ``sent`` for a frame comes before any ``abort_ack`` from it, and
+  the scheduler takes ``sent`` in its own cycle, a frame time before a
+  credit for that frame can return.
+- The scheduler takes a lane reset within a few cycles, long before the
+  EOFa it causes can come back as a credit, which would otherwise free the
+  bank of a line that never arrived.
+- LR is sent through the whole quiet time, so the receiver reconciles
+  against the latest LR.
+
+The models found three faults in the scheduler's design, each fixed before
+the RTL was written.
+
+#. Stale ``abort_req`` across a lane reset (link model). Link 1 timed out
+   with a frame in lane 1, and a ``RESTART`` of link 1 came before
+   ``abort_ack``. The reset released the bank but left ``abort_req`` high,
+   and after the pulse lane 1 acknowledged an abort that nothing waited
+   for. This led to the rule that a lane reset drops ``abort_req`` and
+   that an unexpected ``abort_ack`` is ignored.
+#. Abort ahead of a descriptor (link model without the guard). A line was
+   issued to link 1, which timed out at once. Lane 1 saw ``abort_req``
+   while still idle and acknowledged it, the bank was reissued to link 0,
+   and lane 1 then took the old descriptor and read a bank owned by
+   lane 0. This led to the guard that holds ``abort_req`` low beside
+   ``desc_valid``.
+#. Descriptor after a short lane reset (pipeline model). Frame 1 of a line
+   was issued to link 0 in the first cycle of a ``RESTART`` pulse, credit
+   edges on link 1 held the reset event back, and the pulse (one cycle in
+   the model) ended before the scheduler took it. The descriptor then left
+   the issue stage, and lane 0 read a bank that the reset event had just
+   put back to ready. This led to the rule that blocks an issue from the
+   first cycle of ``part_lane``.
 
 Clocks, modes and resets
 ========================
@@ -284,8 +432,13 @@ Every crossing is an asynchronous FIFO with Gray pointers, a two-flop
 ``vtx_sync``, or a ``vtx_reset_sync``. Crossings are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and
 ``set_false_path -hold``. There are no clock groups. Each FIFO keeps its
-storage in the write domain, and an assertion checks that every
-synchronized Gray pointer changes by at most one bit per edge.
+storage in the write domain, and the link FIFO's storage reaches the gearbox
+through the combinational read multiplexer, bounded like the pointers. Each
+pointer crosses through two flops of the FIFO's own, reset with the
+receiving side, so a side leaving reset sees the other pointer at zero. An
+assertion at the register that launches each Gray pointer checks that it
+changes by at most one bit per edge, because a slow destination can see two
+steps in one edge.
 
 Modes
 -----
@@ -293,7 +446,11 @@ Modes
 ``func`` runs the three clocks from their pads. ``shift`` is scan shift at
 25 MHz with ``test_mode`` and ``scan_en`` high. The two test multiplexers
 then feed ``clk_core`` into the pixel and link domains, every clock gate is
-forced open, and every reset synchronizer output follows ``rst_n``.
+forced open, and every reset synchronizer output follows ``rst_n``. Inside
+the lane, ``rst_part_n`` is masked by ``test_mode`` ahead of the core reset
+synchronizer (reset input ``rst_n & (rst_part_n | test_mode)``), because
+``rst_part_n`` comes from a top register that is a scan flop and would
+otherwise reset the synchronizer's own flops while a chain shifts.
 
 The multiplexers select ``clk_core`` only when ``test_mode`` and
 ``scan_en`` are both high. For capture, ``scan_en`` falls with the clocks
@@ -307,11 +464,11 @@ Resets
 ``rst_n`` is asynchronous and active low. Each domain has its own
 ``vtx_reset_sync`` (asynchronous assertion, release after two edges of its
 own clock). The configuration can also reset one part while the rest runs.
-Each part reset is a self-clearing pulse of 64 ``clk_core`` cycles from a
-register in ``vtx_cfg``, and a new write during the pulse restarts it. A
-part reset covers both sides of every FIFO inside it, each side through its
-own reset synchronizer, because a Gray pointer reset on one side only makes
-the other side read stale entries.
+Each part reset is a self-clearing pulse from a register in ``vtx_cfg``. A
+part reset covers both sides of every FIFO inside it, because a Gray pointer
+reset on one side only makes the other side read stale entries. Each side of
+the pixel FIFO has its own reset synchronizer, and the read side of a lane's
+link FIFO is held at its reset state synchronously.
 
 No clock domain is reset alone. The pixel domain is reset only with the
 pixel path, which also resets the pixel FIFO's read side in the core
@@ -336,7 +493,8 @@ a lane reset acts on its link side synchronously, as described below.
        byte phase, running disparity and idle state, the top's link output
        registers
    * - pixel path
-     - capture, packer, both sides of the pixel FIFO
+     - capture, packer, both sides of the pixel FIFO (the read side leaves
+       reset two ``clk_core`` cycles after the pulse)
      - the writer, which frees a partly written bank and waits for the next
        line start
    * - lane n
@@ -347,9 +505,13 @@ a lane reset acts on its link side synchronously, as described below.
 
 A lane reset reaches the link side through a ``vtx_sync``. The gearbox then
 finishes its four-byte unit, sends EOFa if it was inside a frame, and sends
-idles until the reset ends. The link output therefore stays a legal byte
-stream and changes only on ``clk_link``. A ``RESTART`` pulses the same lane
-reset, and the link is quiet after it.
+IDLE sets until the reset ends, even while ``link_lr`` is high (as it is
+during a datapath reset). The link output therefore stays a legal byte
+stream and changes only on ``clk_link``. The FIFO's write side is reset at
+once, about two link cycles before the gearbox sees the reset, so the last
+four-byte unit before the EOFa can carry zero bytes. The frame is aborted
+anyway. A ``RESTART`` pulses the same lane reset, and the link is quiet
+after it.
 
 Timing budgets
 ==============
