@@ -10,6 +10,7 @@ LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) $(wildcard constraints/vtx_la
 CHIP_FLOW   := $(sort $(wildcard flow/vtx_chip/*)) $(wildcard constraints/vtx_chip_*.sdc)
 LANE_STAMPS := build/vtx_lane/stamps
 CHIP_STAMPS := build/vtx_chip/stamps
+LANE_VIEWS  := $(addprefix build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/,vtx_lane.lef vtx_lane_slow.lib vtx_lane_fast.lib vtx_lane_typ.lib)
 
 .PHONY: help
 help:
@@ -53,9 +54,9 @@ lane-abstract: lane-finish
 
 .PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-finish
 chip-synth:
-	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_FLOW)
+	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_FLOW) $(LANE_VIEWS)
 chip-floorplan: chip-synth
-	$(STAGE) vtx_chip floorplan "do-floorplan" $(CHIP_STAMPS)/synth $(CHIP_FLOW)
+	$(STAGE) vtx_chip floorplan "do-floorplan" $(CHIP_STAMPS)/synth $(CHIP_FLOW) $(LANE_VIEWS)
 chip-place: chip-floorplan
 	$(STAGE) vtx_chip place "do-place" $(CHIP_STAMPS)/floorplan
 chip-cts: chip-place
@@ -64,3 +65,45 @@ chip-route: chip-cts
 	$(STAGE) vtx_chip route "do-route" $(CHIP_STAMPS)/cts
 chip-finish: chip-route
 	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/route
+
+# Views of the placed lane let the top synthesize before the lane is routed.
+.PHONY: lane-abstract-placed
+lane-abstract-placed: lane-place
+	$(STAGE) vtx_lane placed_fast "do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=3_place" $(LANE_STAMPS)/place
+	$(STAGE) vtx_lane placed_typ "do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=3_place" $(LANE_STAMPS)/placed_fast
+	$(STAGE) vtx_lane placed_slow "do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=3_place" $(LANE_STAMPS)/placed_typ
+
+# CI
+
+LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
+CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
+CI_STEPS := ci-chip-function ci-lane-function ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0
+	for step in $(CI_STEPS); do
+	  echo "== $$step"
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
+ci-chip-function:
+	signoff run signoff/vtx_chip.toml --only lock,design,bench --out build/ci/chip_function
+
+ci-lane-function:
+	signoff run signoff/vtx_lane.toml --only lock,design,bench --out build/ci/lane_function
+
+ci-lane-flow: lane-place
+
+ci-lane-checks: lane-place
+	DATABASE=$(LANE_RESULTS)/3_3_place_gp.odb openroad -exit -no_init flow/check_flow.tcl
+	LEVEL=vtx_lane DATABASE=$(LANE_RESULTS)/3_place.odb openroad -exit -no_init flow/check_floorplan.tcl
+
+ci-lane-early: lane-place
+	signoff run signoff/vtx_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/ci/lane_early
+
+ci-chip-early: lane-abstract-placed
+	$(MAKE) --no-print-directory chip-synth
+	signoff run signoff/vtx_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/ci/chip_early

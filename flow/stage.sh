@@ -13,6 +13,10 @@ work=$root/build/$level
 stamp=$work/stamps/$stage
 mkdir -p "$work/stamps"
 
+for file in "$@"; do
+  [ -f "$file" ] || { echo "$level $stage: missing input $file"; exit 1; }
+done
+
 # Content, not dates, decides: a fresh checkout keeps its built stages.
 hash=$(for file in "$@"; do printf '%s\n' "$file"; cat "$file"; done | sha256sum | cut -c1-64)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
