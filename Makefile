@@ -107,3 +107,11 @@ ci-lane-early: lane-place
 ci-chip-early: lane-abstract-placed
 	$(MAKE) --no-print-directory chip-synth
 	signoff run signoff/vtx_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/ci/chip_early
+
+# SIGN-OFF
+
+.PHONY: signoff
+signoff: lane-abstract
+	$(MAKE) --no-print-directory chip-finish
+	signoff run signoff/vtx_lane.toml
+	signoff run signoff/vtx_chip.toml

@@ -1,0 +1,92 @@
+# Lingen-VTX
+
+Lingen-VTX is a four-link ARINC 818 video transmitter in IHP SG13G2. It
+takes one 1024x768 stream at 60 Hz on a 24-bit pixel bus at 65 MHz, stores
+each line in one of eight 512x64 SRAM banks, and sends every line as two
+Fibre Channel frames with a CRC-32 over one of four bonded links to
+external 8b/10b serializers. A scheduler stripes lines over the links that
+are up, keeps a credit window of four frames per link, and reissues the
+lines of a link that stops returning credit. The core runs at 115 MHz; the
+link side runs on the 100 MHz board reference.
+
+The chip has two levels: the lane partition `vtx_lane` (framer, CRC-32,
+link FIFO, gearbox), hardened once and placed four times, and the top
+`vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
+the logic.
+
+![Routed lane, run lane_r1](runs/lane_r1_layout.png)
+
+## Targets and results
+
+Figures come from the runs named in the last column (records in `runs/`)
+and from commit 871aac4 and later. Nothing is signed off yet.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | lane: setup +0.57 ns, hold +0.044 ns (fast) | lane_r1 |
+| Clock `clk_link` | 100 MHz | lane: met in func at every corner | lane_r1 |
+| Clock `clk_pix` | 65 MHz | not measured yet | |
+| Scan shift | 25 MHz, every domain from the core clock pad | lane: shift setup failed by 8.98 ns on the part reset input, constraint fixed, not rerun | lane_r1 |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passed on the lane | lane_r1 |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | not measured yet | |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | not measured yet | |
+| Core clock insertion | at most 3.5 ns from the pad | lane's own tree 1.07 ns (share 1.0 ns); flat not measured yet | lane_r1 |
+| Core clock skew | at most 0.6 ns | lane: 0.24 ns | lane_r1 |
+| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
+| Size | about 32,000 cells | lane 4,465 logic cells at link FIFO depth 8; chip not measured yet | lane_r1 |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die set by the pad ring (derived in the specification) | |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | lane: held by the floorplan check and sign-off `routing` | lane_r1 |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | not measured yet | |
+| Electromigration | DC current density within the technology LEF | not measured yet | |
+| DRC and LVS | clean | lane: clean | lane_r1 |
+
+## Status
+
+Closed:
+- Specification, interface and design review table (`doc/`), reference
+  model (`model/vtx_model.py`) and the Murphi models of the link
+  scheduler (`model/murphi`, run by `make model`).
+- RTL of every unit, whole-chip lint clean.
+- The lane from RTL to GDS with its abstract views; sign-off of the lane
+  passes every group it ran except shift-mode slack (since fixed in the
+  constraints) and power and IR, which need the bench.
+
+Open:
+- Testbench: runs listed as misses in `tb/pending` until they pass.
+- The top through placement with the real scheduler, and top-level scan.
+- Clock trees at the top, routing, GDS of the chip, full sign-off at both
+  levels, the flat timing, IR, current density, scan flush and four-state
+  scripts, coverage and mutants.
+- The late change (ECO) is not started.
+
+## Using the repository
+
+Tools it needs, all on the build machine: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its IHP SG13G2 platform,
+OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3. `make
+model` also needs the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: function checks of both levels, the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top |
+| `make model` | runs the two Murphi models (outside CI) |
+| `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
+| `make signoff` | both levels to GDS, then the sign-off command on each |
+
+A stage reruns when the content of its inputs changes, not their dates.
+`build/` may be a link to a cache folder; CI starts with it empty.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the chip testbench |
+| `model/` | reference model and Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configuration and Tcl hooks of each level, stage runner, flow and floorplan checks |
+| `signoff/` | sign-off configuration and locked limits of each level |
+| `doc/` | specification, interface, design review |
+| `runs/` | table of runs and records |
+| `tests/` | cases the project writes itself, and the bad inputs of the flow checks |
