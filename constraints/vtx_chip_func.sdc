@@ -64,14 +64,18 @@ set_false_path -hold -to [get_ports irq]
 # The lanes synchronize their chip reset and credit inputs themselves, so those pins end the bound.
 set_max_delay -ignore_clock_latency 8.695 -to [get_pins {*u_lane*/rst_n *u_lane*/credit_in}]
 
-# LANE SCAN INPUTS
+# SCAN INPUTS
 # The lanes' timing views keep the checks of their scan inputs, although the scan flops behind
-# them load only while scan_en is high, so in func those checks are switched off.
-set lanes [get_cells *u_lane*]
+# them load only while scan_en is high, so in func those checks are switched off. The lanes are
+# found by cell, because the flow names tie cells after the lane pins that they drive.
+set lanes [get_cells -filter "ref_name == vtx_lane" *]
 set_disable_timing -from clk_core -to {scan_in[0]} $lanes
 set_disable_timing -from clk_core -to {scan_in[1]} $lanes
 set_disable_timing -from clk_core -to {scan_in[2]} $lanes
 set_disable_timing -from clk_link -to {scan_in[3]} $lanes
+# The top's own scan flops load SCD only while scan_en is high too. Their chains start at the
+# pixel pins, which would otherwise be timed into clk_core and clk_link registers.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 
 # CROSSINGS
 # Between clk_pix and clk_core run only the pixel FIFO (Gray pointers into two-flop synchronizers,

@@ -105,6 +105,7 @@ module vtx_core (
   logic [3:0][7:0]  lane_link_data;
   logic [3:0]       lane_link_k;
   logic [26:0]      chain_out;
+  logic [2:0]       lane_link_chain;   // clk_link chain from lane n to lane n+1
 
   // CLOCK AND RESET CONTROL
   vtx_clock_ctl u_clock_ctl (
@@ -415,7 +416,9 @@ module vtx_core (
   );
 
   // LANES
-  // Lane n shifts chip chains 4n to 4n+3, whose scan inputs are pix_rgb[4n+3:4n].
+  // Lane n shifts chip chains 4n to 4n+2 from pix_rgb[4n+2:4n]. The lanes' short
+  // clk_link chains run in series as chip chain 3, which frees chains 7, 11 and
+  // 15 for the top's own flops.
   vtx_lane u_lane0 (
     .clk_core      (core_clock),
     .clk_link      (link_clock),
@@ -424,7 +427,7 @@ module vtx_core (
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (pix_rgb[3:0]),
-    .scan_out      (chain_out[3:0]),
+    .scan_out      ({lane_link_chain[0], chain_out[2:0]}),
     .desc_valid    (desc_valid[0]),
     .desc_bank     (desc_bank),
     .desc_base     (desc_base),
@@ -455,8 +458,8 @@ module vtx_core (
     .rst_part_n    (lane_rst_part_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (pix_rgb[7:4]),
-    .scan_out      (chain_out[7:4]),
+    .scan_in       ({lane_link_chain[0], pix_rgb[6:4]}),
+    .scan_out      ({lane_link_chain[1], chain_out[6:4]}),
     .desc_valid    (desc_valid[1]),
     .desc_bank     (desc_bank),
     .desc_base     (desc_base),
@@ -487,8 +490,8 @@ module vtx_core (
     .rst_part_n    (lane_rst_part_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (pix_rgb[11:8]),
-    .scan_out      (chain_out[11:8]),
+    .scan_in       ({lane_link_chain[1], pix_rgb[10:8]}),
+    .scan_out      ({lane_link_chain[2], chain_out[10:8]}),
     .desc_valid    (desc_valid[2]),
     .desc_bank     (desc_bank),
     .desc_base     (desc_base),
@@ -519,8 +522,8 @@ module vtx_core (
     .rst_part_n    (lane_rst_part_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (pix_rgb[15:12]),
-    .scan_out      (chain_out[15:12]),
+    .scan_in       ({lane_link_chain[2], pix_rgb[14:12]}),
+    .scan_out      ({chain_out[3], chain_out[14:12]}),
     .desc_valid    (desc_valid[3]),
     .desc_bank     (desc_bank),
     .desc_base     (desc_base),
@@ -545,7 +548,10 @@ module vtx_core (
   );
 
   // LINK OUTPUT
-  // Top chains 16 to 26 end in taps that the stitcher reconnects.
+  // The top's chains end in taps that the stitcher reconnects.
+  vtx_scan_tap u_scan_tap7 (.so (chain_out[7]));
+  vtx_scan_tap u_scan_tap11 (.so (chain_out[11]));
+  vtx_scan_tap u_scan_tap15 (.so (chain_out[15]));
   vtx_scan_tap u_scan_tap16 (.so (chain_out[16]));
   vtx_scan_tap u_scan_tap17 (.so (chain_out[17]));
   vtx_scan_tap u_scan_tap18 (.so (chain_out[18]));

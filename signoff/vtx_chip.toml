@@ -96,7 +96,7 @@ reason = "the pixel and datapath part resets are clk_core pulses of 64 cycles th
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis, and the chains show only in test mode"
+reason = "scan flops replace the flops after floorplan and the top's chains are stitched after placement, from the pixel pins to the scan taps ahead of the link_data test multiplexers, so they reach the pads only in test mode"
 
 # PIN LIMITS
 

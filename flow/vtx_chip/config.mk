@@ -33,9 +33,10 @@ $(SRAM_LIBS)/%.lib: $(SRAM_VIEWS)/lib/%.lib
 $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib: $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib \
                                         $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
 
-# TIMING CORNERS
-export CORNERS  = slow fast
-export CHIP_SDC = $(PROJECT)/constraints/vtx_chip_func.sdc
+# TIMING
+export CORNERS = slow fast
+export CHIP_FUNC_SDC = $(PROJECT)/constraints/vtx_chip_func.sdc
+export CHIP_SDC = $(PROJECT)/constraints/vtx_chip_flow.sdc
 export SDC_FILE = $(CHIP_SDC)
 
 # SYNTHESIS
@@ -52,8 +53,12 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # FLOORPLAN
 export DIE_AREA      = 0 0 3200 3200
 export CORE_AREA     = 360 360 2840 2840
+export PRE_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_taps.tcl
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
+# The macros are placed by script, and this is the keep-out with which it cuts the rows.
+export MACRO_PLACE_HALO = 4 4
 export PDN_TCL       = $(CHIP_FLOW)/pdn.tcl
 export MAKE_TRACKS   = $(CHIP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CHIP_FLOW)/fastroute.tcl
@@ -64,3 +69,23 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 # Repair buffers that land over an SRAM column may be a whole SRAM height from the nearest row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 500}
+# The pads are placed with the ring, so the flow skips the placement ahead of pin placement, and
+# chains are stitched after the main global placement instead.
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(CHIP_FLOW)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
+export SCAN_MAX_LENGTH = 400
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHIP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

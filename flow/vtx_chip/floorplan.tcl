@@ -103,5 +103,6 @@ set channel_x0 [expr {$cluster_x0 + $lane_width}]
 create_blockage -region [list $channel_x0 $cluster_y0 [expr {$channel_x0 + $lane_channel}] $cluster_y1] -soft
 
 # ROWS
-# Rows stop one row height short of every macro, so that cells leave room at the SRAM pins.
-cut_rows -halo_width_x 4.0 -halo_width_y 4.0
+# Rows stop about one row height short of every macro, so that cells leave room at the SRAM pins.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

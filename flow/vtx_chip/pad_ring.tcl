@@ -13,10 +13,12 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site I
 
 # PAD ORDER
 # North and south run west to east, east and west run south to north, as the rows do.
-# Each name is an instance u_pad_NAME, and a dash leaves an empty slot.
+# Each name is an instance u_pad_NAME, and a dash leaves an empty slot. The pads after a bar are
+# set flush with the end of the row, which keeps the south link pads in the east half although
+# the supply gaps of the west half shift its slots.
 set pad_order [dict create]
 dict set pad_order IO_SOUTH {
-  clk_core - - vdd_s0 vss_s0 - - - - - - vdd_s1 vss_s1 - -
+  clk_core - - vdd_s0 vss_s0 - - - - - - vdd_s1 vss_s1 - - |
   link_data_0 link_data_1 link_data_2 link_data_3 link_data_4 link_data_5 link_data_6 link_data_7
   link_k_0 link_credit_0 link_data_8 link_data_9 link_data_10 link_data_11 link_data_12 link_data_13
 }
@@ -57,19 +59,36 @@ proc is_supply_pad {name} {
 dict for {row names} $pad_order {
   set position $side_start
   set previous corner
+  set places {}
+  set flush_from end
   foreach name [concat $names corner] {
+    if {$name eq "|"} {
+      set flush_from [llength $places]
+      continue
+    }
     if {$previous ne "-" && $name ne "-" && ([is_supply_pad $previous] || [is_supply_pad $name])} {
       set position [expr {$position + $supply_gap}]
     }
     set previous $name
     if {$name eq "corner"} break
-    if {$name ne "-"} {
-      place_pad -row $row -location $position u_pad_$name
-    }
+    lappend places [list $name $position]
     set position [expr {$position + $slot_width}]
   }
   if {$position > $side_end} {
     error "$row needs [expr {$position - $side_start}] um, more than its [expr {$side_end - $side_start}] um"
+  }
+  if {$flush_from ne "end"} {
+    set shift [expr {$side_end - $position}]
+    for {set index $flush_from} {$index < [llength $places]} {incr index} {
+      lassign [lindex $places $index] name at
+      lset places $index [list $name [expr {$at + $shift}]]
+    }
+  }
+  foreach place $places {
+    lassign $place name at
+    if {$name ne "-"} {
+      place_pad -row $row -location $at u_pad_$name
+    }
   }
 }
 
