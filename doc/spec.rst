@@ -571,16 +571,23 @@ and chains are stitched by location after global placement. A chain never
 mixes clock domains and holds at most 400 flops, so one pattern shifts in
 16 us at 25 MHz. There are 27 chains, which allows up to 10,800 flops.
 
-==========  ==================  ==================  ========================
-Chain       Flops of            Scan input          Scan output
-==========  ==================  ==================  ========================
-0 to 15     lane i/4, chain     ``pix_rgb[i]``      ``link_data[i]``
-            i mod 4
-16 to 23    top                 ``pix_rgb[i]``      ``link_data[i]``
-24          top                 ``pix_de``          ``link_data[24]``
-25          top                 ``pix_hsync``       ``link_data[25]``
-26          top                 ``pix_vsync``       ``link_data[26]``
-==========  ==================  ==================  ========================
+===============  =========================  ==================  ========================
+Chain            Flops of                   Scan input          Scan output
+===============  =========================  ==================  ========================
+4n to 4n+2       lane n, its ``clk_core``   ``pix_rgb[i]``      ``link_data[i]``
+                 chains 0 to 2
+3                lanes 0 to 3 in series,    ``pix_rgb[3]``      ``link_data[3]``
+                 their ``clk_link`` chains
+7, 11, 15        top                        ``pix_rgb[i]``      ``link_data[i]``
+16 to 23         top                        ``pix_rgb[i]``      ``link_data[i]``
+24               top                        ``pix_de``          ``link_data[24]``
+25               top                        ``pix_hsync``       ``link_data[25]``
+26               top                        ``pix_vsync``       ``link_data[26]``
+===============  =========================  ==================  ========================
+
+The lanes' ``clk_link`` chains hold 45 flops each, so the four run in series
+as one chain of 180 flops. That leaves 14 chains for the top's 2,456
+``clk_core``, 1,208 ``clk_pix`` and 38 ``clk_link`` flops, which need 12.
 
 The lane declares its four chains in RTL, ties ``scan_out`` to zero, and
 the flow stitches them inside the partition. ``link_data[31:27]`` and
