@@ -30,3 +30,14 @@ the runs that decided something are beside this table.
      - 0
      - 115,766
      - lane_r1.rst
+   * - chip_r1
+     - vtx_chip
+     - this record's commit
+     - detailed placement, scan stitched
+     - +0.82 core, +0.54 pix, +6.85 link
+     - 0 (ideal-clock link outputs aside)
+     - not run
+     - not run
+     - not run
+     - 2,434,758 with macros
+     - chip_r1.rst
