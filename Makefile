@@ -17,8 +17,8 @@ help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make model         Murphi models of the link scheduler"
 	@echo "make bench         testbench runs on the RTL through signoff"
-	@echo "make lane-STAGE    vtx_lane: synth floorplan place cts route finish abstract"
-	@echo "make chip-STAGE    vtx_chip: synth floorplan place cts route finish"
+	@echo "make lane-STAGE    vtx_lane: synth floorplan place cts grt route finish abstract"
+	@echo "make chip-STAGE    vtx_chip: synth floorplan place cts grt route finish"
 	@echo "make signoff       every level from a clean checkout to GDS, then sign-off"
 
 # MODELS
@@ -29,7 +29,7 @@ model:
 
 # LANE STAGES
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-finish lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-finish lane-abstract
 lane-synth:
 	$(STAGE) vtx_lane synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(LANE_FLOW)
 lane-floorplan: lane-synth
@@ -38,8 +38,10 @@ lane-place: lane-floorplan
 	$(STAGE) vtx_lane place "do-place" $(LANE_STAMPS)/floorplan
 lane-cts: lane-place
 	$(STAGE) vtx_lane cts "do-cts" $(LANE_STAMPS)/place
-lane-route: lane-cts
-	$(STAGE) vtx_lane route "do-route" $(LANE_STAMPS)/cts
+lane-grt: lane-cts
+	$(STAGE) vtx_lane grt "do-5_1_grt" $(LANE_STAMPS)/cts
+lane-route: lane-grt
+	$(STAGE) vtx_lane route "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(LANE_STAMPS)/grt
 lane-finish: lane-route
 	$(STAGE) vtx_lane finish "do-finish do-gds" $(LANE_STAMPS)/route
 
@@ -52,7 +54,7 @@ lane-abstract: lane-finish
 
 # CHIP STAGES
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-finish
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-finish
 chip-synth:
 	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_FLOW) $(LANE_VIEWS)
 chip-floorplan: chip-synth
@@ -61,8 +63,10 @@ chip-place: chip-floorplan
 	$(STAGE) vtx_chip place "do-place" $(CHIP_STAMPS)/floorplan
 chip-cts: chip-place
 	$(STAGE) vtx_chip cts "do-cts" $(CHIP_STAMPS)/place
-chip-route: chip-cts
-	$(STAGE) vtx_chip route "do-route" $(CHIP_STAMPS)/cts
+chip-grt: chip-cts
+	$(STAGE) vtx_chip grt "do-5_1_grt" $(CHIP_STAMPS)/cts
+chip-route: chip-grt
+	$(STAGE) vtx_chip route "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/grt
 chip-finish: chip-route
 	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/route
 

@@ -6,6 +6,28 @@ synth = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/1_2_yosys.v"
 odb = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.odb"
 gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.gds"
 
+# CORNERS
+# The lane is tested inside the chip, whose pads need the kit's I/O Liberty.
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The line store banks around the lane in the chip's bench
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # MODES
 
 [[mode]]
