@@ -41,3 +41,14 @@ the runs that decided something are beside this table.
      - not run
      - 2,434,758 with macros
      - chip_r1.rst
+   * - chip_r2
+     - vtx_chip
+     - this record's commit
+     - global route (stock clock tree)
+     - +0.31 core func; -2.42 flow report (recovery)
+     - -77.63 flow report
+     - 36 endpoints (flow report)
+     - 0 (1 before the clearance change)
+     - not run
+     - 
+     - chip_r2.rst

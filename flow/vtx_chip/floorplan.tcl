@@ -39,7 +39,7 @@ set pair_gap 40.0           ;# between the pin-less edges of two pairs
 set spine 100.0             ;# between the columns: clock branches and crossbar buses
 set lane_channel 120.0      ;# between the lane columns, for the buses of the east lanes
 set lane_gap 60.0           ;# between the lane rows
-set cluster_clearance 60.0  ;# between the lane cluster and the centre column
+set cluster_clearance 120.0 ;# between the lane cluster and the centre column: the buses to the lanes turn east here
 
 # LANE CLUSTER
 # Lanes n = 0..3 take the south-west, south-east, north-east and north-west places of a 2x2

@@ -102,5 +102,4 @@ connect_by_abutment
 
 # BOND PADS
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
-place_io_terminals u_pad_*/pad
 remove_io_rows
