@@ -14,32 +14,33 @@ link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
 the logic.
 
-![Routed lane, run lane_r1](runs/lane_r1_layout.png)
+![Placed chip, run chip_r1](runs/chip_r1_placed.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`)
-and from commit 871aac4 and later. Nothing is signed off yet.
+Figures come from the runs named in the last column (records in `runs/`,
+made from the commits that the runs table gives). Nothing is signed off
+yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | lane: setup +0.57 ns, hold +0.044 ns (fast) | lane_r1 |
-| Clock `clk_link` | 100 MHz | lane: met in func at every corner | lane_r1 |
-| Clock `clk_pix` | 65 MHz | not measured yet | |
-| Scan shift | 25 MHz, every domain from the core clock pad | lane: shift setup failed by 8.98 ns on the part reset input, constraint fixed, not rerun | lane_r1 |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passed on the lane | lane_r1 |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | not measured yet | |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | not measured yet | |
-| Core clock insertion | at most 3.5 ns from the pad | lane's own tree 1.07 ns (share 1.0 ns); flat not measured yet | lane_r1 |
-| Core clock skew | at most 0.6 ns | lane: 0.24 ns | lane_r1 |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | lane: setup +0.57 ns, hold +0.044 ns (fast), signed-off extraction; chip at global route: +0.31 ns (func), recovery -2.42 ns | lane_r1, chip_r2 |
+| Clock `clk_link` | 100 MHz | lane: met in func at every corner; chip at global route +7.24 ns | lane_r1, chip_r2 |
+| Clock `clk_pix` | 65 MHz | chip at global route +1.35 ns | chip_r2 |
+| Scan shift | 25 MHz, every domain from the core clock pad | lane: shift setup failed by 8.98 ns on the part reset input, constraint fixed, not rerun; chip: not measured yet | lane_r1 |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passed on the lane and in the chip's early run | lane_r1, chip_r1 |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | chip at global route: +1.35 ns setup, +0.45 ns hold (estimate, no extraction) | chip_r2 |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | chip at global route: +1.81 ns setup, +2.49 ns hold at the slow corner (estimate) | chip_r2 |
+| Core clock insertion | at most 3.5 ns from the pad | chip, stock tree: 3.80 ns (missed); lane's own tree 1.07 ns against its 1.0 ns share | chip_r2, lane_r1 |
+| Core clock skew | at most 0.6 ns | chip, stock tree: 1.82 ns (missed); lane: 0.24 ns | chip_r2, lane_r1 |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
-| Size | about 32,000 cells | lane 4,465 logic cells at link FIFO depth 8; chip not measured yet | lane_r1 |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die set by the pad ring (derived in the specification) | |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | lane: held by the floorplan check and sign-off `routing` | lane_r1 |
+| Size | about 32,000 cells | 32,950 cells at link FIFO depth 8 (top 15,050, lane 4,475) | chip_r1 |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die set by the pad ring (derived in the specification) | chip_r1 |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | held by the floorplan check at both levels and by sign-off `routing` on the lane | lane_r1, chip_r1 |
 | IR drop | at most 3% per rail (2.0% top, 1.0% lane) | not measured yet | |
 | Electromigration | DC current density within the technology LEF | not measured yet | |
-| DRC and LVS | clean | lane: clean | lane_r1 |
+| DRC and LVS | clean | lane: clean; chip: not run yet | lane_r1 |
 
 ## Status
 
@@ -47,17 +48,25 @@ Closed:
 - Specification, interface and design review table (`doc/`), reference
   model (`model/vtx_model.py`) and the Murphi models of the link
   scheduler (`model/murphi`, run by `make model`).
-- RTL of every unit, whole-chip lint clean.
-- The lane from RTL to GDS with its abstract views; sign-off of the lane
-  passes every group it ran except shift-mode slack (since fixed in the
+- RTL of every unit, whole-chip lint clean. `LINK_FIFO_DEPTH` stays at 8,
+  which brings the chip nearest 32,000 cells (chip_r1).
+- The lane from RTL to GDS with its abstract views; its sign-off passed
+  every group it ran except shift-mode slack (since fixed in the
   constraints) and power and IR, which need the bench.
+- The chip through scan stitching, placement, the stock clock tree and
+  global routing with no overflow (chip_r1, chip_r2). Both levels pass the
+  floorplan check and the early sign-off run.
 
 Open:
-- Testbench: runs listed as misses in `tb/pending` until they pass.
-- The top through placement with the real scheduler, and top-level scan.
-- Clock trees at the top, routing, GDS of the chip, full sign-off at both
-  levels, the flat timing, IR, current density, scan flush and four-state
-  scripts, coverage and mutants.
+- Testbench: the runs that fail stand in `tb/pending` as misses.
+- The planned `clk_core` trunk: the stock tree misses the insertion cap
+  and the skew limit (chip_r2), and the reset release of the datapath
+  fails recovery at the flow's estimate.
+- Link output registers and the forwarded clock inverter on one leaf of
+  the `clk_link` tree.
+- Detailed routing and GDS of the chip, full sign-off at both levels,
+  the flat timing, IR sum and current density scripts, coverage and
+  mutants, the DRC of the pad ring in the chip's GDS.
 - The late change (ECO) is not started.
 
 ## Using the repository
