@@ -1,0 +1,1527 @@
+`timescale 1ns/1ps
+
+module vtx_chip_tb;
+
+  import vtx_tb_pkg::*;
+
+  // CLOCKS
+  real core_period = 8.695;
+  real pix_period  = 15.384;
+  real link_period = 10.0;
+
+  logic clk_core = 1'b0;
+  logic clk_pix  = 1'b0;
+  logic clk_link = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.7;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(pix_period / 2.0);
+      clk_pix = ~clk_pix;
+    end
+  end
+
+  initial begin
+    #1.9;
+    forever begin
+      #(link_period / 2.0);
+      clk_link = ~clk_link;
+    end
+  end
+
+  // CHIP
+  logic        rst_n     = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [23:0] pix_rgb;
+  logic        pix_de;
+  logic        pix_hsync;
+  logic        pix_vsync;
+  logic [3:0]  link_credit;
+  logic [31:0] link_data;
+  logic [3:0]  link_k;
+  logic        link_clk_fwd;
+  logic        irq;
+
+  vtx_chip dut (
+    .clk_core     (clk_core),
+    .clk_pix      (clk_pix),
+    .pix_rgb      (pix_rgb),
+    .pix_de       (pix_de),
+    .pix_hsync    (pix_hsync),
+    .pix_vsync    (pix_vsync),
+    .clk_link     (clk_link),
+    .link_credit  (link_credit),
+    .link_data    (link_data),
+    .link_k       (link_k),
+    .link_clk_fwd (link_clk_fwd),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .irq          (irq)
+  );
+
+  vtx_pixel_source source (
+    .clk_pix   (clk_pix),
+    .pix_rgb   (pix_rgb),
+    .pix_de    (pix_de),
+    .pix_hsync (pix_hsync),
+    .pix_vsync (pix_vsync)
+  );
+
+  vtx_link_receiver #(.LINK(0)) rx0 (
+    .link_clk_fwd (link_clk_fwd),
+    .link_data    (link_data[7:0]),
+    .link_k       (link_k[0]),
+    .chip_reset   (!rst_n),
+    .credit       (link_credit[0])
+  );
+
+  vtx_link_receiver #(.LINK(1)) rx1 (
+    .link_clk_fwd (link_clk_fwd),
+    .link_data    (link_data[15:8]),
+    .link_k       (link_k[1]),
+    .chip_reset   (!rst_n),
+    .credit       (link_credit[1])
+  );
+
+  vtx_link_receiver #(.LINK(2)) rx2 (
+    .link_clk_fwd (link_clk_fwd),
+    .link_data    (link_data[23:16]),
+    .link_k       (link_k[2]),
+    .chip_reset   (!rst_n),
+    .credit       (link_credit[2])
+  );
+
+  vtx_link_receiver #(.LINK(3)) rx3 (
+    .link_clk_fwd (link_clk_fwd),
+    .link_data    (link_data[31:24]),
+    .link_k       (link_k[3]),
+    .chip_reset   (!rst_n),
+    .credit       (link_credit[3])
+  );
+
+  // RECEIVER CONTROL
+  function automatic void rx_delay(int link, realtime minimum, realtime maximum);
+    case (link)
+      0:       rx0.set_delay(minimum, maximum);
+      1:       rx1.set_delay(minimum, maximum);
+      2:       rx2.set_delay(minimum, maximum);
+      default: rx3.set_delay(minimum, maximum);
+    endcase
+  endfunction
+
+  function automatic void rx_hold(int link);
+    case (link)
+      0:       rx0.hold();
+      1:       rx1.hold();
+      2:       rx2.hold();
+      default: rx3.hold();
+    endcase
+  endfunction
+
+  function automatic void rx_release(int link);
+    case (link)
+      0:       rx0.release_credits();
+      1:       rx1.release_credits();
+      2:       rx2.release_credits();
+      default: rx3.release_credits();
+    endcase
+  endfunction
+
+  function automatic void rx_release_late(int link, realtime earliest, realtime latest);
+    case (link)
+      0:       rx0.release_late(earliest, latest);
+      1:       rx1.release_late(earliest, latest);
+      2:       rx2.release_late(earliest, latest);
+      default: rx3.release_late(earliest, latest);
+    endcase
+  endfunction
+
+  function automatic void rx_keep_over_lr(int link, bit keep);
+    case (link)
+      0:       rx0.keep_over_lr = keep;
+      1:       rx1.keep_over_lr = keep;
+      2:       rx2.keep_over_lr = keep;
+      default: rx3.keep_over_lr = keep;
+    endcase
+  endfunction
+
+  function automatic void rx_extra_credit(int link);
+    case (link)
+      0:       rx0.extra_credit();
+      1:       rx1.extra_credit();
+      2:       rx2.extra_credit();
+      default: rx3.extra_credit();
+    endcase
+  endfunction
+
+  function automatic int rx_owed(int link);
+    case (link)
+      0:       return rx0.owed();
+      1:       return rx1.owed();
+      2:       return rx2.owed();
+      default: return rx3.owed();
+    endcase
+  endfunction
+
+  // RUN CONTROL
+  string      test_name         = "";
+  bit         finished          = 1'b0;
+  realtime    watchdog_ns       = 3000000.0;
+  bit         irq_must_stay_low = 1'b0;
+  bit         irq_fault_seen    = 1'b0;
+  logic [7:0] irq_mask_model    = 8'd0;
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    settle_all();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      $display("link %0d: %0d good frames, %0d SOF, %0d aborted, %0d LR runs", link, frames_seen[link],
+               rx_sof_count[link], rx_abort_count[link], rx_lr_count[link]);
+    end
+    $display("run %s ended at %0.1f us", test_name, $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s, first: %s", errors, test_name, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s did not finish within %0.1f us", test_name, watchdog_ns / 1000.0));
+        finish_run();
+      end
+      if (errors >= MAX_ERRORS) begin
+        finish_run();
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n && irq_must_stay_low && irq !== 1'b0 && !irq_fault_seen) begin
+      irq_fault_seen = 1'b1;
+      fail("irq asserted with no masked flag set");
+    end
+  end
+
+  // WAITING
+  int up_mark[LINK_COUNT] = '{default: 0};
+
+  function automatic void mark_links();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      up_mark[link] = rx_up_count[link];
+    end
+  endfunction
+
+  // Waits for each link in the mask to leave the LR that follows a reset or restart.
+  task automatic wait_up(logic [3:0] mask, realtime limit, string why);
+    realtime start;
+    bit      all_up;
+    start = $realtime;
+    forever begin
+      all_up = 1'b1;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (mask[link] && rx_up_count[link] <= up_mark[link]) begin
+          all_up = 1'b0;
+        end
+      end
+      if (all_up) begin
+        return;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("links %b not up %0.1f us after %s", mask, limit / 1000.0, why));
+        return;
+      end
+      #200.0;
+    end
+  endtask
+
+  function automatic bit pending(line_entry entry);
+    if (entry.anc) begin
+      return entry.anc_mandatory && entry.copies[0] == 0;
+    end
+    return !entry.optional && !entry.droppable && entry.copies[1] == 0;
+  endfunction
+
+  function automatic int undelivered();
+    int count;
+    count = 0;
+    foreach (by_key[key]) begin
+      count += pending(by_key[key]);
+    end
+    return count;
+  endfunction
+
+  function automatic string undelivered_names();
+    string names;
+    names = "";
+    foreach (by_key[key]) begin
+      if (pending(by_key[key]) && names.len() < 60) begin
+        names = {names, $sformatf(" %s(%0d, %0d)", by_key[key].anc ? "ancillary" : "line", by_key[key].container,
+                                  by_key[key].line)};
+      end
+    end
+    return names;
+  endfunction
+
+  task automatic wait_backlog(int most, realtime limit);
+    realtime start;
+    start = $realtime;
+    while (undelivered() > most) begin
+      if ($realtime - start > limit) begin
+        fail($sformatf("%0d lines still undelivered after %0.1f us:%s", undelivered(), limit / 1000.0,
+                       undelivered_names()));
+        return;
+      end
+      #250.0;
+    end
+  endtask
+
+  task automatic drain(realtime limit);
+    wait_backlog(0, limit);
+  endtask
+
+  // CONFIGURATION PACKETS
+  localparam logic [7:0] REG_TIMEOUT   = 8'h00;
+  localparam logic [7:0] REG_USER      = 8'h01;
+  localparam logic [7:0] REG_IRQ_MASK  = 8'h02;
+  localparam logic [7:0] REG_IRQ_CLEAR = 8'h03;
+  localparam logic [7:0] REG_RESET     = 8'h04;
+  localparam logic [7:0] REG_RESTART   = 8'h05;
+
+  typedef enum {GOOD, BAD_CODE, BAD_RESERVED, BAD_COUNT_LOW, BAD_COUNT_HIGH, BAD_CHECK, TRUNCATED, TOO_LONG} packet_kind_t;
+
+  function automatic logic [23:0] write_word(logic [7:0] address, logic [15:0] data);
+    return {address, data};
+  endfunction
+
+  function automatic void build_packet(ref logic [23:0] words[$], input logic [23:0] writes[$], input packet_kind_t kind);
+    logic [23:0] header;
+    logic [23:0] check;
+    header = {8'hC3, 12'd0, 4'(writes.size())};
+    case (kind)
+      BAD_CODE:      header[23:16] = 8'hC2;
+      BAD_RESERVED:  header[9] = 1'b1;
+      BAD_COUNT_LOW: header[3:0] = 4'd0;
+      default:       ;
+    endcase
+    words.delete();
+    words.push_back(header);
+    foreach (writes[i]) begin
+      words.push_back(writes[i]);
+    end
+    check = 24'd0;
+    foreach (words[i]) begin
+      check ^= words[i];
+    end
+    check = ~check;
+    if (kind == BAD_CHECK) begin
+      check[5] = ~check[5];
+    end
+    words.push_back(check);
+    if (kind == TRUNCATED) begin
+      void'(words.pop_back());
+    end
+    if (kind == TOO_LONG) begin
+      words.push_back(24'h000001);
+    end
+  endfunction
+
+  // The register model follows a packet once it has been sent.
+  function automatic void apply_packet(logic [23:0] writes[$], packet_kind_t kind);
+    if (kind != GOOD) begin
+      model_bad_config++;
+      model_flags[3] = 1'b1;
+      return;
+    end
+    model_good_config++;
+    foreach (writes[i]) begin
+      case (writes[i][23:16])
+        REG_TIMEOUT:   set_timeout(int'(writes[i][15:0]));
+        REG_USER:      set_user(int'(writes[i][7:0]));
+        REG_IRQ_MASK:  irq_mask_model = writes[i][7:0];
+        REG_IRQ_CLEAR: model_flags &= ~writes[i][7:0];
+        default:       ;
+      endcase
+    end
+  endfunction
+
+  task automatic send_packet(logic [23:0] writes[$], packet_kind_t kind = GOOD, bit in_blanking = 1'b0);
+    logic [23:0] words[$];
+    build_packet(words, writes, kind);
+    if (!in_blanking) begin
+      source.vsync(1'b1);
+      source.blank(2);
+    end
+    source.config_run(words);
+    apply_packet(writes, kind);
+    source.blank(2);
+    if (!in_blanking) begin
+      source.vsync(1'b0);
+    end
+  endtask
+
+  task automatic configure(logic [15:0] timeout, logic [7:0] user, logic [7:0] irq_mask = 8'h00);
+    logic [23:0] writes[$];
+    writes = '{write_word(REG_TIMEOUT, timeout), write_word(REG_USER, {8'd0, user}),
+               write_word(REG_IRQ_MASK, {8'd0, irq_mask})};
+    send_packet(writes);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [15:0] data);
+    logic [23:0] writes[$];
+    writes = '{write_word(address, data)};
+    send_packet(writes);
+  endtask
+
+  // RESETS
+  task automatic chip_reset_begin();
+    rst_n = 1'b0;
+    pixel_resets++;
+    lose_all();
+    all_links_down_event();
+    source.restart_numbering();
+    clear_model();
+    model_up_mask  = 4'd0;
+    irq_mask_model = 8'd0;
+    set_user(0);
+    set_timeout(16);
+  endtask
+
+  // Releases rst_n just after a clk_pix edge, so that the pixel domain leaves reset two edges later. The
+  // source drives on falling edges, so a pixel driven after two blank clocks is sampled in the first cycle.
+  task automatic chip_reset_end();
+    @(posedge clk_pix);
+    #2.0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic chip_reset(realtime low_time = 200.0);
+    chip_reset_begin();
+    #(low_time);
+    chip_reset_end();
+  endtask
+
+  // Datapath reset from a packet: every line not yet delivered is lost and the counters restart.
+  function automatic void datapath_reset_model();
+    lose_all();
+    all_links_down_event();
+    source.restart_numbering();
+    clear_model();
+    model_up_mask = 4'd0;
+  endfunction
+
+  // STARTUP
+  // Chip reset, then the first packet in the first blanking, and all links out of their quiet time.
+  task automatic start(logic [15:0] timeout, logic [7:0] user, logic [7:0] irq_mask = 8'h00, logic [3:0] up = 4'hF);
+    mark_links();
+    chip_reset();
+    source.blank(1);
+    configure(timeout, user, irq_mask);
+    wait_up(up, 200000.0, "chip reset");
+    model_up_mask = up;
+  endtask
+
+  // THROUGHPUT
+  task automatic report_rate(int first, int last);
+    real rate;
+    real fps;
+    if (line_done.size() <= last) begin
+      fail($sformatf("only %0d lines delivered, %0d needed for the rate window", line_done.size(), last + 1));
+      return;
+    end
+    rate = real'(last - first) / ((line_done[last] - line_done[first]) * 1.0e-9);
+    fps  = rate / 768.0;
+    $display("two links carried %0d lines in %0.1f us: %0.0f lines per second", last - first,
+             (line_done[last] - line_done[first]) / 1000.0, rate);
+    $display("FIGURE two_link_fps %0.2f", fps);
+    if (fps < 60.0) begin
+      fail($sformatf("two links sustain %0.2f frames per second, below 60", fps));
+    end
+  endtask
+
+  // STATUS ACCOUNTING
+  // Compares the last ancillary frame with the lines since the last reset: every line written
+  // was delivered, and every line that never arrived was counted as dropped.
+  function automatic void check_accounting(int since_seq, int extra_dropped);
+    int delivered;
+    int missing;
+    delivered = 0;
+    missing   = 0;
+    foreach (by_key[key]) begin
+      if (!by_key[key].anc && by_key[key].seq > since_seq && by_key[key].seq < last_anc_seq) begin
+        if (by_key[key].copies[1] > 0) begin
+          delivered++;
+        end else begin
+          missing++;
+        end
+      end
+    end
+    note($sformatf("status shows %0d lines written and %0d dropped; %0d delivered, %0d missing, %0d past line 767",
+                   last_anc_words[0][15:0], last_anc_words[0][31:16], delivered, missing, extra_dropped));
+    if (last_anc_words[0][15:0] != 16'(delivered)) begin
+      fail($sformatf("status counts %0d lines written, %0d were delivered", last_anc_words[0][15:0], delivered));
+    end
+    if (last_anc_words[0][31:16] != 16'(missing + extra_dropped)) begin
+      fail($sformatf("status counts %0d lines dropped, %0d never arrived", last_anc_words[0][31:16],
+                     missing + extra_dropped));
+    end
+  endfunction
+
+  // Ends a run with one more container, whose ancillary frame holds the final counters.
+  task automatic final_snapshot(realtime limit = 200000.0);
+    source.anc_mandatory = 1'b1;
+    source.vsync(1'b1);
+    source.blank(4);
+    source.vsync(1'b0);
+    source.line(64, 4);
+    drain(limit);
+    wait_links_idle(20000.0, limit);
+  endtask
+
+  // SCENARIO HELPERS
+  task automatic expect_irq(bit level, realtime limit, string why);
+    realtime start;
+    start = $realtime;
+    while (irq !== level) begin
+      if ($realtime - start > limit) begin
+        fail($sformatf("irq not %0d within %0.1f us of %s", level, limit / 1000.0, why));
+        return;
+      end
+      #50.0;
+    end
+  endtask
+
+  // Waits until no link has started a frame for the given time, counted from the call at the earliest.
+  task automatic wait_links_idle(realtime quiet, realtime limit);
+    realtime start;
+    realtime latest;
+    start = $realtime;
+    forever begin
+      latest = start;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (rx_last_sof[link] > latest) begin
+          latest = rx_last_sof[link];
+        end
+      end
+      if ($realtime - latest > quiet) begin
+        return;
+      end
+      if ($realtime - start > limit) begin
+        fail("links never fell idle");
+        return;
+      end
+      #500.0;
+    end
+  endtask
+
+  // Waits until every receiver has returned every credit it owes.
+  task automatic wait_credited(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (rx_owed(0) + rx_owed(1) + rx_owed(2) + rx_owed(3) != 0) begin
+      if ($realtime - start > limit) begin
+        fail("receivers still owe credits");
+        return;
+      end
+      #200.0;
+    end
+    #500.0;
+  endtask
+
+  task automatic wait_sof(int link, int count, realtime limit, string why);
+    realtime start;
+    start = $realtime;
+    while (rx_sof_count[link] < count) begin
+      if ($realtime - start > limit) begin
+        fail($sformatf("no frame on link %0d within %0.1f us (%s)", link, limit / 1000.0, why));
+        return;
+      end
+      #100.0;
+    end
+  endtask
+
+  task automatic wait_abort(int link, int count, realtime limit, string why);
+    realtime start;
+    start = $realtime;
+    while (rx_abort_count[link] < count) begin
+      if ($realtime - start > limit) begin
+        fail($sformatf("no EOFa on link %0d within %0.1f us of %s", link, limit / 1000.0, why));
+        return;
+      end
+      #20.0;
+    end
+  endtask
+
+  function automatic void register_anc(int unsigned container, bit optional);
+    line_entry entry;
+    if (by_key.exists(make_key(1'b1, container, 0))) begin
+      return;
+    end
+    entry          = new_entry(1'b1, container, 0, 0, $realtime);
+    entry.optional = optional;
+    fill_anc_expectation(entry);
+    add_key(entry);
+  endfunction
+
+  // Lines of one pixel around the end of a part reset. Those sampled in reset are ignored and the
+  // rest are taken, so the chip numbers them consecutively from the first one it takes.
+  task automatic line_burst(int group, int count, int gap);
+    source.next_group    = group;
+    source.next_index    = 1;
+    source.next_strict   = 1'b1;
+    source.next_optional = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      source.line(1, gap);
+    end
+    source.next_group    = -1;
+    source.next_strict   = 1'b0;
+    source.next_optional = 1'b0;
+  endtask
+
+  // Waits for the chip's numbering of a group of lines, then continues the source from it.
+  task automatic adopt_numbering(int group, realtime limit, string why);
+    realtime start;
+    bit      found;
+    int unsigned container;
+    int unsigned last_line;
+    start = $realtime;
+    found = 1'b0;
+    while (!found && $realtime - start < limit) begin
+      #1000.0;
+      foreach (entries[i]) begin
+        if (entries[i].group == group && entries[i].keyed) begin
+          if (!found || entries[i].line > last_line) begin
+            last_line = entries[i].line;
+          end
+          container = entries[i].container;
+          found     = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no line taken after %s arrived within %0.1f us", why, limit / 1000.0));
+      return;
+    end
+    source.container   = container;
+    source.line_number = last_line + 1;
+    source.taken       = 1'b1;
+    note($sformatf("after %s the chip numbers from container %0d", why, container));
+  endtask
+
+  task automatic frame_start();
+    source.vsync(1'b1);
+    source.blank(3);
+    source.vsync(1'b0);
+  endtask
+
+  task automatic lines(int count, int pixels, int gap = 1, int backlog = 6);
+    for (int i = 0; i < count; i++) begin
+      wait_backlog(backlog, 400000.0);
+      source.line(pixels, gap);
+    end
+  endtask
+
+  // WORKLOAD
+  // Links 0 and 1 carry lines sent back to back, faster than two links can take them.
+  task automatic test_workload();
+    logic [23:0] writes[$];
+    watchdog_ns = 1500000.0;
+    mark_links();
+    chip_reset();
+    source.blank(1);
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_USER, 16'h003C), write_word(REG_RESET, 16'h0030)};
+    send_packet(writes);
+    link_down_event(2);
+    link_down_event(3);
+    wait_up(4'b0011, 200000.0, "chip reset");
+    model_up_mask = 4'b0011;
+
+    source.next_droppable = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      source.line(LINE_PIXELS, 1);
+    end
+    source.next_droppable = 1'b0;
+    report_rate(4, 16);
+
+    final_snapshot();
+    check_accounting(0, 0);
+    if (rx_sof_count[2] != 0 || rx_sof_count[3] != 0) begin
+      fail("links 2 and 3 carried frames while their lanes were reset");
+    end
+  endtask
+
+  // REFERENCE MODEL CROSS-CHECK
+  logic [8:0] reference_bytes[0:25087] = '{default: 9'h100};
+
+  task automatic test_crosscheck();
+    logic [23:0] writes[$];
+    int          file;
+    int          base;
+    bit          reference_ok;
+
+    watchdog_ns = 600000.0;
+    reference_ok = 1'b0;
+    for (int i = 0; i < 25088; i++) begin
+      reference_bytes[i] = 9'h100;
+    end
+    file = $fopen("tests/cases/crosscheck_frames.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/crosscheck_frames.hex is missing, so the frames cannot be compared with the model");
+    end else begin
+      $fclose(file);
+      $readmemh("tests/cases/crosscheck_frames.hex", reference_bytes);
+      reference_ok = 1'b1;
+      for (int i = 0; i < 25088; i++) begin
+        if (reference_bytes[i] > 9'h0FF) begin
+          fail($sformatf("tests/cases/crosscheck_frames.hex holds %0d bytes, 25088 expected", i));
+          reference_ok = 1'b0;
+          break;
+        end
+      end
+    end
+
+    anc_model_valid      = 1'b1;
+    source.anc_mandatory = 1'b1;
+    capture_enable       = 1'b1;
+    mark_links();
+    chip_reset();
+    source.blank(1);
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_USER, 16'h00A5)};
+    send_packet(writes);
+    source.line(LINE_PIXELS, 8);
+    source.line(LINE_PIXELS, 8);
+    wait_up(4'hF, 200000.0, "chip reset");
+    drain(200000.0);
+
+    if (captured_count != 4) begin
+      fail($sformatf("%0d video frames captured, 4 expected", captured_count));
+    end
+    if (!reference_ok) begin
+      return;
+    end
+    for (int copy = 0; copy < captured_count; copy++) begin
+      base = (captured_link[copy] * 4 + int'(captured_line[copy]) * 2 + captured_frame[copy]) * 1568;
+      if (reference_bytes[base] != 9'h0BC || reference_bytes[base + 1] != 9'h0B5 ||
+          reference_bytes[base + 2] != 9'h036 || reference_bytes[base + 3] != 9'h036) begin
+        fail($sformatf("reference frame for link %0d line %0d frame %0d does not start with SOFn3",
+                       captured_link[copy], captured_line[copy], captured_frame[copy]));
+      end
+      for (int i = 0; i < VIDEO_BODY; i++) begin
+        if (reference_bytes[base + 4 + i] != {1'b0, captured_body[copy][i]}) begin
+          fail($sformatf("link %0d line %0d frame %0d differs from the reference model at byte %0d: %02h, model %02h",
+                         captured_link[copy], captured_line[copy], captured_frame[copy], i + 4,
+                         captured_body[copy][i], reference_bytes[base + 4 + i][7:0]));
+          break;
+        end
+      end
+    end
+    note($sformatf("%0d frames compared with the reference model", captured_count));
+  endtask
+
+  // ANCILLARY FRAMES
+  task automatic test_ancillary();
+    logic [23:0] writes[$];
+    int          sizes[5] = '{3, 1, 4, 2, 2};
+    int          pixels[6] = '{1024, 77, 640, 1024, 3, 1023};
+    int          count;
+
+    watchdog_ns = 1200000.0;
+    anc_model_valid      = 1'b1;
+    source.anc_mandatory = 1'b1;
+    start(16'd4, 8'h5A);
+    count = 0;
+    for (int container = 0; container < 5; container++) begin
+      if (container == 2) begin
+        writes = '{write_word(REG_USER, 16'h005B), write_word(REG_TIMEOUT, 16'd5)};
+        source.vsync(1'b1);
+        source.blank(2);
+        send_packet(writes, GOOD, 1'b1);
+        source.vsync(1'b0);
+      end else begin
+        frame_start();
+      end
+      for (int line = 0; line < sizes[container]; line++) begin
+        wait_backlog(4, 400000.0);
+        source.line(pixels[count % 6], 2);
+        count++;
+      end
+    end
+    drain(300000.0);
+
+    // Hold every credit, so the next container finds the snapshot still held.
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_hold(link);
+    end
+    frame_start();
+    source.line(200, 2);
+    #3000.0;
+    frame_start();
+    source.next_anc_forbidden = 1'b1;
+    source.line(200, 2);
+    model_flags[6] = 1'b1;
+    #4000.0;
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_release(link);
+    end
+    drain(200000.0);
+    frame_start();
+    source.line(300, 2);
+    drain(200000.0);
+  endtask
+
+  // CONFIGURATION PACKETS
+  task automatic test_config();
+    logic [23:0] writes[$];
+
+    watchdog_ns = 1200000.0;
+    anc_model_valid      = 1'b1;
+    source.anc_mandatory = 1'b1;
+    start(16'd4, 8'h11, 8'h08);
+    expect_irq(1'b0, 100.0, "start");
+
+    write_register(REG_USER, 16'h0022);
+    lines(1, 400);
+    #2000.0;
+    if (irq !== 1'b0) begin
+      fail("irq set after good packets");
+    end
+
+    writes = '{write_word(REG_USER, 16'h0033)};
+    send_packet(writes, BAD_CODE);
+    expect_irq(1'b1, 3000.0, "a packet with a wrong code");
+    lines(1, 400);
+    write_register(REG_IRQ_CLEAR, 16'h0008);
+    expect_irq(1'b0, 3000.0, "IRQ_CLEAR");
+    lines(1, 400);
+
+    writes = '{};
+    send_packet(writes, BAD_COUNT_LOW);
+    lines(1, 100);
+    writes = '{write_word(REG_USER, 16'h0044), write_word(REG_USER, 16'h0044), write_word(REG_USER, 16'h0044),
+               write_word(REG_USER, 16'h0044), write_word(REG_USER, 16'h0044)};
+    send_packet(writes, BAD_COUNT_HIGH);
+    lines(1, 100);
+    writes = '{write_word(REG_USER, 16'h0045)};
+    send_packet(writes, BAD_CHECK);
+    lines(1, 100);
+    writes = '{write_word(REG_USER, 16'h0046)};
+    send_packet(writes, BAD_RESERVED);
+    lines(1, 100);
+    writes = '{write_word(REG_USER, 16'h0047), write_word(REG_TIMEOUT, 16'd9)};
+    send_packet(writes, TRUNCATED);
+    lines(1, 100);
+    writes = '{write_word(REG_USER, 16'h0048)};
+    send_packet(writes, TOO_LONG);
+    expect_irq(1'b1, 3000.0, "bad packets");
+    lines(1, 100);
+
+    // Four writes: the unassigned address is ignored and the last USER wins.
+    writes = '{write_word(REG_USER, 16'h0044), write_word(8'h7F, 16'h1234), write_word(REG_USER, 16'h0055),
+               write_word(REG_TIMEOUT, 16'd5)};
+    send_packet(writes);
+    lines(2, 500);
+    writes = '{write_word(REG_IRQ_CLEAR, 16'h00FF), write_word(REG_IRQ_MASK, 16'h0000)};
+    send_packet(writes);
+    expect_irq(1'b0, 3000.0, "IRQ_CLEAR of every flag");
+
+    // A good and a bad packet in one blanking.
+    source.vsync(1'b1);
+    source.blank(2);
+    writes = '{write_word(REG_USER, 16'h0066)};
+    send_packet(writes, GOOD, 1'b1);
+    writes = '{write_word(REG_USER, 16'h0067)};
+    send_packet(writes, BAD_CHECK, 1'b1);
+    source.vsync(1'b0);
+    lines(2, 300);
+    #3000.0;
+    if (irq !== 1'b0) begin
+      fail("irq set with IRQ_MASK zero");
+    end
+    writes = '{write_word(REG_IRQ_MASK, 16'h0008)};
+    send_packet(writes);
+    expect_irq(1'b1, 3000.0, "IRQ_MASK over a flag already set");
+    lines(1, 300);
+    drain(300000.0);
+  endtask
+
+  // SHORT AND LONG LINES
+  task automatic test_short_long();
+    int pixels[14] = '{1024, 9, 1024, 1, 100, 512, 513, 1021, 1022, 1023, 1025, 1100, 1500, 1024};
+    int gaps[14]   = '{3, 1, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
+    int          dropped_past_limit;
+
+    watchdog_ns = 1500000.0;
+    anc_model_valid      = 1'b1;
+    source.anc_mandatory = 1'b1;
+    start(16'd4, 8'h21);
+
+    // A line whose pix_de falls for one clock after pixel 8 is two lines: nine pixels, then a whole one.
+    frame_start();
+    for (int i = 0; i < 14; i++) begin
+      if (i != 2) begin
+        wait_backlog(4, 400000.0);
+      end
+      source.line(pixels[i], gaps[i]);
+    end
+    drain(400000.0);
+
+    // Lines 768 and later are dropped; line 767 ends with EOFt.
+    frame_start();
+    anc_model_valid       = 1'b0;
+    source.next_droppable = 1'b1;
+    for (int i = 0; i < LINE_LIMIT - 1; i++) begin
+      source.line(1, 1);
+    end
+    source.next_droppable = 1'b0;
+    wait_links_idle(20000.0, 300000.0);
+    source.line(LINE_PIXELS, 3);
+    dropped_past_limit = 0;
+    for (int i = 0; i < 2; i++) begin
+      source.line(100, 3);
+      dropped_past_limit++;
+    end
+    drain(200000.0);
+    final_snapshot();
+    check_accounting(0, dropped_past_limit);
+  endtask
+
+  // LINE STORE OVERFLOW
+  task automatic test_overflow();
+    logic [23:0] writes[$];
+    int          overflowed;
+
+    watchdog_ns = 2000000.0;
+    start(16'd4, 8'h31, 8'h01);
+    frame_start();
+    lines(2, 512);
+    drain(200000.0);
+
+    // Every receiver stops returning credit, so every link times out.
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_hold(link);
+      link_down_event(link);
+    end
+    wait_credited(50000.0);
+    source.next_droppable = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      source.line(256, 40);
+    end
+    expect_irq(1'b1, 60000.0, "lines dropped with every link down");
+
+    // The next container's line 0 finds no bank, but its ancillary frame must still go out.
+    frame_start();
+    source.anc_mandatory = 1'b1;
+    source.line(256, 40);
+    source.anc_mandatory = 1'b0;
+    #40000.0;
+    for (int i = 0; i < 4; i++) begin
+      source.line(256, 40);
+    end
+    source.next_droppable = 1'b0;
+
+    mark_links();
+    writes = '{write_word(REG_RESTART, 16'h000F), write_word(REG_IRQ_CLEAR, 16'h0001)};
+    send_packet(writes);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_release(link);
+    end
+    wait_up(4'hF, 200000.0, "RESTART of every link");
+    expect_irq(1'b0, 2000.0, "IRQ_CLEAR");
+    drain(300000.0);
+    wait_links_idle(20000.0, 300000.0);
+
+    // A slow core clock lets the pixel FIFO fill, so words are dropped inside the line.
+    core_period          = 50.0;
+    credit_pulse_ns      = 110.0;
+    source.next_overflow = 1'b1;
+    source.line(LINE_PIXELS, 300);
+    source.line(LINE_PIXELS, 300);
+    source.next_overflow = 1'b0;
+    source.blank(100);
+    core_period     = 8.695;
+    void'($value$plusargs("period_ns=%f", core_period));
+    credit_pulse_ns = 21.0;
+    drain(300000.0);
+    overflowed = 0;
+    foreach (entries[i]) begin
+      overflowed += entries[i].overflow_seen;
+    end
+    if (overflowed == 0) begin
+      fail("no line showed the overflow flag with the core clock slower than the pixel FIFO's fill");
+    end
+
+    final_snapshot();
+    check_accounting(0, 0);
+    if (last_anc_words[1][15:0] == 16'd0 || !last_anc_words[3][2]) begin
+      fail($sformatf("status shows %0d pixel FIFO overflows, FLAGS %02h", last_anc_words[1][15:0],
+                     last_anc_words[3][7:0]));
+    end
+  endtask
+
+  // LINK DOWN AND REISSUE
+  task automatic test_link_down();
+    logic [23:0] writes[$];
+    int          aborts;
+    int          sofs;
+    int unsigned container;
+    int unsigned line;
+    longint      key;
+    realtime     reset_at;
+    realtime     hold_at;
+    int          first_on_two;
+
+    watchdog_ns = 2000000.0;
+    start(16'd4, 8'h41);
+    frame_start();
+
+    // Lane 1 reset alone in the middle of a frame: the line goes out again at once elsewhere.
+    sofs = rx_sof_count[1];
+    for (int attempt = 0; attempt < 4 && rx_sof_count[1] == sofs; attempt++) begin
+      source.line(64, 3);
+      source.line(64, 3);
+      #3000.0;
+      if (rx_sof_count[1] == sofs) begin
+        drain(100000.0);
+      end
+    end
+    wait_sof(1, sofs + 1, 40000.0, "lines sent to reach link 1");
+    #4000.0;
+    aborts = rx_abort_count[1];
+    link_down_event(1);
+    writes = '{write_word(REG_RESET, 16'h0008)};
+    send_packet(writes);
+    reset_at = $realtime;
+    wait_abort(1, aborts + 1, 2000.0, "the lane 1 reset");
+    container = field(1, 4, 4);
+    line      = field(1, 8, 2);
+    key       = make_key(1'b0, container, line);
+    drain(100000.0);
+    if (!by_key.exists(key) || by_key[key].copies[1] == 0 || by_key[key].copy_link[1] == 1) begin
+      fail($sformatf("line (%0d, %0d) aborted on link 1 never arrived complete elsewhere", container, line));
+    end else if (by_key[key].copy_time[1] - reset_at > 40000.0) begin
+      fail($sformatf("line (%0d, %0d) aborted on link 1 arrived elsewhere only %0.1f us after the lane reset",
+                     container, line, (by_key[key].copy_time[1] - reset_at) / 1000.0));
+    end
+
+    // RESTART link 1, with a credit as soon as it sends LR.
+    mark_links();
+    credit_at_lr[1] = 1'b1;
+    write_register(REG_RESTART, 16'h0002);
+    wait_up(4'b0010, 200000.0, "RESTART of link 1");
+    sofs = rx_sof_count[1];
+    lines(6, 128, 3, 3);
+    drain(200000.0);
+    if (rx_sof_count[1] - sofs < 2) begin
+      fail("link 1 carried no line after its RESTART");
+    end
+
+    // Receiver 2 stops returning credit: link 2 times out and its lines go out again elsewhere.
+    rx_hold(2);
+    link_down_event(2);
+    hold_at = $realtime;
+    sofs    = rx_sof_count[2];
+    lines(6, 128, 3, 5);
+    #30000.0;
+    if (rx_sof_count[2] - sofs > CREDIT_LIMIT) begin
+      fail("link 2 sent more than four frames without credit");
+    end
+    drain(200000.0);
+    first_on_two = 0;
+    foreach (entries[i]) begin
+      if (!entries[i].anc && entries[i].copies[0] > 1 && entries[i].copy_link[0] == 2) begin
+        first_on_two++;
+      end
+    end
+    if (first_on_two == 0) begin
+      fail("no line held on link 2 was sent again after its timeout");
+    end
+    rx_release(2);
+
+    // A credit with nothing outstanding is dropped and counted.
+    wait_links_idle(20000.0, 100000.0);
+    rx_extra_credit(0);
+    #3000.0;
+
+    // Credits held 12 us each stay inside the timeout.
+    rx_delay(3, 12000.0, 12000.0);
+    lines(8, 128, 3, 4);
+    drain(300000.0);
+    rx_delay(3, 200.0, 900.0);
+
+    mark_links();
+    write_register(REG_RESTART, 16'h0004);
+    wait_up(4'b0100, 200000.0, "RESTART of link 2");
+    sofs = rx_sof_count[2];
+    lines(6, 128, 3, 3);
+    drain(200000.0);
+    if (rx_sof_count[2] - sofs < 2) begin
+      fail("link 2 carried no line after its RESTART");
+    end
+
+    final_snapshot();
+    if (last_anc_words[2][31:16] != 16'd1) begin
+      fail($sformatf("status counts %0d credit errors, 1 expected", last_anc_words[2][31:16]));
+    end
+    if (last_anc_words[2][15:0] != 16'd2) begin
+      fail($sformatf("status counts %0d link-down events, 2 expected", last_anc_words[2][15:0]));
+    end
+    if (last_anc_words[1][63:48] == 16'd0) begin
+      fail("status counts no reissued line");
+    end
+    if (last_anc_words[3][5:4] != 2'b11) begin
+      fail($sformatf("FLAGS %02h lacks link down or credit error", last_anc_words[3][7:0]));
+    end
+  endtask
+
+  // PIXEL PATH, DATAPATH AND CHIP RESETS
+  task automatic test_resets_core();
+    logic [23:0] writes[$];
+    logic [23:0] words[$];
+    int unsigned container;
+    int          sofs;
+
+    watchdog_ns = 2000000.0;
+    anc_check_credit_errors = 1'b1;
+    start(16'd4, 8'h51, 8'h0C);
+    irq_must_stay_low = 1'b1;
+    frame_start();
+    lines(2, LINE_PIXELS, 3);
+
+    // Pixel path reset from a packet right after another packet, hitting a line just begun.
+    container = source.container;
+    source.vsync(1'b1);
+    source.blank(2);
+    writes = '{write_word(REG_USER, 16'h005A)};
+    send_packet(writes, GOOD, 1'b1);
+    writes = '{write_word(REG_USER, 16'h003C), write_word(REG_RESET, 16'h0001)};
+    build_packet(words, writes, GOOD);
+    source.config_run(words);
+    apply_packet(writes, GOOD);
+    source.vsync(1'b0);
+    register_anc(container + 1, 1'b1);
+    source.next_group    = 1;
+    source.next_index    = 0;
+    source.next_optional = 1'b1;
+    source.line(24, 2);
+    line_burst(1, 12, 3);
+    source.blank(20);
+    adopt_numbering(1, 80000.0, "the pixel path reset");
+    frame_start();
+    lines(3, LINE_PIXELS, 3);
+    drain(200000.0);
+
+    // Datapath reset with frames on the links, lines and credits right after it ends.
+    sofs = rx_sof_count[0] + rx_sof_count[1] + rx_sof_count[2] + rx_sof_count[3];
+    lines(2, LINE_PIXELS, 3);
+    while (rx_sof_count[0] + rx_sof_count[1] + rx_sof_count[2] + rx_sof_count[3] == sofs) begin
+      #500.0;
+    end
+    #3000.0;
+    mark_links();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      credit_at_lr[link] = 1'b1;
+    end
+    source.vsync(1'b1);
+    source.blank(2);
+    writes = '{write_word(REG_RESET, 16'h0002)};
+    build_packet(words, writes, GOOD);
+    source.config_run(words);
+    datapath_reset_model();
+    source.vsync(1'b0);
+    register_anc(0, 1'b1);
+    line_burst(2, 12, 3);
+    source.blank(20);
+    wait_up(4'hF, 200000.0, "datapath reset");
+    model_up_mask = 4'hF;
+    adopt_numbering(2, 80000.0, "the datapath reset");
+    frame_start();
+    lines(3, LINE_PIXELS, 3);
+    drain(200000.0);
+
+    // Datapath reset followed by packets, one of them in the first cycles after the reset.
+    source.vsync(1'b1);
+    source.blank(2);
+    writes = '{write_word(REG_RESET, 16'h0002)};
+    build_packet(words, writes, GOOD);
+    mark_links();
+    source.config_run(words);
+    datapath_reset_model();
+    for (int i = 0; i < 16; i++) begin
+      writes = '{write_word(REG_USER, 16'(8'h80 + i))};
+      build_packet(words, writes, GOOD);
+      source.config_run(words);
+      set_user(8'h80 + i);
+    end
+    source.blank(4);
+    source.vsync(1'b0);
+    wait_up(4'hF, 200000.0, "second datapath reset");
+    model_up_mask = 4'hF;
+    lines(3, 512, 3);
+    drain(200000.0);
+
+    // Chip reset in the middle of a line and of frames, then a line and a credit in the first cycle.
+    fork
+      source.line(LINE_PIXELS, 3);
+      begin
+        #5000.0;
+        irq_must_stay_low = 1'b0;
+        chip_reset_begin();
+      end
+    join
+    source.blank(2);
+    mark_links();
+    chip_reset_end();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_extra_credit(link);
+    end
+    source.blank(2);
+    anc_model_valid      = 1'b1;
+    source.anc_mandatory = 1'b1;
+    source.line(LINE_PIXELS, 3);
+    configure(16'd4, 8'h52, 8'h0C);
+    irq_must_stay_low = 1'b1;
+    wait_up(4'hF, 200000.0, "chip reset");
+    model_up_mask = 4'hF;
+    lines(2, 300, 3);
+    drain(200000.0);
+
+    // Chip reset with a packet in the first cycle after it.
+    irq_must_stay_low = 1'b0;
+    chip_reset_begin();
+    #100.0;
+    source.vsync(1'b1);
+    mark_links();
+    chip_reset_end();
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_USER, 16'h006B), write_word(REG_IRQ_MASK, 16'h000C)};
+    build_packet(words, writes, GOOD);
+    source.blank(2);
+    source.config_run(words);
+    apply_packet(writes, GOOD);
+    source.blank(2);
+    source.vsync(1'b0);
+    irq_must_stay_low = 1'b1;
+    source.line(700, 3);
+    wait_up(4'hF, 100000.0, "chip reset with TIMEOUT 4 in its first packet");
+    model_up_mask = 4'hF;
+    lines(2, 300, 3);
+    drain(200000.0);
+    final_snapshot();
+  endtask
+
+  // LANE RESETS
+  task automatic test_resets_lanes();
+    logic [23:0] writes[$];
+    int          aborts;
+    int          sofs[LINK_COUNT];
+    realtime     reset_at;
+
+    watchdog_ns = 2000000.0;
+    anc_check_credit_errors = 1'b1;
+    start(16'd4, 8'h61, 8'h0C);
+    irq_must_stay_low = 1'b1;
+    frame_start();
+
+    // Each lane alone, in the middle of a frame, then credits around the end of its reset.
+    for (int lane = 0; lane < LINK_COUNT; lane++) begin
+      int      sent;
+      realtime since;
+      sent  = rx_sof_count[lane];
+      since = $realtime;
+      while (rx_sof_count[lane] == sent && $realtime - since < 200000.0) begin
+        if (undelivered() < 3) begin
+          source.line(200, 3);
+        end else begin
+          #1000.0;
+        end
+      end
+      #3000.0;
+      aborts = rx_abort_count[lane];
+      link_down_event(lane);
+      writes = '{write_word(REG_RESET, 16'(1 << (2 + lane)))};
+      send_packet(writes);
+      reset_at = $realtime;
+      wait_abort(lane, aborts + 1, 2000.0, $sformatf("the lane %0d reset", lane));
+      while ($realtime - reset_at < 1200.0) begin
+        #40.0;
+        if ($realtime - reset_at > 300.0) begin
+          rx_extra_credit(lane);
+        end
+      end
+    end
+    #20000.0;
+
+    // RESTART each link, with a credit as soon as it sends LR.
+    mark_links();
+    for (int lane = 0; lane < LINK_COUNT; lane++) begin
+      credit_at_lr[lane] = 1'b1;
+      write_register(REG_RESTART, 16'(1 << lane));
+      source.blank(40);
+    end
+    wait_up(4'hF, 200000.0, "RESTART of each link");
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      sofs[link] = rx_sof_count[link];
+    end
+    lines(8, 200, 3, 5);
+    drain(300000.0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (rx_sof_count[link] - sofs[link] < 2) begin
+        fail($sformatf("link %0d carried no line after its RESTART", link));
+      end
+    end
+    final_snapshot();
+    if (last_anc_words[2][31:16] != 16'd0) begin
+      fail($sformatf("status counts %0d credit errors from credits sent while links were down or quiet",
+                     last_anc_words[2][31:16]));
+    end
+    if (last_anc_words[2][15:0] != 16'd4) begin
+      fail($sformatf("status counts %0d link-down events, 4 expected", last_anc_words[2][15:0]));
+    end
+  endtask
+
+  // CREDITS HELD OVER RESETS
+  // Receivers hold four frames each over a reset and return the credits 1 to 20 us later, which the
+  // chip must ignore. Then each link must work with exactly four fresh credits.
+  task automatic hold_four(logic [3:0] mask);
+    logic [23:0] writes[$];
+    realtime     start;
+    bit          done;
+    writes = '{write_word(REG_TIMEOUT, 16'd12)};
+    send_packet(writes);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (mask[link]) begin
+        rx_keep_over_lr(link, 1'b1);
+        rx_hold(link);
+      end
+    end
+
+    // With every receiver holding, eight lines fill every bank and every credit.
+    if (mask == 4'hF) begin
+      for (int i = 0; i < 8; i++) begin
+        source.line(48, 3);
+      end
+    end
+    start = $realtime;
+    done  = 1'b0;
+    while (!done && $realtime - start < 90000.0) begin
+      if (mask != 4'hF && undelivered() < 4) begin
+        source.line(48, 3);
+      end else begin
+        #500.0;
+      end
+      done = 1'b1;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        if (mask[link] && rx_owed(link) < CREDIT_LIMIT) begin
+          done = 1'b0;
+        end
+      end
+    end
+    if (!done) begin
+      fail($sformatf("receivers %b never held four frames", mask));
+    end
+  endtask
+
+  task automatic resume(logic [3:0] mask, realtime limit, string why);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (mask[link]) begin
+        rx_release_late(link, 1000.0, 20000.0);
+      end
+    end
+    wait_up(mask, limit, why);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_keep_over_lr(link, 1'b0);
+    end
+  endtask
+
+  task automatic test_credit_hold();
+    logic [23:0] writes[$];
+
+    watchdog_ns = 3000000.0;
+    anc_check_credit_errors = 1'b1;
+    start(16'd4, 8'h71);
+    frame_start();
+
+    // Chip reset
+    hold_four(4'hF);
+    mark_links();
+    chip_reset();
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_release_late(link, 1000.0, 20000.0);
+    end
+    source.blank(1);
+    configure(16'd4, 8'h72);
+    wait_up(4'hF, 200000.0, "chip reset with credits held");
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      rx_keep_over_lr(link, 1'b0);
+    end
+    model_up_mask = 4'hF;
+    frame_start();
+    lines(6, 256, 3, 6);
+    drain(200000.0);
+
+    // Datapath reset
+    hold_four(4'hF);
+    mark_links();
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_RESET, 16'h0002)};
+    send_packet(writes);
+    datapath_reset_model();
+    resume(4'hF, 200000.0, "datapath reset with credits held");
+    model_up_mask = 4'hF;
+    frame_start();
+    lines(6, 256, 3, 6);
+    drain(200000.0);
+
+    // Lane reset, then RESTART once the held credits are back.
+    hold_four(4'b0010);
+    link_down_event(1);
+    writes = '{write_word(REG_RESET, 16'h0008)};
+    send_packet(writes);
+    rx_release_late(1, 1000.0, 20000.0);
+    #21000.0;
+    mark_links();
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_RESTART, 16'h0002)};
+    send_packet(writes);
+    wait_up(4'b0010, 200000.0, "RESTART after a lane reset");
+    rx_keep_over_lr(1, 1'b0);
+    lines(6, 256, 3, 6);
+    drain(200000.0);
+
+    // RESTART of a link that is up.
+    hold_four(4'b0100);
+    mark_links();
+    link_down_event(2);
+    writes = '{write_word(REG_RESTART, 16'h0004)};
+    send_packet(writes);
+    rx_release_late(2, 1000.0, 20000.0);
+    write_register(REG_TIMEOUT, 16'd4);
+    wait_up(4'b0100, 200000.0, "RESTART of an up link");
+    rx_keep_over_lr(2, 1'b0);
+    lines(6, 256, 3, 6);
+    drain(200000.0);
+
+    // A receiver that cancels its owed credits on LR.
+    hold_four(4'b1000);
+    rx_keep_over_lr(3, 1'b0);
+    mark_links();
+    link_down_event(3);
+    writes = '{write_word(REG_RESTART, 16'h0008)};
+    send_packet(writes);
+    write_register(REG_TIMEOUT, 16'd4);
+    wait_up(4'b1000, 200000.0, "RESTART with credits cancelled by LR");
+    rx_release(3);
+    lines(8, 256, 3, 6);
+    drain(200000.0);
+    final_snapshot();
+    if (last_anc_words[2][31:16] != 16'd0) begin
+      fail($sformatf("status counts %0d credit errors from stale credits", last_anc_words[2][31:16]));
+    end
+  endtask
+
+  // SCHEDULER SCENARIOS
+  // Named cases selected by +scenario=NAME,NAME.
+  task automatic scenario_simultaneous_credits();
+    frame_start();
+    for (int round = 0; round < 3; round++) begin
+      wait_credited(50000.0);
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        rx_hold(link);
+      end
+      lines(6, 64, 3, 8);
+      #20000.0;
+      for (int link = 0; link < LINK_COUNT; link++) begin
+        rx_release_late(link, 300.0, 300.0);
+      end
+      drain(200000.0);
+    end
+  endtask
+
+  task automatic scenario_credit_burst();
+    frame_start();
+    for (int round = 0; round < 3; round++) begin
+      wait_credited(50000.0);
+      rx_hold(round);
+      lines(8, 64, 3, 8);
+      wait_sof(round, rx_sof_count[round] + 1, 40000.0, "credit burst");
+      #25000.0;
+      rx_release(round);
+      drain(200000.0);
+    end
+  endtask
+
+  task automatic test_scenarios();
+    string list;
+    string name;
+    watchdog_ns = 2000000.0;
+    if (!$value$plusargs("scenario=%s", list)) begin
+      list = "simultaneous_credits,credit_burst";
+    end
+    start(16'd4, 8'h81);
+    while (list.len() > 0) begin
+      int comma;
+      comma = -1;
+      for (int i = 0; i < list.len(); i++) begin
+        if (list[i] == ",") begin
+          comma = i;
+          break;
+        end
+      end
+      if (comma < 0) begin
+        name = list;
+        list = "";
+      end else begin
+        name = list.substr(0, comma - 1);
+        list = list.substr(comma + 1, list.len() - 1);
+      end
+      note($sformatf("scenario %s", name));
+      case (name)
+        "simultaneous_credits": scenario_simultaneous_credits();
+        "credit_burst":         scenario_credit_burst();
+        default:                fail($sformatf("unknown scenario %s", name));
+      endcase
+    end
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    set_user(0);
+    set_timeout(16);
+    verbose = $test$plusargs("verbose");
+    $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+    case (test_name)
+      "workload":      test_workload();
+      "crosscheck":    test_crosscheck();
+      "ancillary":     test_ancillary();
+      "config":        test_config();
+      "short_long":    test_short_long();
+      "overflow":      test_overflow();
+      "link_down":     test_link_down();
+      "resets_core":   test_resets_core();
+      "resets_lanes":  test_resets_lanes();
+      "credit_hold":   test_credit_hold();
+      "scenarios":     test_scenarios();
+      default:         fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
