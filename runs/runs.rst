@@ -52,3 +52,14 @@ the runs that decided something are beside this table.
      - not run
      - 
      - chip_r2.rst
+   * - chip_r3
+     - vtx_chip
+     - this record's commit
+     - GDS, sign-off without the bench
+     - -1.09 func (crossbar)
+     - 
+     - -0.41 shift
+     - 0
+     - 0 router; LVS clean
+     - 2,511,340 with macros
+     - chip_r3.rst

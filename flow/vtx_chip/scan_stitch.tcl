@@ -224,7 +224,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
 
   # A buffer at the pad keeps the chain's wire off the pixel input's own path.
   set pad [$block findInst [dict get $scan_pads $chain]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$pad getName]_scan"]
+  # The buffer and its output net need different names: a netlist reader takes them as one.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$pad getName]_scan_buffer"]
   lassign [centre [$pad findITerm p2c]] x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]

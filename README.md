@@ -14,7 +14,7 @@ link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
 the logic.
 
-![Placed chip, run chip_r1](runs/chip_r1_placed.png)
+![Routed chip, run chip_r3](runs/chip_r3_routed.png)
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | lane: setup +0.57 ns, hold +0.044 ns (fast), signed-off extraction; chip at global route: +0.31 ns (func), recovery -2.42 ns | lane_r1, chip_r2 |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | lane: setup +0.57 ns, hold +0.044 ns (fast); chip, extracted: setup -1.09 ns through the crossbar select (21 endpoints) | lane_r1, chip_r3 |
 | Clock `clk_link` | 100 MHz | lane: met in func at every corner; chip at global route +7.24 ns | lane_r1, chip_r2 |
 | Clock `clk_pix` | 65 MHz | chip at global route +1.35 ns | chip_r2 |
 | Scan shift | 25 MHz, every domain from the core clock pad | lane: shift setup failed by 8.98 ns on the part reset input, constraint fixed, not rerun; chip: not measured yet | lane_r1 |
@@ -40,7 +40,7 @@ yet.
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | held by the floorplan check at both levels and by sign-off `routing` on the lane | lane_r1, chip_r1 |
 | IR drop | at most 3% per rail (2.0% top, 1.0% lane) | not measured yet | |
 | Electromigration | DC current density within the technology LEF | not measured yet | |
-| DRC and LVS | clean | lane: clean; chip: not run yet | lane_r1 |
+| DRC and LVS | clean | lane: both clean; chip: LVS clean, router clean, the kit's DRC deck had not finished at this landing | lane_r1, chip_r3 |
 
 ## Status
 
@@ -53,21 +53,32 @@ Closed:
 - The lane from RTL to GDS with its abstract views; its sign-off passed
   every group it ran except shift-mode slack (since fixed in the
   constraints) and power and IR, which need the bench.
-- The chip through scan stitching, placement, the stock clock tree and
-  global routing with no overflow (chip_r1, chip_r2). Both levels pass the
-  floorplan check and the early sign-off run.
+- The chip through scan stitching, placement, the stock clock tree,
+  global routing with no overflow and detailed routing with no router or
+  antenna violation, to GDS (chip_r1 to chip_r3). LVS of the chip is
+  clean. Both levels pass the floorplan check and the early sign-off run.
+- Scan flush and four-state scripts (`tests/scan`, `tests/xstate`) pass
+  on the routed lane; the chip's chains are not flushed yet.
 
-Open:
-- Testbench: the runs that fail stand in `tb/pending` as misses.
+Open (each miss with its figure in `signoff/pending` and `tb/pending`):
+- Testbench: six of eleven runs pass. overflow, resets_core,
+  resets_lanes, credit_hold and scenarios fail, none traced yet to the RTL
+  or the bench. The scenario run points at lost credits after
+  simultaneous credit returns.
+- Chip sign-off (chip_r3): the crossbar select path misses setup by
+  1.09 ns, the pixel FIFO synchronizers miss hold in shift by 0.41 ns,
+  clock slew at the bank output registers is 198 ps against 150 ps, and
+  99 slew and 87 capacitance pins are over at the slow corner. A naming
+  clash of the scan pad buffers kept six checks from reading the final
+  netlist (fixed in the flow, not rerun). The port pins are the kit's bond
+  pads on TopMetal2, which the routing check counts above Metal5.
 - The planned `clk_core` trunk: the stock tree misses the insertion cap
-  and the skew limit (chip_r2), and the reset release of the datapath
-  fails recovery at the flow's estimate.
-- Link output registers and the forwarded clock inverter on one leaf of
-  the `clk_link` tree.
-- Detailed routing and GDS of the chip, full sign-off at both levels,
+  (3.80 ns) and the skew limit (1.82 ns). The link output registers and
+  the forwarded clock inverter are not yet on one leaf of the `clk_link`
+  tree.
+- Not run yet: the chip's DRC result, density and fill, the seal ring,
   the flat timing, IR sum and current density scripts, coverage and
-  mutants, the DRC of the pad ring in the chip's GDS.
-- The late change (ECO) is not started.
+  mutants, and the late change (ECO).
 
 ## Using the repository
 
