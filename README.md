@@ -60,7 +60,7 @@ Closed:
 - Scan flush and four-state scripts (`tests/scan`, `tests/xstate`) pass
   on the routed lane; the chip's chains are not flushed yet.
 
-Open (each miss with its figure in `signoff/pending` and `tb/pending`):
+Open (each miss with its figure in `signoff/pending`):
 - Testbench: six of eleven runs pass. overflow, resets_core,
   resets_lanes, credit_hold and scenarios fail, none traced yet to the RTL
   or the bench. The scenario run points at lost credits after
