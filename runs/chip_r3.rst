@@ -63,5 +63,15 @@ What each failure means, and what follows:
   layer is Metal5). It stands in the pending list with a reason that starts
   with 'tool:'.
 
+The kit's DRC deck (main rules) ran for 63 minutes. Only the density
+rules failed, because the chip has no fill or seal ring yet::
+
+    FAIL  drc          3 of 17 items passed, 3784 s
+          fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+          fail rule/M2Fil.h: 47 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+          coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+
 Not run here: bench, gate simulation, coverage and mutants (the bench
-does not pass yet), and the density rules, which need fill.
+does not pass yet). chip_r4 reran the chip from the floorplan with the
+renamed scan buffers and reached GDS, but the sign-off command was not
+run on it before this record.

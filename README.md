@@ -40,7 +40,7 @@ yet.
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | held by the floorplan check at both levels and by sign-off `routing` on the lane | lane_r1, chip_r1 |
 | IR drop | at most 3% per rail (2.0% top, 1.0% lane) | not measured yet | |
 | Electromigration | DC current density within the technology LEF | not measured yet | |
-| DRC and LVS | clean | lane: both clean; chip: LVS clean, router clean, the kit's DRC deck had not finished at this landing | lane_r1, chip_r3 |
+| DRC and LVS | clean | lane: both clean; chip: LVS clean, router clean, the kit's deck fails only its density rules (no fill yet) | lane_r1, chip_r3 |
 
 ## Status
 
@@ -76,7 +76,7 @@ Open (each miss with its figure in `signoff/pending`):
   (3.80 ns) and the skew limit (1.82 ns). The link output registers and
   the forwarded clock inverter are not yet on one leaf of the `clk_link`
   tree.
-- Not run yet: the chip's DRC result, density and fill, the seal ring,
+- Not run yet: fill and the seal ring (the chip's DRC fails only on density),
   the flat timing, IR sum and current density scripts, coverage and
   mutants, and the late change (ECO).
 
@@ -89,7 +89,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top |
+| `make ci` | the test command (about 10 minutes on a clean clone): function checks of both levels, the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make signoff` | both levels to GDS, then the sign-off command on each |
