@@ -915,11 +915,11 @@ module vtx_chip_tb;
     drain(200000.0);
 
     // Every receiver stops returning credit, so every link times out.
+    wait_credited(50000.0);
     for (int link = 0; link < LINK_COUNT; link++) begin
       rx_hold(link);
       link_down_event(link);
     end
-    wait_credited(50000.0);
     source.next_droppable = 1'b1;
     for (int i = 0; i < 16; i++) begin
       source.line(256, 40);
@@ -993,16 +993,18 @@ module vtx_chip_tb;
     frame_start();
 
     // Lane 1 reset alone in the middle of a frame: the line goes out again at once elsewhere.
-    sofs = rx_sof_count[1];
-    for (int attempt = 0; attempt < 4 && rx_sof_count[1] == sofs; attempt++) begin
+    sofs = rx_video_count[1];
+    for (int attempt = 0; attempt < 4 && rx_video_count[1] == sofs; attempt++) begin
       source.line(64, 3);
       source.line(64, 3);
       #3000.0;
-      if (rx_sof_count[1] == sofs) begin
+      if (rx_video_count[1] == sofs) begin
         drain(100000.0);
       end
     end
-    wait_sof(1, sofs + 1, 40000.0, "lines sent to reach link 1");
+    if (rx_video_count[1] == sofs) begin
+      fail("no line reached link 1");
+    end
     #4000.0;
     aborts = rx_abort_count[1];
     link_down_event(1);
@@ -1023,7 +1025,7 @@ module vtx_chip_tb;
 
     // RESTART link 1, with a credit as soon as it sends LR.
     mark_links();
-    credit_at_lr[1] = 1'b1;
+    credit_at_lr_until[1] = $realtime + 5000.0;
     write_register(REG_RESTART, 16'h0002);
     wait_up(4'b0010, 200000.0, "RESTART of link 1");
     sofs = rx_sof_count[1];
@@ -1137,7 +1139,7 @@ module vtx_chip_tb;
     #3000.0;
     mark_links();
     for (int link = 0; link < LINK_COUNT; link++) begin
-      credit_at_lr[link] = 1'b1;
+      credit_at_lr_until[link] = $realtime + 5000.0;
     end
     source.vsync(1'b1);
     source.blank(2);
@@ -1243,9 +1245,9 @@ module vtx_chip_tb;
     for (int lane = 0; lane < LINK_COUNT; lane++) begin
       int      sent;
       realtime since;
-      sent  = rx_sof_count[lane];
+      sent  = rx_video_count[lane];
       since = $realtime;
-      while (rx_sof_count[lane] == sent && $realtime - since < 200000.0) begin
+      while (rx_video_count[lane] == sent && $realtime - since < 200000.0) begin
         if (undelivered() < 3) begin
           source.line(200, 3);
         end else begin
@@ -1271,7 +1273,7 @@ module vtx_chip_tb;
     // RESTART each link, with a credit as soon as it sends LR.
     mark_links();
     for (int lane = 0; lane < LINK_COUNT; lane++) begin
-      credit_at_lr[lane] = 1'b1;
+      credit_at_lr_until[lane] = $realtime + 5000.0;
       write_register(REG_RESTART, 16'(1 << lane));
       source.blank(40);
     end
@@ -1305,6 +1307,7 @@ module vtx_chip_tb;
     bit          done;
     writes = '{write_word(REG_TIMEOUT, 16'd12)};
     send_packet(writes);
+    wait_credited(50000.0);
     for (int link = 0; link < LINK_COUNT; link++) begin
       if (mask[link]) begin
         rx_keep_over_lr(link, 1'b1);
@@ -1334,7 +1337,8 @@ module vtx_chip_tb;
       end
     end
     if (!done) begin
-      fail($sformatf("receivers %b never held four frames", mask));
+      fail($sformatf("receivers %b never held four frames: they hold %0d, %0d, %0d and %0d", mask, rx_owed(0),
+                     rx_owed(1), rx_owed(2), rx_owed(3)));
     end
   endtask
 
@@ -1455,10 +1459,12 @@ module vtx_chip_tb;
   task automatic scenario_credit_burst();
     frame_start();
     for (int round = 0; round < 3; round++) begin
+      int sent;
       wait_credited(50000.0);
       rx_hold(round);
+      sent = rx_sof_count[round];
       lines(8, 64, 3, 8);
-      wait_sof(round, rx_sof_count[round] + 1, 40000.0, "credit burst");
+      wait_sof(round, sent + 1, 40000.0, "credit burst");
       #25000.0;
       rx_release(round);
       drain(200000.0);

@@ -147,17 +147,19 @@ module vtx_link_receiver #(
         note($sformatf("link %0d: LR", LINK));
       end
       link_reset_seen();
-      if (credit_at_lr[LINK]) begin
-        credit_at_lr[LINK] = 1'b0;
+      if ($realtime < credit_at_lr_until[LINK]) begin
         extra_credit();
       end
     end else if (!link_reset && lr_active) begin
+      // The quiet time lasts a whole timeout, so a short LR run is the start of a reset, not a quiet time.
       lr_active = 1'b0;
-      rx_up_count[LINK]++;
-      if (verbose) begin
-        note($sformatf("link %0d: IDLE after LR", LINK));
+      if ($realtime - rx_lr_start[LINK] > 2000.0) begin
+        rx_up_count[LINK]++;
+        link_came_up(LINK);
+        if (verbose) begin
+          note($sformatf("link %0d: IDLE after LR", LINK));
+        end
       end
-      link_came_up(LINK);
     end
   endfunction
 
@@ -179,6 +181,7 @@ module vtx_link_receiver #(
     length     = 0;
     rx_last_sof[LINK] = $realtime;
     rx_sof_count[LINK]++;
+    rx_video_count[LINK] += !init;
     outstanding++;
     rx_outstanding[LINK] = outstanding;
     if (outstanding > CREDIT_LIMIT) begin

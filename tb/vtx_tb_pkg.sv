@@ -186,13 +186,14 @@ package vtx_tb_pkg;
   int      rx_lr_count[LINK_COUNT] = '{default: 0};      // LR runs started
   int      rx_up_count[LINK_COUNT] = '{default: 0};      // LR runs ended by IDLE, so the link left its quiet time
   int      rx_sof_count[LINK_COUNT] = '{default: 0};
+  int      rx_video_count[LINK_COUNT] = '{default: 0};   // SOFn3 only
   int      rx_abort_count[LINK_COUNT] = '{default: 0};
   int      rx_outstanding[LINK_COUNT] = '{default: 0};
   realtime rx_lr_start[LINK_COUNT] = '{default: 0};
   realtime rx_last_sof[LINK_COUNT] = '{default: 0};
   realtime rx_last_abort[LINK_COUNT] = '{default: 0};
   int      pixel_resets = 0;                 // resets that cut a line being driven
-  bit      credit_at_lr[LINK_COUNT] = '{default: 0};     // send one credit as soon as the next LR starts
+  realtime credit_at_lr_until[LINK_COUNT] = '{default: 0.0};  // send a credit at each LR start before then
   realtime credit_pulse_ns = 21.0;                         // shortest credit pulse, high and low
 
   function automatic void link_down_event(int link);
