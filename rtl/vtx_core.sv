@@ -410,6 +410,8 @@ module vtx_core (
   );
 
   vtx_xbar u_xbar (
+    .clk_core  (core_clock),
+    .rst_dp_n  (rst_dp_n),
     .rd_bank   (lane_rd_bank),
     .bank_dout (bank_dout),
     .rd_data   (lane_rd_data)
