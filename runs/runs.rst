@@ -63,3 +63,14 @@ the runs that decided something are beside this table.
      - 0 router; LVS clean
      - 2,511,340 with macros
      - chip_r3.rst
+   * - clock_trials
+     - vtx_chip
+     - fb7331a
+     - clock tree only, on chip_r4's placement (four trials)
+     - not run
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - clock_trials.rst

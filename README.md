@@ -61,19 +61,26 @@ Closed:
   on the routed lane; the chip's chains are not flushed yet.
 
 Open (each miss with its figure in `signoff/pending`):
-- Testbench: six of eleven runs pass. overflow, resets_core,
-  resets_lanes, credit_hold and scenarios fail, none traced yet to the RTL
-  or the bench. The scenario run points at lost credits after
-  simultaneous credit returns.
+- Testbench: nine of eleven runs pass. overflow (an ancillary frame
+  never delivered once every link is down) and resets_core (status
+  fields and the first line after a core reset, and a configuration
+  packet in the first cycle after the chip reset) fail and are not yet
+  traced to the RTL or the bench. The three Murphi counterexamples and
+  the ancillary reissue case have no run yet, and the bench takes about
+  100 s against its 40 s budget.
 - Chip sign-off (chip_r3): the crossbar select path misses setup by
-  1.09 ns, the pixel FIFO synchronizers miss hold in shift by 0.41 ns,
+  1.09 ns (the select is now registered at the crossbar, not yet run
+  through the chip), the pixel FIFO synchronizers miss hold in shift by 0.41 ns,
   clock slew at the bank output registers is 198 ps against 150 ps, and
   99 slew and 87 capacitance pins are over at the slow corner. A naming
   clash of the scan pad buffers kept six checks from reading the final
   netlist (fixed in the flow, not rerun). The port pins are the kit's bond
   pads on TopMetal2, which the routing check counts above Metal5.
 - The planned `clk_core` trunk: the stock tree misses the insertion cap
-  (3.80 ns) and the skew limit (1.82 ns). The link output registers and
+  (3.80 ns) and the skew limit (1.82 ns). Trials of a trunk at the tree
+  stage (runs/clock_trials.rst) brought the latest register to 3.69 ns
+  at best, with the gated branches and the lanes late; a trunk with a
+  tap per region is the next step, and no trial is in the flow yet. The link output registers and
   the forwarded clock inverter are not yet on one leaf of the `clk_link`
   tree.
 - Not run yet: fill and the seal ring (the chip's DRC fails only on density),
