@@ -74,3 +74,14 @@ the runs that decided something are beside this table.
      - not run
      -
      - clock_trials.rst
+   * - power_r1
+     - both
+     - 0942733
+     - power and IR drop on lane_r1 and chip_r4
+     - not run
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - power_r1.rst

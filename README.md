@@ -38,7 +38,7 @@ yet.
 | Size | about 32,000 cells | 32,950 cells at link FIFO depth 8 (top 15,050, lane 4,475) | chip_r1 |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die set by the pad ring (derived in the specification) | chip_r1 |
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | held by the floorplan check at both levels and by sign-off `routing` on the lane | lane_r1, chip_r1 |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | not measured yet | |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.57% top (estimate: lanes by their Liberty) plus 0.05% lane; VSS 0.54% plus 0.04%; summed by hand, no own script yet | power_r1 (chip_r4, lane_r1) |
 | Electromigration | DC current density within the technology LEF | not measured yet | |
 | DRC and LVS | clean | lane: both clean; chip: LVS clean, router clean, the kit's deck fails only its density rules (no fill yet) | lane_r1, chip_r3 |
 
@@ -57,6 +57,9 @@ Closed:
   global routing with no overflow and detailed routing with no router or
   antenna violation, to GDS (chip_r1 to chip_r3). LVS of the chip is
   clean. Both levels pass the floorplan check and the early sign-off run.
+- Power and IR drop: the sign-off command's power and ir groups pass on
+  the routed lane (lane_r1) and chip (chip_r4) with the workload's
+  activity (power_r1).
 - Scan flush and four-state scripts (`tests/scan`, `tests/xstate`) pass
   on the routed lane; the chip's chains are not flushed yet.
 
