@@ -7,7 +7,14 @@ SHELL := /bin/bash
 RTL         := $(sort $(wildcard rtl/*.sv))
 STAGE       := flow/stage.sh
 LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) $(wildcard constraints/vtx_lane_*.sdc)
-CHIP_FLOW   := $(sort $(wildcard flow/vtx_chip/*)) $(wildcard constraints/vtx_chip_*.sdc)
+
+# Each chip stage reruns when its own hooks change, and every stage when the settings or
+# constraints do.
+CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip_*.sdc))
+CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
+CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl supplies.tcl)
+CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl))
+CHIP_GRT       := $(sort $(wildcard flow/vtx_chip/route_*.tcl))
 LANE_STAMPS := build/vtx_lane/stamps
 CHIP_STAMPS := build/vtx_chip/stamps
 LANE_VIEWS  := $(addprefix build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/,vtx_lane.lef vtx_lane_slow.lib vtx_lane_fast.lib vtx_lane_typ.lib)
@@ -56,15 +63,15 @@ lane-abstract: lane-finish
 
 .PHONY: chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-finish
 chip-synth:
-	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_FLOW) $(LANE_VIEWS)
+	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_SETUP) $(LANE_VIEWS)
 chip-floorplan: chip-synth
-	$(STAGE) vtx_chip floorplan "do-floorplan" $(CHIP_STAMPS)/synth $(CHIP_FLOW) $(LANE_VIEWS)
+	$(STAGE) vtx_chip floorplan "do-floorplan" $(CHIP_STAMPS)/synth $(CHIP_SETUP) $(CHIP_FLOORPLAN) $(LANE_VIEWS)
 chip-place: chip-floorplan
-	$(STAGE) vtx_chip place "do-place" $(CHIP_STAMPS)/floorplan
+	$(STAGE) vtx_chip place "do-place" $(CHIP_STAMPS)/floorplan $(CHIP_PLACE)
 chip-cts: chip-place
-	$(STAGE) vtx_chip cts "do-cts" $(CHIP_STAMPS)/place
+	$(STAGE) vtx_chip cts "do-cts run RUN_SCRIPT=$(CURDIR)/flow/vtx_chip/clock_shift_hold.tcl" $(CHIP_STAMPS)/place $(CHIP_CTS)
 chip-grt: chip-cts
-	$(STAGE) vtx_chip grt "do-5_1_grt" $(CHIP_STAMPS)/cts
+	$(STAGE) vtx_chip grt "do-5_1_grt" $(CHIP_STAMPS)/cts $(CHIP_GRT)
 chip-route: chip-grt
 	$(STAGE) vtx_chip route "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/grt
 chip-finish: chip-route

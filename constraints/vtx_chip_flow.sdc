@@ -15,3 +15,4 @@ unset_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 set scan_inputs [get_pins {u_pad_pix_rgb_*/p2c u_pad_pix_de/p2c u_pad_pix_hsync/p2c u_pad_pix_vsync/p2c}]
 set_false_path -from [get_clocks clk_pix] -through $scan_inputs -to [get_clocks {clk_core clk_link}]
 set_false_path -through [get_pins {*u_lane*/scan_out[*] *u_scan_tap*.u_tap/X}]
+

@@ -37,6 +37,7 @@ $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib: $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
 export CORNERS = slow fast
 export CHIP_FUNC_SDC = $(PROJECT)/constraints/vtx_chip_func.sdc
 export CHIP_SDC = $(PROJECT)/constraints/vtx_chip_flow.sdc
+export CHIP_SHIFT_SDC = $(PROJECT)/constraints/vtx_chip_shift.sdc
 export SDC_FILE = $(CHIP_SDC)
 
 # SYNTHESIS
@@ -80,12 +81,18 @@ export SCAN_MAX_LENGTH = 400
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Stages 300 um apart reached the far registers 0.45 ns sooner than 100 um apart.
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(CHIP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHIP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Repair keeps a fifth of each slew and capacitance limit in hand for the extracted wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/route_antenna.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,3 +1,6 @@
+# SRAM CLOCK PINS
+source [file join [file dirname [info script]] clock_sram.tcl]
+
 # CONSTRAINTS WITH THE TREE
 # The clocks are ideal again once the constraints are read, so they are propagated before repair.
 set ::clock_tree_built 1

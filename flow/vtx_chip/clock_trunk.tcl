@@ -1,0 +1,182 @@
+# CLK_CORE TRUNK
+# The clk_core pad sits in the southwest corner, two to four millimetres from most of its loads,
+# and the stock builder reaches them through a sparse tree of unbuffered millimetre wires. The
+# trunk is placed here instead: sg13g2_buf_16 stages about 350 um apart along the south channel
+# and up the spine, with taps for the register tree, the clock gates and the lanes. The tree
+# builder then grows only the trees below the taps.
+# The flow sources hooks inside a procedure, so the state that the procedures share is global.
+set ::trunk_block [ord::get_db_block]
+set ::trunk_dbu [$::trunk_block getDbUnitsPerMicron]
+set ::trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
+set block $::trunk_block
+set dbu $::trunk_dbu
+set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+
+proc trunk_stage {name x y input} {
+  set inst [odb::dbInst_create $::trunk_block $::trunk_cell clktrunk_$name]
+  $inst setLocation [expr {round($x * $::trunk_dbu)}] [expr {round($y * $::trunk_dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::trunk_block clktrunk_$name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Runs of stages, each from the end of an earlier run (um).
+proc trunk_run {name input points} {
+  set net $input
+  set index 0
+  foreach point $points {
+    set net [trunk_stage ${name}_$index {*}$point $net]
+    incr index
+  }
+  return $net
+}
+
+proc move_sinks {net sinks} {
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# SINKS
+# Registers are grouped by region of the field, since one tree over the whole field crosses
+# the upper bank column with millimetre leaf wires. The SRAM clock pins are joined after the
+# tree is built, beside their bank's registers.
+set region_pins {}
+set lane_pins {}
+set ::gate_pins {}
+set mux_pins {}
+set sram_pins {}
+foreach sink [$pad_net getITerms] {
+  if {[$sink isOutputSignal]} {
+    continue
+  }
+  set inst [$sink getInst]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "vtx_lane"} {
+    lappend lane_pins $sink
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    dict lappend ::gate_pins [$inst getName] $sink
+  } elseif {$master eq "sg13g2_mux2_2"} {
+    dict lappend mux_pins [$inst getName] $sink
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $sink
+  } elseif {[$box yMin] < 1470 * $dbu} {
+    dict lappend region_pins south $sink
+  } elseif {[$box xMin] < 1294 * $dbu} {
+    dict lappend region_pins northwest $sink
+  } elseif {[$box yMin] < 2030 * $dbu} {
+    dict lappend region_pins northeast $sink
+  } else {
+    dict lappend region_pins north $sink
+  }
+}
+foreach sink $sram_pins {
+  $sink disconnect
+}
+
+# SOUTH CHANNEL AND SPINE
+set foot [trunk_run south $pad_net {{420 380} {800 385} {1180 385}}]
+set spine_low [trunk_run spine_low $foot {{1244 700}}]
+set spine_mid [trunk_run spine_mid $spine_low {{1244 1000} {1244 1300}}]
+set spine_high [trunk_run spine_high $spine_mid {{1244 1466}}]
+set spine_top [trunk_run spine_top $spine_high {{1244 1761}}]
+
+# TAPS
+# Each tap stands at the middle of its loads, reached from a trunk stage through the listed
+# points. Taps near the pad repeat their last stage on the spot (about 0.1 ns each) to come level
+# with the far ones. The counts were set from the register arrivals after the tree.
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $sinks]
+  return [list [expr {$x / $count / $::trunk_dbu}] [expr {$y / $count / $::trunk_dbu}]]
+}
+
+proc tap {name input points delay sinks} {
+  set middle [centroid $sinks]
+  lappend points $middle
+  for {set stage 0} {$stage < $delay} {incr stage} {
+    lappend points $middle
+  }
+  set net [trunk_run $name $input $points]
+  move_sinks $net $sinks
+  return $net
+}
+
+proc gate_sinks {instances} {
+  set sinks {}
+  foreach instance $instances {
+    lappend sinks {*}[dict get $::gate_pins $instance]
+  }
+  return $sinks
+}
+
+# REGISTER TREES
+set tree_nets {}
+foreach {region input points delay} [list \
+    south     $spine_mid  {}            2 \
+    northwest $spine_high {}            4 \
+    northeast $spine_top  {}            0 \
+    north     $spine_top  {{1244 2150}} 0] {
+  set net [tap registers_$region $input $points $delay [dict get $region_pins $region]]
+  lappend tree_nets [$net getName]
+}
+
+# CLOCK GATES
+# A gate's registers sit one gate delay and a short tree below its input, so the gates take
+# their clock from the trunk ahead of the register trees.
+foreach {name input points delay instances} [list \
+    bank01 $spine_low  {} 9 {u_core.u_bank0.u_dout_gate.u_icg u_core.u_bank1.u_dout_gate.u_icg} \
+    bank23 $spine_mid  {} 6 {u_core.u_bank2.u_dout_gate.u_icg u_core.u_bank3.u_dout_gate.u_icg} \
+    status $spine_mid  {} 3 {u_core.u_status.u_dout_gate.u_icg u_core.u_status.u_snap_gate.u_icg} \
+    bank45 $spine_top  {} 0 {u_core.u_bank4.u_dout_gate.u_icg u_core.u_bank5.u_dout_gate.u_icg} \
+    bank67 $spine_high {} 0 {u_core.u_bank6.u_dout_gate.u_icg u_core.u_bank7.u_dout_gate.u_icg}] {
+  tap gates_$name $input $points $delay [gate_sinks $instances]
+}
+
+# LANES
+# The lanes' clock pins face north into the gap between the lane rows and above the upper row.
+set lane_node [trunk_run lanes $foot {{1620 385} {1990 385} {2268 620} {2268 904}}]
+set lanes_low [trunk_run lanes_low $lane_node {{2350 904} {2447 904}}]
+set lanes_high [trunk_run lanes_high $lane_node {{2268 1180} {2447 1420}}]
+foreach pin $lane_pins {
+  set y [[$pin getBBox] yMin]
+  if {$y < 1000 * $dbu} {
+    move_sinks $lanes_low [list $pin]
+  } else {
+    move_sinks $lanes_high [list $pin]
+  }
+}
+
+# TEST CLOCK INPUTS
+# The test multiplexers take clk_core from the nearest trunk stage.
+move_sinks $lane_node [dict get $mux_pins u_core.u_clock_ctl.u_link_mux.u_mux]
+move_sinks $spine_top [dict get $mux_pins u_core.u_clock_ctl.u_pix_mux.u_mux]
+
+# TREES BELOW THE TAPS
+# With a list of nets the builder leaves the trunk alone. The list holds the register taps, every
+# clock gate's output and the two multiplexed domains.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {$master eq "sg13g2_mux2_2" && [string match *u_clock_ctl* [$inst getName]]} {
+    lappend tree_nets [[[$inst findITerm X] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -clk_nets [join $tree_nets " "]]
+puts "clk_core trunk: [dict size $region_pins] register regions, [llength $sram_pins] SRAMs, [dict size $::gate_pins] gates, [llength $lane_pins] lanes, [llength $tree_nets] tree nets"
