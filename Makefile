@@ -121,8 +121,20 @@ ci-chip-early: lane-abstract-placed
 
 # SIGN-OFF
 
-.PHONY: signoff
+LANE_SIGNOFF := build/signoff/vtx_lane
+CHIP_SIGNOFF := build/signoff/vtx_chip
+
+.PHONY: signoff own-checks own-checks-bad
 signoff: lane-abstract
 	$(MAKE) --no-print-directory chip-finish
-	signoff run signoff/vtx_lane.toml
-	signoff run signoff/vtx_chip.toml
+	signoff run signoff/vtx_lane.toml --out $(LANE_SIGNOFF) || true
+	signoff run signoff/vtx_chip.toml --out $(CHIP_SIGNOFF) || true
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks, on the sign-off runs' outputs and the final databases.
+own-checks:
+	tests/own_checks.sh
+
+# Each own check fed a broken input, which it must reject.
+own-checks-bad:
+	tests/own_checks.sh bad

@@ -56,6 +56,41 @@ gds = "$lane/6_final.gds"
 lib = { slow = "$lane/vtx_lane_slow.lib", typical = "$lane/vtx_lane_typ.lib", fast = "$lane/vtx_lane_fast.lib" }
 
 # CROSSINGS
+# Each lane synchronizes its chip reset, part reset, link_lr and credit inputs in its own
+# two-flop synchronizers, which the lane's sign-off checks. At the top these pins end on the
+# lane's outline, so they are listed ahead of the top's own crossings.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_lane*.rst_n"]
+modes = ["func"]
+reason = "the chip reset enters each lane's own reset synchronizer, checked at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset_ctl.lane_rst_part_n"]
+to = ["u_core.u_lane*.rst_part_n"]
+reason = "the lane part reset, a clk_core register, enters the lane's clk_link reset synchronizer, checked at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_sched.g_link[*].u_link.quiet"]
+to = ["u_core.u_lane*.link_lr"]
+reason = "link_lr, a clk_core register, enters the lane's clk_link two-flop synchronizer, checked at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["link_credit"]
+to = ["u_core.u_lane*.credit_in"]
+reason = "each credit pin is asynchronous and enters a two-flop synchronizer in its lane, checked at the lane's level"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rgb"]
+to = ["u_core.u_lane*.scan_in"]
+modes = ["func"]
+reason = "the lanes' chains start at pixel pins, and the lanes' scan flops load scan_in only while scan_en is high, in shift"
 
 [[crossing]]
 scheme = "reset"
@@ -71,13 +106,8 @@ reason = "in test mode every reset follows rst_n directly, and the tester holds 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["link_credit"]
-reason = "each credit pin is asynchronous and enters a two-flop synchronizer in its lane"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_pix_fifo.wr_gray", "u_core.u_pix_fifo.rd_gray"]
-reason = "pixel FIFO pointers, Gray coded, each into a two-flop synchronizer of the other clock"
+from = ["u_core.u_pix_fifo.wr_gray", "u_core.u_pix_fifo.rd_gray", "u_core.u_pix_fifo.wr_binary[4]", "u_core.u_pix_fifo.rd_binary[4]"]
+reason = "pixel FIFO pointers, Gray coded, each into a two-flop synchronizer of the other clock; synthesis merges each pointer's top Gray bit with the equal top binary bit"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,7 +22,7 @@ foreach sram [$block getInsts] {
   set buffer [odb::dbInst_create $block $sram_buffer $name]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $net

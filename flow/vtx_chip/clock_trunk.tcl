@@ -16,7 +16,8 @@ proc trunk_stage {name x y input} {
   set inst [odb::dbInst_create $::trunk_block $::trunk_cell clktrunk_$name]
   $inst setLocation [expr {round($x * $::trunk_dbu)}] [expr {round($y * $::trunk_dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::trunk_block clktrunk_$name]
+  # A net may not share its driver's name, or the written netlist is not legal Verilog.
+  set output [odb::dbNet_create $::trunk_block clktrunk_${name}_clock]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

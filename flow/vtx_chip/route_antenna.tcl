@@ -45,5 +45,6 @@ foreach lane [$block getInsts] {
 puts "lane antenna diodes: $count"
 
 global_connect
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# The diodes start on the lane pins, inside the lane outline, so they may travel that far.
+detailed_placement -max_displacement {500 100}
 check_placement -verbose
