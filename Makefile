@@ -61,7 +61,7 @@ lane-abstract: lane-finish
 
 # CHIP STAGES
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-finish
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-finish chip-fill
 chip-synth:
 	$(STAGE) vtx_chip synth "do-yosys-canonicalize do-yosys do-1_synth" $(RTL) $(CHIP_SETUP) $(LANE_VIEWS)
 chip-floorplan: chip-synth
@@ -76,6 +76,10 @@ chip-route: chip-grt
 	$(STAGE) vtx_chip route "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/grt
 chip-finish: chip-route
 	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/route
+
+# Seal ring and fill go into a copy of the final GDS, the one that sign-off reads.
+chip-fill: chip-finish
+	flow/fill.sh $(CHIP_RESULTS)/6_final.gds $(CHIP_RESULTS)/6_final_filled.gds
 
 # Views of the placed lane let the top synthesize before the lane is routed.
 .PHONY: lane-abstract-placed
@@ -126,7 +130,7 @@ CHIP_SIGNOFF := build/signoff/vtx_chip
 
 .PHONY: signoff own-checks own-checks-bad
 signoff: lane-abstract
-	$(MAKE) --no-print-directory chip-finish
+	$(MAKE) --no-print-directory chip-fill
 	signoff run signoff/vtx_lane.toml --out $(LANE_SIGNOFF) || true
 	signoff run signoff/vtx_chip.toml --out $(CHIP_SIGNOFF) || true
 	$(MAKE) --no-print-directory own-checks

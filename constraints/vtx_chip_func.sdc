@@ -32,10 +32,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # DESIGN LIMITS
-# Repair takes the fanout limit only from the constraints, so the Liberty defaults of 8 loads and
-# 0.3 pF are restated for every pin.
+# Repair takes the fanout limit only from the constraints, so the Liberty default of 8 loads is
+# restated for every pin.
 set_max_fanout 8 [current_design]
-set_max_capacitance 0.3 [current_design]
 
 # MACRO LIMITS
 # The SRAM Liberty states this limit in farads under a picofarad unit, so it is restated here.

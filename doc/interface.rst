@@ -290,7 +290,9 @@ Counters are 16 bits wide and wrap. They are cleared by the chip and
 datapath resets. The snapshot copies them, FLAGS, the link-up mask and two
 registers as they stand at the start of the cycle after the writer takes
 the first word of line 0. The counters and FLAGS take an event one cycle
-after it, so an event of the first-word cycle is not in the snapshot. The
+after it, so an event of the first-word cycle is not in the snapshot.
+Frames sent takes its events two cycles after them, because the lanes'
+``sent`` outputs are registered at the top before they are counted. The
 snapshot is the payload of the ancillary frame.
 
 =====  ==========  =========================================================

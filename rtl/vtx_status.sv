@@ -47,12 +47,21 @@ module vtx_status (
   logic [15:0] frames_sent;
   logic [15:0] containers;
 
+  logic [3:0] frame_sent_q;  // lane outputs arrive late in the cycle
   logic [2:0] sent_now;
 
-  assign sent_now = {2'd0, ev_frame_sent[0]}
-                  + {2'd0, ev_frame_sent[1]}
-                  + {2'd0, ev_frame_sent[2]}
-                  + {2'd0, ev_frame_sent[3]};
+  always_ff @(posedge clk_core or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      frame_sent_q <= 4'd0;
+    end else begin
+      frame_sent_q <= ev_frame_sent;
+    end
+  end
+
+  assign sent_now = {2'd0, frame_sent_q[0]}
+                  + {2'd0, frame_sent_q[1]}
+                  + {2'd0, frame_sent_q[2]}
+                  + {2'd0, frame_sent_q[3]};
 
   always_ff @(posedge clk_core or negedge rst_dp_n) begin
     if (!rst_dp_n) begin

@@ -9,7 +9,7 @@ lane = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base"
 [files]
 synth = "$chip/1_2_yosys.v"
 odb = "$chip/6_final.odb"
-gds = "$chip/6_final.gds"
+gds = "$chip/6_final_filled.gds"
 
 # Over 10,000 cells a release leaves out the kit's extra rules. On the pad ring they flag only the
 # kit's own bond pad (TopVia2 under the pad) and its spacing to the Activ of the I/O cell.

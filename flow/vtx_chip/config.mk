@@ -86,7 +86,8 @@ export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(CHIP_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHIP_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off found 0.06 ns less hold at the SRAM data pins than the flow had left (chip_r5).
+export HOLD_SLACK_MARGIN = 0.1
 # Repair keeps a fifth of each slew and capacitance limit in hand for the extracted wires.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -95,4 +96,6 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/route_antenna.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Rows of fill_1 and fill_2 hold about 21.5% Activ, under the 25% that every 800 um window needs,
+# and no fill may cover a cell; a fill_8 holds 28.8%.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
