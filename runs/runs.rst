@@ -85,3 +85,58 @@ the runs that decided something are beside this table.
      - not run
      -
      - power_r1.rst
+   * - lane_s3
+     - vtx_lane
+     - fee199a
+     - GDS and abstracts, full sign-off
+     - +0.57 func
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 115,770
+     - chip_r6.rst (lane figures)
+   * - chip_r5
+     - vtx_chip
+     - 4732545
+     - GDS, sign-off on a renamed copy without LVS and DRC
+     - -0.73 func
+     - -1.91
+     - -0.056
+     - 0
+     - 0 router
+     -
+     - chip_r5.rst
+   * - chip_r6
+     - vtx_chip
+     - 1ca5283
+     - GDS, full sign-off
+     - -0.73 func
+     - -1.91
+     - -0.056
+     - 0
+     - density rules only (no fill)
+     -
+     - chip_r6.rst
+   * - chip_r7
+     - vtx_chip
+     - 70a90df, with fill_1 and fill_2 only and a 0.3 pF limit (record)
+     - GDS, full sign-off
+     - -0.34 func
+     - -3.08
+     - -0.033
+     - 0
+     - not finished at this record (unfilled)
+     -
+     - chip_r7.rst
+   * - chip_r8
+     - vtx_chip
+     - trial on chip_r7
+     - filler cells, seal ring and fill; DRC only
+     - not run
+     -
+     - not run
+     - 0
+     - 0 (density included)
+     -
+     - chip_r7.rst
