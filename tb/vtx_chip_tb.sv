@@ -406,7 +406,8 @@ module vtx_chip_tb;
   endtask
 
   // Releases rst_n just after a clk_pix edge, so that the pixel domain leaves reset two edges later. The
-  // source drives on falling edges, so a pixel driven after two blank clocks is sampled in the first cycle.
+  // source drives on falling edges, so a pixel driven after two blank clocks is sampled on the first edge
+  // out of reset.
   task automatic chip_reset_end();
     @(posedge clk_pix);
     #2.0;
@@ -567,6 +568,73 @@ module vtx_chip_tb;
         return;
       end
       #20.0;
+    end
+  endtask
+
+  // TIMED EVENTS
+  // A one-write packet takes effect about this long after its first pixel is sampled.
+  localparam realtime PACKET_LEAD_NS = 116.0;
+
+  // The scheduler issues a frame to an idle link about this long before its SOF is received.
+  localparam realtime ISSUE_TO_SOF_NS = 150.0;
+
+  // Sends a packet of one write so that it takes effect at the given time, or up to one pixel clock later.
+  task automatic send_packet_at(logic [23:0] writes[$], realtime when, string why);
+    @(negedge clk_pix);
+    if ($realtime + 4.5 * pix_period + PACKET_LEAD_NS > when + pix_period) begin
+      fail($sformatf("packet for %s is due %0.1f ns ago", why, $realtime + 4.5 * pix_period + PACKET_LEAD_NS - when));
+    end
+    while ($realtime + 4.5 * pix_period + PACKET_LEAD_NS < when) begin
+      @(negedge clk_pix);
+    end
+    send_packet(writes);
+  endtask
+
+  // Waits for a video frame to start on a link after the counts given, and returns the first such link.
+  task automatic next_video_link(input int counts[LINK_COUNT], input realtime limit, input string why, output int link);
+    realtime start;
+    start = $realtime;
+    link  = -1;
+    while (link < 0) begin
+      for (int n = LINK_COUNT - 1; n >= 0; n--) begin
+        if (rx_video_count[n] > counts[n]) begin
+          link = n;
+        end
+      end
+      if (link < 0 && $realtime - start > limit) begin
+        fail($sformatf("no video frame within %0.1f us of %s", limit / 1000.0, why));
+        link = 0;
+      end else if (link < 0) begin
+        #20.0;
+      end
+    end
+  endtask
+
+  // The last line recorded by the source, for checks on where its copies went.
+  function automatic line_entry last_line();
+    for (int i = entries.size() - 1; i >= 0; i--) begin
+      if (!entries[i].anc) begin
+        return entries[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // Eight one-pixel lines in a row need every bank at once, so a bank still held by a lane drops one.
+  task automatic fill_banks(string why);
+    int sofs[LINK_COUNT];
+    wait_credited(100000.0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      sofs[link] = rx_video_count[link];
+    end
+    for (int i = 0; i < 8; i++) begin
+      source.line(1, 3);
+    end
+    drain(200000.0);
+    for (int link = 0; link < LINK_COUNT; link++) begin
+      if (rx_video_count[link] == sofs[link]) begin
+        fail($sformatf("link %0d carried none of eight lines after %s", link, why));
+      end
     end
   endtask
 
@@ -926,27 +994,28 @@ module vtx_chip_tb;
     end
     expect_irq(1'b1, 60000.0, "lines dropped with every link down");
 
-    // The next container's line 0 finds no bank, but its ancillary frame must still go out.
-    frame_start();
-    source.anc_mandatory = 1'b1;
-    source.line(256, 40);
-    source.anc_mandatory = 1'b0;
-    #40000.0;
-    for (int i = 0; i < 4; i++) begin
-      source.line(256, 40);
-    end
-    source.next_droppable = 1'b0;
-
+    // The next container's line 0 and the lines during the quiet time find no bank. The snapshot waits
+    // for the first line written after them, and goes out ahead of it.
     mark_links();
-    writes = '{write_word(REG_RESTART, 16'h000F), write_word(REG_IRQ_CLEAR, 16'h0001)};
+    writes = '{write_word(REG_RESTART, 16'h000F)};
     send_packet(writes);
     for (int link = 0; link < LINK_COUNT; link++) begin
       rx_release(link);
     end
+    source.anc_mandatory = 1'b1;
+    source.line(256, 40);
+    source.anc_mandatory = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      source.line(256, 40);
+    end
+    source.next_droppable = 1'b0;
     wait_up(4'hF, 200000.0, "RESTART of every link");
-    expect_irq(1'b0, 2000.0, "IRQ_CLEAR");
+    wait_links_idle(20000.0, 300000.0);
+    source.line(256, 40);
     drain(300000.0);
     wait_links_idle(20000.0, 300000.0);
+    write_register(REG_IRQ_CLEAR, 16'h0001);
+    expect_irq(1'b0, 2000.0, "IRQ_CLEAR");
 
     // A slow core clock lets the pixel FIFO fill, so words are dropped inside the line.
     core_period          = 50.0;
@@ -987,6 +1056,11 @@ module vtx_chip_tb;
     realtime     reset_at;
     realtime     hold_at;
     int          first_on_two;
+    int          counts[LINK_COUNT];
+    int          link;
+    int          held;
+    line_entry   entry;
+    int          offsets[3] = '{2, 6, 10};
 
     watchdog_ns = 2000000.0;
     start(16'd4, 8'h41);
@@ -1078,12 +1152,68 @@ module vtx_chip_tb;
       fail("link 2 carried no line after its RESTART");
     end
 
+    // A receiver that stops returning credit during blanking takes the next ancillary frame, which
+    // must go out again on another link once that link times out.
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(64, 3);
+    next_video_link(counts, 20000.0, "a line ahead of the ancillary frame", link);
+    drain(100000.0);
+    wait_credited(50000.0);
+    held = (link + 1) % LINK_COUNT;
+    rx_hold(held);
+    link_down_event(held);
+    frame_start();
+    source.anc_mandatory = 1'b1;
+    source.line(64, 3);
+    source.anc_mandatory = 1'b0;
+    entry = source.last_anc;
+    hold_at = $realtime;
+    while (entry.copies[0] < 2 && $realtime - hold_at < 100000.0) begin
+      #1000.0;
+    end
+    drain(100000.0);
+    if (entry.copies[0] != 2 || entry.copy_link[0] != held) begin
+      fail($sformatf("ancillary frame of container %0d: %0d copies, the first on link %0d, expected two with the first on link %0d",
+                     entry.container, entry.copies[0], entry.copy_link[0], held));
+    end
+    mark_links();
+    write_register(REG_RESTART, 16'(1 << held));
+    rx_release(held);
+    wait_up(4'(1 << held), 200000.0, "RESTART after the ancillary frame was lost");
+
+    // A timeout with frame 1 in the lane, and a RESTART of that link a few cycles later, before the
+    // lane acknowledges the abort. The line must go out once on another link.
+    write_register(REG_TIMEOUT, 16'd2);
+    foreach (offsets[i]) begin
+      wait_credited(50000.0);
+      counts = rx_video_count;
+      source.line(64, 3);
+      entry = last_line();
+      next_video_link(counts, 20000.0, "a line that will time out", link);
+      rx_hold(link);
+      link_down_event(link);
+      mark_links();
+      writes = '{write_word(REG_RESTART, 16'(1 << link))};
+      send_packet_at(writes, rx_last_sof[link] - ISSUE_TO_SOF_NS + (2051 + offsets[i]) * core_period,
+                     "a RESTART after the timeout");
+      rx_release(link);
+      wait_up(4'(1 << link), 200000.0, "RESTART after a timeout");
+      drain(100000.0);
+      if (entry.copies[0] != 2 || entry.copies[1] != 1 || entry.copy_link[1] == link) begin
+        fail($sformatf("line (%0d, %0d) timed out on link %0d: frames arrived %0d and %0d times, frame 1 first on link %0d",
+                       entry.container, entry.line, link, entry.copies[0], entry.copies[1], entry.copy_link[1]));
+      end
+    end
+    write_register(REG_TIMEOUT, 16'd4);
+    fill_banks("the RESTARTs that met an abort");
+
     final_snapshot();
     if (last_anc_words[2][31:16] != 16'd1) begin
       fail($sformatf("status counts %0d credit errors, 1 expected", last_anc_words[2][31:16]));
     end
-    if (last_anc_words[2][15:0] != 16'd2) begin
-      fail($sformatf("status counts %0d link-down events, 2 expected", last_anc_words[2][15:0]));
+    if (last_anc_words[2][15:0] != 16'd6) begin
+      fail($sformatf("status counts %0d link-down events, 6 expected", last_anc_words[2][15:0]));
     end
     if (last_anc_words[1][63:48] == 16'd0) begin
       fail("status counts no reissued line");
@@ -1179,7 +1309,8 @@ module vtx_chip_tb;
     lines(3, 512, 3);
     drain(200000.0);
 
-    // Chip reset in the middle of a line and of frames, then a line and a credit in the first cycle.
+    // Chip reset in the middle of a line and of frames, then a credit in the first cycle. A run whose
+    // first pixel is sampled on the first edge out of reset is ignored, and the next one is line 0.
     fork
       source.line(LINE_PIXELS, 3);
       begin
@@ -1195,6 +1326,7 @@ module vtx_chip_tb;
       rx_extra_credit(link);
     end
     source.blank(2);
+    source.ignored_run(100, 2);
     anc_model_valid      = 1'b1;
     source.anc_mandatory = 1'b1;
     source.line(LINE_PIXELS, 3);
@@ -1205,16 +1337,19 @@ module vtx_chip_tb;
     lines(2, 300, 3);
     drain(200000.0);
 
-    // Chip reset with a packet in the first cycle after it.
+    // Chip reset with a packet on the first edge out of reset, which is ignored, and one right after it.
     irq_must_stay_low = 1'b0;
     chip_reset_begin();
     #100.0;
     source.vsync(1'b1);
     mark_links();
     chip_reset_end();
-    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_USER, 16'h006B), write_word(REG_IRQ_MASK, 16'h000C)};
+    writes = '{write_word(REG_TIMEOUT, 16'd9), write_word(REG_USER, 16'h006A), write_word(REG_IRQ_MASK, 16'h0001)};
     build_packet(words, writes, GOOD);
     source.blank(2);
+    source.config_run(words);
+    writes = '{write_word(REG_TIMEOUT, 16'd4), write_word(REG_USER, 16'h006B), write_word(REG_IRQ_MASK, 16'h000C)};
+    build_packet(words, writes, GOOD);
     source.config_run(words);
     apply_packet(writes, GOOD);
     source.blank(2);

@@ -71,6 +71,17 @@ module vtx_pixel_source (
     pix_rgb <= 24'd0;
   endtask
 
+  // IGNORED RUN
+  // A run the capture must not take, so nothing is recorded. Its pattern matches no line of the run.
+  task automatic ignored_run(int pixels, int gap = 1);
+    for (int pixel = 0; pixel < pixels; pixel++) begin
+      @(negedge clk_pix);
+      pix_de  <= 1'b1;
+      pix_rgb <= pixel_value(32'hFFFF, 32'hFFFF, pixel);
+    end
+    blank(gap);
+  endtask
+
   // VIDEO LINE
   // Drives one run of pixels of the shared pattern and records what the links must carry.
   task automatic line(int pixels, int gap = 1);
