@@ -52,8 +52,9 @@ Closed:
   scheduler (`model/murphi`, run by `make model`).
 - RTL of every unit, whole-chip lint clean. `LINK_FIFO_DEPTH` stays at 8,
   which brings the chip nearest 32,000 cells (chip_r1).
-- The lane from RTL to GDS with its abstract views (lane_s3); its
-  sign-off passes every physical and timing group.
+- The lane from RTL to GDS with its abstract views (lane_s3). Its
+  sign-off is OPEN with 25 groups passed, bench, coverage, DRC and LVS
+  among them; only mutants (83%) and gate-level simulation remain.
 - The chip to GDS with the planned `clk_core` trunk: sg13g2_buf_16 stages
   from the pad along the south channel and up the spine, register trees
   grown below four region taps, clock gates and lanes on earlier taps,
@@ -91,7 +92,7 @@ Open (each miss with its figure in `signoff/pending`):
 - Gate-level simulation: every run stops at about 11 ns on the pixel FIFO's
   Gray-pointer assertion, which sees the random start state before the
   reset has acted.
-- Mutants: 23 of 30 caught (77%, 85% needed).
+- Mutants: 23 of 30 caught on the chip (77%) and 25 of 30 on the lane (83%), against 85%.
 - The routing check's top layer: 'tool:' row, the bond pads' own pins.
 - Not run yet: coverage at the lane level from freeze on, RTL freeze, and
   the late change (ECO).
