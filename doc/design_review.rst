@@ -142,7 +142,9 @@ Testbench runs are named by their ``+test`` argument.
      - medium
      - The snapshot is held until its frame is credited and is reissued
        ahead of the lines if its link goes down.
-     - not covered yet (``+test=link_down`` should cover it)
+     - ``+test=link_down`` (the receiver that takes the ancillary frame
+       stops returning credit, and the frame must arrive again on another
+       link)
    * - 14
      - A lane reset cleared the output registers that must send idles
        during the reset, so the serializer got a constant byte, and the
@@ -172,11 +174,11 @@ Testbench runs are named by their ``+test`` argument.
      - high
      - The lane reset event drops ``abort_req`` with the abort wait, and a
        late or repeated ``abort_ack`` is ignored.
-     - not covered yet (``+test=link_down`` should cover it: hold link 1's
-       credit until it times out in mid-frame, write ``RESTART`` 1 within a
-       few cycles, and check that the line arrives once on another link, no
-       bank stays with lane 1, and link 1 carries traffic after its quiet
-       time)
+     - ``+test=link_down`` (``TIMEOUT`` 2, credit held on the line's link,
+       ``RESTART`` 4 to 15 cycles after the timeout, so before and at the
+       acknowledge. The line must arrive whole once on another link, and
+       eight lines in a row must then find every bank free and use every
+       link.)
    * - 17
      - A line is issued to link 1, which times out at once. Lane 1 sees
        ``abort_req`` while idle and acknowledges it, the bank is reissued to

@@ -74,11 +74,13 @@ Closed:
 - Power and IR drop pass at both levels with the workload's activity.
 
 Open (each miss with its figure in `signoff/pending`):
-- Testbench: all eleven runs pass (149 s against the 40 s budget). The
+- Testbench: all eleven runs pass, in 12.9 s of simulation against the
+  40 s budget (the check's 139 to 149 s are mostly the Verilator build). The
   bench now sends a configuration packet on the first edge out of reset,
   which the specification ignores, and one right after it; it covers the
   ancillary frame reissued on another link and a RESTART that meets an
-  abort. The three Murphi counterexamples have no run of their own yet.
+  abort (the first Murphi counterexample). The other two counterexamples
+  have no run of their own yet.
 - Chip timing (chip_r7): setup -0.34 ns on a part-reset path through
   undersized repair buffers, hold -0.033 ns at three SRAM data pins, 52
   pins over 300 fF and 22 over their slew limit, 206 ps of clock slew at
