@@ -48,6 +48,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 # Clusters of eight flops need no more, and the default buf_16 tree took 6,400 um2 more area.
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# The clk_core tree is placed by script, and the builder grows only the clk_link tree.
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
