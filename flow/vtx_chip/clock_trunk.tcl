@@ -150,13 +150,19 @@ foreach {name input points delay instances} [list \
 set lane_node [trunk_run lanes $foot {{1620 385} {1990 385} {2268 620} {2268 904}}]
 set lanes_low [trunk_run lanes_low $lane_node {{2350 904} {2447 904}}]
 set lanes_high [trunk_run lanes_high $lane_node {{2268 1180} {2447 1420}}]
+# Each pin has a stage of its own just north of it, since a pin now loads the lane's three root
+# branches.
 foreach pin $lane_pins {
-  set y [[$pin getBBox] yMin]
-  if {$y < 1000 * $dbu} {
-    move_sinks $lanes_low [list $pin]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 4}]
+  set lane [string map {. _ / _} [[$pin getInst] getName]]
+  if {$y < 1000} {
+    set net [trunk_stage pin_$lane $x $y $lanes_low]
   } else {
-    move_sinks $lanes_high [list $pin]
+    set net [trunk_stage pin_$lane $x $y $lanes_high]
   }
+  move_sinks $net [list $pin]
 }
 
 # TEST CLOCK INPUTS
