@@ -20,10 +20,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-# The clock pins take the slew of their own trunk stage at the top. A driving cell there would
-# count into every arc of the lane's timing views and hide hold at the top.
+# Each clock pin is driven by a trunk stage of its own at the top.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_* test_mode scan_* desc_* rd_data* abort_req link_lr credit_in}]
-set_input_transition 0.1 [get_ports {clk_core clk_link}]
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_link}]
 set_load 0.015 [all_outputs]
 
 # CLK_CORE INTERFACE

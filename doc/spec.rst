@@ -684,6 +684,16 @@ level along the link pads for the output registers and the forwarded clock
 inverter. The ``clk_pix`` tree covers the capture under the north pads and
 the pixel FIFO storage.
 
+Inside the lane the ``clk_core`` tree is placed by script before the tree
+builder runs, because the builder splits a gated net in halves until eight
+registers remain and gave each 67-register FIFO entry four levels below
+its gate. The placed tree has a leaf buffer per eight registers, a middle
+stage per eight leaves and a buffer beside each clock gate. The gates take
+the clock from the pin through one stage, and the descriptor gate, whose
+tree is one level deeper, takes it straight from the pin. The ungated
+registers get the same levels under two root stages that stand for the
+gate. Each lane clock pin has a trunk stage of its own at the top.
+
 Power grid
 ----------
 
