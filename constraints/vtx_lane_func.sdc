@@ -20,9 +20,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-# Each clock pin is driven by a trunk stage of its own at the top.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_* test_mode scan_* desc_* rd_data* abort_req link_lr credit_in}]
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_link}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # CLK_CORE INTERFACE
