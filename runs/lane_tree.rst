@@ -36,9 +36,12 @@ gates. The descriptor gate (198 registers) takes the pin directly, since
 its tree has one level more. The ungated registers get the same levels
 under two root stages. The builder grows only the ``clk_link`` tree.
 
-The clock pins also lost their driving cell in the lane's constraints
-(a 0.1 ns input slew instead), since a driving cell counts into every arc
-of the lane's timing views.
+The trial gave the clock pins a 0.1 ns input slew in place of their
+driving cell. Sign-off's port rule wants sg13g2_buf_4 on every input,
+clocks included, so the functional and shift constraints keep it. The
+flow's constraints, from which the timing views are written, put a
+sg13g2_buf_16 on the clock pins, the cell of each pin's own trunk stage
+at the top.
 
 Result
 ------
