@@ -140,3 +140,36 @@ the runs that decided something are beside this table.
      - 0 (density included)
      -
      - chip_r7.rst
+   * - lane_tree
+     - vtx_lane
+     - 23751de
+     - trial of the placed clock tree on lane_s3's placement, to GDS
+     - +0.65 (flow)
+     - 0
+     - not run
+     - 0
+     - not run
+     -
+     - lane_tree.rst
+   * - lane_r10
+     - vtx_lane
+     - 3c1a3a5 (clock pins at 0.1 ns input slew)
+     - GDS and abstracts, full sign-off
+     - +0.625 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,670
+     - chip_r10.rst
+   * - chip_r10
+     - vtx_chip
+     - 3c1a3a5
+     - filled GDS, full sign-off
+     - -0.139 func
+     - -0.27
+     - +0.010
+     - 0
+     - 0 (density included)
+     - 464,544
+     - chip_r10.rst

@@ -122,6 +122,82 @@ proc gate_sinks {instances} {
   return $sinks
 }
 
+# BANK READ REGISTERS
+# The builder splits a gated net in halves until eight registers remain, which put some banks'
+# 64 read registers three levels below their gate and others two, 0.3 ns apart. Each bank's
+# gate is placed at its registers' middle and drives a leaf buffer per eight registers through
+# a buffer beside it. The taps below then reach the gates where they stand.
+proc split_groups {iterms count} {
+  if {$count <= 1} {
+    return [list $iterms]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted {}
+  foreach item [lsort -integer -index $axis $keyed] {
+    lappend sorted [lindex $item 2]
+  }
+  set low_count [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * double($low_count) / $count)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+                 [split_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+set leaf_cell [[ord::get_db] findMaster sg13g2_buf_8]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *u_bank*.u_dout_gate.* [$inst getName]]} {
+    lappend bank_gates $inst
+  }
+}
+foreach gate $bank_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 64} {
+    error "clock_trunk: [$gate getName] drives [llength $registers] registers, more than eight leaves hold"
+  }
+  lassign [centroid $registers] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set bank [string map {u_core. {} .u_dout_gate.u_icg {}} [$gate getName]]
+  set driver [trunk_stage ${bank}_read $x $y $gated_net]
+  set index 0
+  foreach group [split_groups $registers [expr {([llength $registers] + 7) / 8}]] {
+    lassign [centroid $group] leaf_x leaf_y
+    set leaf [odb::dbInst_create $block $leaf_cell clkleaf_${bank}_$index]
+    $leaf setLocation [expr {round($leaf_x * $dbu)}] [expr {round($leaf_y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clkleaf_${bank}_${index}_clock]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $driver
+    [$leaf findITerm X] connect $net
+    move_sinks $net $group
+    incr index
+  }
+  # The gate now drives only the buffer beside it.
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clktrunk_${bank}_read"} {
+      error "clock_trunk: [$gate getName] still drives [[$iterm getInst] getName]"
+    }
+  }
+}
+
 # REGISTER TREES
 set tree_nets {}
 foreach {region input points delay} [list \
@@ -171,11 +247,11 @@ move_sinks $lane_node [dict get $mux_pins u_core.u_clock_ctl.u_link_mux.u_mux]
 move_sinks $spine_top [dict get $mux_pins u_core.u_clock_ctl.u_pix_mux.u_mux]
 
 # TREES BELOW THE TAPS
-# With a list of nets the builder leaves the trunk alone. The list holds the register taps, every
-# clock gate's output and the two multiplexed domains.
+# With a list of nets the builder leaves the trunk alone. The list holds the register taps, the
+# outputs of the clock gates other than the banks' and the two multiplexed domains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_slgcp_1"} {
+  if {$master eq "sg13g2_slgcp_1" && $inst ni $bank_gates} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   } elseif {$master eq "sg13g2_mux2_2" && [string match *u_clock_ctl* [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm X] getNet] getName]
