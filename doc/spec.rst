@@ -450,7 +450,9 @@ forced open, and every reset synchronizer output follows ``rst_n``. Inside
 the lane, ``rst_part_n`` is masked by ``test_mode`` ahead of the core reset
 synchronizer (reset input ``rst_n & (rst_part_n | test_mode)``), because
 ``rst_part_n`` comes from a top register that is a scan flop and would
-otherwise reset the synchronizer's own flops while a chain shifts.
+otherwise reset the synchronizer's own flops while a chain shifts. The
+top's datapath and pixel part-reset requests are masked the same way
+ahead of their synchronizers.
 
 The multiplexers select ``clk_core`` only when ``test_mode`` and
 ``scan_en`` are both high. For capture, ``scan_en`` falls with the clocks

@@ -21,8 +21,10 @@ module vtx_reset_ctl (
 
   // RESET REQUESTS
   // part_pix and part_dp are clk_core register outputs, so the gating below cannot glitch.
-  assign datapath_request_n = rst_n & ~part_dp;
-  assign pixel_request_n    = datapath_request_n & ~part_pix;
+  // They are scan flops too, so test_mode masks them, or shifted data would reset the
+  // synchronizers in their own chains.
+  assign datapath_request_n = rst_n & (~part_dp | test_mode);
+  assign pixel_request_n    = datapath_request_n & (~part_pix | test_mode);
 
   // CORE DOMAIN
   vtx_reset_sync u_cfg_sync (
