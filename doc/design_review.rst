@@ -164,8 +164,11 @@ Testbench runs are named by their ``+test`` argument.
      - The multiplexers select ``clk_core`` only when ``test_mode`` and
        ``scan_en`` are both high. Capture pulses one pad clock at a time,
        so ``func`` timing covers every capture path.
-     - sign-off timing of ``func``. A scan shift simulation through every
-       chain is not covered yet.
+     - sign-off timing of ``func``, and every run at power-up, where
+       ``link_clk_fwd`` must follow ``clk_link`` in capture and
+       ``clk_core`` in shift. The pixel domain's multiplexer shows at the
+       pins only through the scan chains, which the RTL lacks. A scan shift
+       simulation through every chain is not covered yet.
    * - 16
      - Link 1 times out with a frame in lane 1, and ``RESTART`` 1 comes
        before ``abort_ack``. The reset releases the bank but leaves
@@ -188,11 +191,12 @@ Testbench runs are named by their ``+test`` argument.
      - ``abort_req`` is held low in any cycle that ``desc_valid`` is high
        for that lane, and a descriptor whose link goes down in the cycle it
        would leave the issue stage is dropped.
-     - not covered yet (``+test=scenarios`` should cover it: ``TIMEOUT`` 2,
-       no credit on link 1, and a sweep of the line start so that frame 1
-       of a line is issued to link 1 in each cycle around its timeout. Lane
-       1 must not read after its ``abort_ack``, and the line must arrive
-       whole on another link.)
+     - ``+test=link_down`` (the line's receiver holds its credit, and a
+       packet that writes ``TIMEOUT`` 1 and then 4 takes the link down in
+       each of nine cycles around the issue of frame 1. The line must
+       arrive whole on another link before the link is restarted, the link
+       must start no frame once down, and frame 1 must both start and not
+       start over the sweep.)
    * - 18
      - Frame 1 of a line is issued to link 0 in the first cycle of a
        ``RESTART`` pulse while credit edges on link 1 hold the reset event
@@ -202,7 +206,8 @@ Testbench runs are named by their ``+test`` argument.
      - No line is issued to a link whose ``part_lane`` is high or whose
        reset request is pending, and such a link never gets a descriptor
        from the issue stage.
-     - not covered yet (``+test=resets_lanes`` should cover it: ``RESTART``
-       0 starting in the cycle frame 1 of a line on link 0 is issued, with
-       credits returning on link 1 at the same time. Lane 0 must get no
-       descriptor after its reset, and the line must be reissued.)
+     - ``+test=resets_lanes`` (``RESTART`` of the line's link in half-cycle
+       steps over nine cycles around the issue of frame 1, with a credit on
+       another link taken in the cycle of the reset event. The link must
+       start no frame before its quiet time ends, and the line must arrive
+       whole on another link.)

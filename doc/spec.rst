@@ -262,12 +262,14 @@ reaches it.
        for the same lane, so the lane sees a descriptor before an abort. A
        descriptor whose link goes down in the cycle it would leave the issue
        stage is dropped.
-     - not covered yet, belongs in ``+test=scenarios``
+     - ``+test=link_down``, the link taken down in each of nine cycles
+       around an issue (Murphi counterexample 2)
    * - No line is issued to a link whose ``part_lane`` is high or whose
        reset request is pending, and a descriptor already in the issue
        stage for it is dropped. The reset event reissues the line, awaits
        no ``abort_ack`` and drops ``abort_req``.
-     - not covered yet, belongs in ``+test=resets_lanes``
+     - ``+test=resets_lanes``, a RESTART in half-cycle steps over nine
+       cycles around an issue (Murphi counterexample 3)
    * - An ``abort_ack`` that no abort waits for, such as a repeated one or
        one after a lane reset took the line, is ignored.
      - not covered yet, belongs in ``+test=link_down``

@@ -221,6 +221,18 @@ module vtx_chip_tb;
     end
   end
 
+  // FORWARDED CLOCK
+  // link_clk_fwd is clk_link inverted, except in scan shift.
+  bit fwd_fault_seen = 1'b0;
+
+  always @(clk_link) begin
+    #0.1;
+    if (!(test_mode && scan_en) && link_clk_fwd !== ~clk_link && !fwd_fault_seen) begin
+      fwd_fault_seen = 1'b1;
+      fail($sformatf("link_clk_fwd is %b just after clk_link went %b", link_clk_fwd, clk_link));
+    end
+  end
+
   // WAITING
   int up_mark[LINK_COUNT] = '{default: 0};
 
@@ -392,6 +404,54 @@ module vtx_chip_tb;
   endtask
 
   // RESETS
+  // Every flop starts at a random value in gate-level and mutant runs, and an RTL flop takes its asynchronous
+  // reset only on a falling edge. With the clocks still stopped, rst_n is pulsed twice in test mode, where every
+  // reset follows rst_n. The first pulse clears the flops, the part reset pulses among them, and the second
+  // clears the reset synchronizers whose request includes those pulses.
+  task automatic power_up();
+    test_mode = 1'b1;
+    repeat (2) begin
+      #0.2;
+      rst_n = 1'b1;
+      #0.2;
+      rst_n = 1'b0;
+    end
+    check_test_clocks();
+    #0.2;
+    test_mode = 1'b0;
+  endtask
+
+  // TEST MODE CLOCKS
+  // One pulse on a clock pad, checking whether link_clk_fwd follows it.
+  task automatic pulse_clock(bit link, bit follows, string mode);
+    if (link) begin
+      clk_link = 1'b1;
+    end else begin
+      clk_core = 1'b1;
+    end
+    #0.1;
+    if (link_clk_fwd !== !follows) begin
+      fail($sformatf("in %s link_clk_fwd %s a pulse on %s", mode, follows ? "ignores" : "follows",
+                     link ? "clk_link" : "clk_core"));
+    end
+    #0.1;
+    clk_link = 1'b0;
+    clk_core = 1'b0;
+    #0.2;
+  endtask
+
+  // Runs under the power-up reset and ends before the first free-running clock edge at 5 ns. Capture
+  // keeps every domain on its own pad, and shift moves the link domain to clk_core.
+  task automatic check_test_clocks();
+    pulse_clock(1'b1, 1'b1, "capture");
+    pulse_clock(1'b0, 1'b0, "capture");
+    scan_en = 1'b1;
+    #0.2;
+    pulse_clock(1'b0, 1'b1, "shift");
+    pulse_clock(1'b1, 1'b0, "shift");
+    scan_en = 1'b0;
+  endtask
+
   task automatic chip_reset_begin();
     rst_n = 1'b0;
     pixel_resets++;
@@ -577,6 +637,22 @@ module vtx_chip_tb;
 
   // The scheduler issues a frame to an idle link about this long before its SOF is received.
   localparam realtime ISSUE_TO_SOF_NS = 150.0;
+
+  // Frame 1 of a line is issued about this long after the SOF of frame 0 is received, within a cycle.
+  localparam realtime FRAME1_ISSUE_NS = 15107.0;
+
+  // With send_packet_at, a packet that writes TIMEOUT 1 and then 4 takes a link down about this much
+  // later than the time given, and a RESTART raises the lane's reset this much later.
+  localparam realtime TIMEOUT_PULSE_NS = 39.0;
+  localparam realtime RESTART_PULSE_NS = 12.0;
+
+  // A credit edge at the pin is taken by the scheduler about this much later.
+  localparam realtime CREDIT_TAKEN_NS = 42.0;
+
+  // Sweeps around the issue of frame 1 move the event one clk_core cycle at each step, or half a cycle where
+  // no outcome shows which side of the issue a step fell on.
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_STEPS = 9;
 
   // Sends a packet of one write so that it takes effect at the given time, or up to one pixel clock later.
   task automatic send_packet_at(logic [23:0] writes[$], realtime when, string why);
@@ -1109,6 +1185,13 @@ module vtx_chip_tb;
       fail("link 1 carried no line after its RESTART");
     end
 
+    // The lane 1 reset left FLAGS bit 4 set.
+    write_register(REG_IRQ_MASK, 16'h0010);
+    expect_irq(1'b1, 3000.0, "IRQ_MASK over the link-down flag");
+    write_register(REG_IRQ_CLEAR, 16'h0010);
+    expect_irq(1'b0, 3000.0, "IRQ_CLEAR of the link-down flag");
+    write_register(REG_IRQ_MASK, 16'h0000);
+
     // Receiver 2 stops returning credit: link 2 times out and its lines go out again elsewhere.
     rx_hold(2);
     link_down_event(2);
@@ -1207,13 +1290,14 @@ module vtx_chip_tb;
     end
     write_register(REG_TIMEOUT, 16'd4);
     fill_banks("the RESTARTs that met an abort");
+    abort_ahead_of_descriptor();
 
     final_snapshot();
     if (last_anc_words[2][31:16] != 16'd1) begin
       fail($sformatf("status counts %0d credit errors, 1 expected", last_anc_words[2][31:16]));
     end
-    if (last_anc_words[2][15:0] != 16'd6) begin
-      fail($sformatf("status counts %0d link-down events, 6 expected", last_anc_words[2][15:0]));
+    if (last_anc_words[2][15:0] != 16'(6 + SWEEP_STEPS)) begin
+      fail($sformatf("status counts %0d link-down events, %0d expected", last_anc_words[2][15:0], 6 + SWEEP_STEPS));
     end
     if (last_anc_words[1][63:48] == 16'd0) begin
       fail("status counts no reissued line");
@@ -1363,6 +1447,115 @@ module vtx_chip_tb;
     final_snapshot();
   endtask
 
+  // SWEEPS AROUND THE ISSUE OF FRAME 1
+  // Waits until both frames of a line have arrived on a link other than the one given.
+  task automatic wait_moved(line_entry entry, int link, realtime limit, string why);
+    realtime start;
+    start = $realtime;
+    while ((entry.copies[0] == 0 || entry.copies[1] == 0) && $realtime - start < limit) begin
+      #500.0;
+    end
+    if (entry.copies[0] == 0 || entry.copies[1] == 0 || entry.copy_link[1] == link) begin
+      fail($sformatf("line (%0d, %0d) %s: frames arrived %0d and %0d times, frame 1 first on link %0d",
+                     entry.container, entry.line, why, entry.copies[0], entry.copies[1], entry.copy_link[1]));
+    end
+  endtask
+
+  // ABORT AHEAD OF A DESCRIPTOR
+  // A TIMEOUT of 1 for one cycle takes a link down in the cycles around the issue of frame 1 of its line. The
+  // lane must see the descriptor before the abort, so frame 1 either starts and ends in EOFa or never starts.
+  // The line must go out whole on another link before the link is restarted, and the sweep must reach both
+  // outcomes.
+  task automatic abort_ahead_of_descriptor();
+    logic [23:0] writes[$];
+    int          counts[LINK_COUNT];
+    int          link;
+    int          sofs;
+    int          outcomes[2];
+    line_entry   entry;
+    realtime     down_at;
+
+    outcomes = '{0, 0};
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait_credited(50000.0);
+      counts = rx_video_count;
+      source.line(64, 3);
+      entry = last_line();
+      next_video_link(counts, 20000.0, "a line to time out at its frame 1", link);
+      rx_hold(link);
+      link_down_event(link);
+      sofs    = rx_sof_count[link];
+      down_at = rx_last_sof[link] + FRAME1_ISSUE_NS + (SWEEP_FIRST + step) * core_period;
+      writes  = '{write_word(REG_TIMEOUT, 16'd1), write_word(REG_TIMEOUT, 16'd4)};
+      send_packet_at(writes, down_at - TIMEOUT_PULSE_NS, "a timeout at frame 1");
+      wait_moved(entry, link, 60000.0, "taken down at its frame 1");
+      if (rx_sof_count[link] - sofs > 1) begin
+        fail($sformatf("link %0d started %0d frames after it went down", link, rx_sof_count[link] - sofs));
+      end
+      outcomes[(rx_sof_count[link] - sofs > 0) ? 1 : 0]++;
+      note($sformatf("TIMEOUT at frame 1, step %0d: link %0d %s frame 1", step, link,
+                     (rx_sof_count[link] > sofs) ? "started and aborted" : "never started"));
+
+      mark_links();
+      writes = '{write_word(REG_RESTART, 16'(1 << link))};
+      send_packet(writes);
+      rx_release(link);
+      wait_up(4'(1 << link), 200000.0, "RESTART after a timeout at frame 1");
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail($sformatf("the timeouts at frame 1 did not span its issue: frame 1 started %0d times in %0d",
+                     outcomes[1], SWEEP_STEPS));
+    end
+  endtask
+
+  // DESCRIPTOR AFTER A SHORT LANE RESET
+  // RESTART of a link in the cycles around the issue of frame 1 of its line, while a credit comes back on
+  // another link and holds the reset event back. The link must start no frame after its reset until its
+  // quiet time is over, and the line must go out whole on another link. A packet lands on a pixel clock
+  // edge, so the steps are half a cycle apart to reach every cycle.
+  task automatic descriptor_after_lane_reset();
+    logic [23:0] writes[$];
+    int          counts[LINK_COUNT];
+    int          link;
+    int          other;
+    int          sofs;
+    line_entry   entry;
+    realtime     reset_at;
+    realtime     credit_at;
+    realtime     start;
+
+    for (int step = 0; step < 2 * SWEEP_STEPS; step++) begin
+      wait_credited(50000.0);
+      counts = rx_video_count;
+      source.line(64, 3);
+      next_video_link(counts, 20000.0, "a line whose credit comes back with the RESTART", other);
+      rx_hold(other);
+      counts = rx_video_count;
+      source.line(64, 3);
+      entry = last_line();
+      next_video_link(counts, 20000.0, "a line to meet a RESTART at its frame 1", link);
+      link_down_event(link);
+      sofs      = rx_sof_count[link];
+      reset_at  = rx_last_sof[link] + FRAME1_ISSUE_NS + (SWEEP_FIRST + step / 2.0) * core_period;
+      credit_at = reset_at + core_period - CREDIT_TAKEN_NS;
+
+      // The credit of the other line's frame 0 is taken in the cycle the reset event would be.
+      start = $realtime;
+      while (rx_owed(other) == 0 && $realtime - start < 20000.0) begin
+        #100.0;
+      end
+      rx_release_late(other, credit_at - $realtime, credit_at - $realtime);
+      mark_links();
+      writes = '{write_word(REG_RESTART, 16'(1 << link))};
+      send_packet_at(writes, reset_at - RESTART_PULSE_NS, "a RESTART at frame 1");
+      wait_up(4'(1 << link), 200000.0, "RESTART at frame 1");
+      if (rx_sof_count[link] != sofs) begin
+        fail($sformatf("link %0d started a frame after its RESTART at frame 1, before its quiet time ended", link));
+      end
+      wait_moved(entry, link, 100000.0, "restarted at its frame 1");
+    end
+  endtask
+
   // LANE RESETS
   task automatic test_resets_lanes();
     logic [23:0] writes[$];
@@ -1405,11 +1598,22 @@ module vtx_chip_tb;
     end
     #20000.0;
 
-    // RESTART each link, with a credit as soon as it sends LR.
+    // RESTART each link, with a credit as soon as it sends LR. Lanes 1 to 3 also get a lane reset in
+    // the same packet, in either order, so their pulses last 65 or 66 cycles.
     mark_links();
     for (int lane = 0; lane < LINK_COUNT; lane++) begin
+      logic [23:0] restart;
+      logic [23:0] reset;
+      restart = write_word(REG_RESTART, 16'(1 << lane));
+      reset   = write_word(REG_RESET, 16'(1 << (2 + lane)));
+      case (lane)
+        0:       writes = '{restart};
+        1:       writes = '{reset, restart};
+        2:       writes = '{restart, reset};
+        default: writes = '{restart, reset, restart};
+      endcase
       credit_at_lr_until[lane] = $realtime + 5000.0;
-      write_register(REG_RESTART, 16'(1 << lane));
+      send_packet(writes);
       source.blank(40);
     end
     wait_up(4'hF, 200000.0, "RESTART of each link");
@@ -1423,13 +1627,15 @@ module vtx_chip_tb;
         fail($sformatf("link %0d carried no line after its RESTART", link));
       end
     end
+    descriptor_after_lane_reset();
     final_snapshot();
     if (last_anc_words[2][31:16] != 16'd0) begin
       fail($sformatf("status counts %0d credit errors from credits sent while links were down or quiet",
                      last_anc_words[2][31:16]));
     end
-    if (last_anc_words[2][15:0] != 16'd4) begin
-      fail($sformatf("status counts %0d link-down events, 4 expected", last_anc_words[2][15:0]));
+    if (last_anc_words[2][15:0] != 16'(4 + 2 * SWEEP_STEPS)) begin
+      fail($sformatf("status counts %0d link-down events, %0d expected", last_anc_words[2][15:0],
+                     4 + 2 * SWEEP_STEPS));
     end
   endtask
 
@@ -1648,6 +1854,7 @@ module vtx_chip_tb;
     set_timeout(16);
     verbose = $test$plusargs("verbose");
     $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+    power_up();
     case (test_name)
       "workload":      test_workload();
       "crosscheck":    test_crosscheck();

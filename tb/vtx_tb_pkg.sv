@@ -256,7 +256,41 @@ package vtx_tb_pkg;
   logic [7:0]  model_flags = 8'd0;
   logic [3:0]  model_up_mask = 4'd0;
 
+  // FRAMES SENT
+  // Frames that ended on the links since the last chip or datapath reset, which bound the frames-sent count.
+  realtime count_since = 0.0;
+  realtime good_frame_ends[$];
+  int      frames_ended = 0;
+
+  function automatic void frame_ended(bit good);
+    frames_ended++;
+    if (good) begin
+      good_frame_ends.push_back($realtime);
+    end
+  endfunction
+
+  // A frame is counted when its CRC word enters the link FIFO. So every frame that ended whole before the
+  // container's first pixel is counted, and the count holds no frame that has not ended by the time the
+  // snapshot's own ancillary frame ends. Frames ending in the first 2 us after a reset are left out of the
+  // lower bound, because they may have been counted before it.
+  function automatic void check_frames_sent(string name, logic [15:0] sent, realtime line_start);
+    int least;
+    least = 0;
+    foreach (good_frame_ends[i]) begin
+      if (good_frame_ends[i] > count_since + 2000.0 && good_frame_ends[i] < line_start) begin
+        least++;
+      end
+    end
+    if (int'(sent) < least || int'(sent) > frames_ended) begin
+      fail($sformatf("%s: frames sent %0d, but %0d frames ended before the container and %0d by now", name,
+                     sent, least, frames_ended));
+    end
+  endfunction
+
   function automatic void clear_model();
+    count_since         = $realtime;
+    frames_ended        = 0;
+    good_frame_ends.delete();
     model_lines_written = 0;
     model_lines_dropped = 0;
     model_short         = 0;
@@ -575,6 +609,9 @@ package vtx_tb_pkg;
         end else if (got != 64'd0) begin
           fail($sformatf("%s: status word %0d is %016h", name, word, got));
         end
+      end
+      if (entry.written_at > count_since) begin
+        check_frames_sent(name, entry.anc_seen[2][47:32], entry.written_at);
       end
       last_anc_container = container;
       last_anc_seq       = entry.seq;
