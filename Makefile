@@ -92,23 +92,38 @@ lane-abstract-placed: lane-place
 
 LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
-CI_STEPS := ci-chip-function ci-lane-function ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
+CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
+FUNCTION_STEPS := ci-chip-function ci-lane-function
 
-.PHONY: ci $(CI_STEPS)
+# The function checks of both levels run beside the flow steps, each with its own log.
+.PHONY: ci $(CI_STEPS) $(FUNCTION_STEPS)
 ci:
 	@passed=0; failed=0
+	mkdir -p build/ci
+	pids=""
+	for step in $(FUNCTION_STEPS); do
+	  $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 &
+	  pids="$$pids $$!"
+	done
 	for step in $(CI_STEPS); do
 	  echo "== $$step"
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi
+	done
+	set -- $$pids
+	for step in $(FUNCTION_STEPS); do
+	  echo "== $$step"
+	  cat build/ci/$$step.log
+	  if wait $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi
+	  shift
 	done
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
 
 ci-chip-function:
-	signoff run signoff/vtx_chip.toml --only lock,design,bench --out build/ci/chip_function
+	signoff run signoff/vtx_chip.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/chip_function
 
 ci-lane-function:
-	signoff run signoff/vtx_lane.toml --only lock,design,bench --out build/ci/lane_function
+	signoff run signoff/vtx_lane.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/lane_function
 
 ci-lane-flow: lane-place
 
