@@ -47,6 +47,23 @@ switch -- $mode {
     }
     reconnect $chosen $pin $value
   }
+  swap {
+    lassign [lrange $argv 3 end] first_pattern second_pattern pin
+    set chosen {}
+    foreach pattern [list $first_pattern $second_pattern] {
+      set cell [lsearch -inline -glob -index 0 $cells $pattern]
+      if {$cell eq ""} {
+        puts stderr "no cell matches $pattern"
+        exit 1
+      }
+      lappend chosen $cell
+    }
+    # The later cell goes first, so that the earlier one's span still holds.
+    lassign [lsort -integer -decreasing -index 1 $chosen] later earlier
+    set later_net [dict get [lindex $later 3] $pin]
+    reconnect $later $pin [dict get [lindex $earlier 3] $pin]
+    reconnect $earlier $pin $later_net
+  }
   bypass {
     set driver {}
     foreach flop $flops {
@@ -69,7 +86,7 @@ switch -- $mode {
     }
   }
   default {
-    puts stderr "usage: edit_netlist.tcl IN OUT tie GLOB PIN VALUE | IN OUT bypass"
+    puts stderr "usage: edit_netlist.tcl IN OUT tie GLOB PIN VALUE | IN OUT swap GLOB GLOB PIN | IN OUT bypass"
     exit 1
   }
 }

@@ -6,6 +6,7 @@ here=$root/tests/scan
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2
 lane_results=$root/build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 chip_results=$root/build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
+chip_logs=$root/build/vtx_chip/logs/ihp-sg13g2/vtx_chip/base
 
 netlists=()
 top=""
@@ -16,6 +17,7 @@ liberties=("$kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
 blackboxes=()
 models=("$here/sg13g2_slgcp_1.sv")
 database=""
+stitch=""
 limit=1000
 level=custom
 
@@ -30,7 +32,10 @@ tests/scan/flush.sh [lane|chip] [options]
   --liberty FILE      Liberty read for cell models besides the standard cells
   --blackbox FILE     Liberty read for ports only (outputs left undriven)
   --model FILE        Verilog model read as it is
-  --database ODB      expected lengths from the floorplan check on ODB (its chain N is chain N)
+  --database ODB      expected lengths from the floorplan check on ODB (its chain N is chain N,
+                      at the chip ODB is the lane's and gives the lane chains)
+  --stitch LOG        chip only: log of the stitch step, which with the netlist gives the
+                      chain list and the lengths of the top's chains
   --limit N           longest chain to measure (default 1000)
   --work DIR          build folder (default build/own_checks/scan_LEVEL)
 TEXT
@@ -44,6 +49,7 @@ case "${1:-}" in
     top=vtx_lane
     default_netlists=("$lane_results/6_final.v")
     default_database=$lane_results/6_final.odb
+    default_stitch=""
     for chain in 0 1 2 3; do
       chains+=("scan_in[$chain],scan_out[$chain]")
     done
@@ -55,7 +61,9 @@ case "${1:-}" in
     shift
     top=vtx_chip
     default_netlists=("$chip_results/6_final.v" "$lane_results/6_final.v")
-    default_database=""
+    default_database=$lane_results/6_final.odb
+    default_stitch=$chip_logs/3_3_place_gp.log
+    floorplan_level=vtx_lane
     inputs=()
     for bit in $(seq 0 23); do
       inputs+=("pix_rgb[$bit]")
@@ -86,6 +94,7 @@ while [ $# -gt 0 ]; do
     --blackbox) blackboxes+=("$2") ;;
     --model) models+=("$2") ;;
     --database) database=$2 ;;
+    --stitch) stitch=$2 ;;
     --limit) limit=$2 ;;
     --work) work=$2 ;;
     *)
@@ -102,6 +111,7 @@ if [ ${#netlists[@]} -eq 0 ] && [ $level != custom ]; then
   if [ -z "$database" ] && [ -n "$default_database" ] && [ -f "$default_database" ]; then
     database=$default_database
   fi
+  stitch=${stitch:-$default_stitch}
 fi
 work=${work:-$root/build/own_checks/scan_$level}
 
@@ -127,19 +137,65 @@ mkdir -p "$work"
 # EXPECTED LENGTHS
 # The floorplan check traces each chain through the database and prints its length.
 expected=()
+sources=()
 if [ -n "$database" ]; then
   [ -r "$database" ] || fail "inputs: cannot read $database"
   command -v openroad > /dev/null || fail "tools: openroad not found"
-  LEVEL=$top DATABASE=$database openroad -threads 4 -exit -no_init flow/check_floorplan.tcl \
+  LEVEL=${floorplan_level:-$top} DATABASE=$database openroad -threads 4 -exit -no_init flow/check_floorplan.tcl \
     > "$work/check_floorplan.log" 2>&1
+fi
+traced_length() {
+  length=$(sed -n "s/^[A-Z]* scan chain $1: \([0-9]*\) flops.*/\1/p" "$work/check_floorplan.log")
+  echo "${length:-missing}"
+}
+if [ -n "$database" ] && [ $level != chip ]; then
   for index in "${!chains[@]}"; do
-    expected[$index]=$(sed -n "s/^[A-Z]* scan chain $index: \([0-9]*\) flops.*/\1/p" "$work/check_floorplan.log")
-    expected[$index]=${expected[$index]:-missing}
+    expected[$index]=$(traced_length $index)
   done
+fi
+
+# CHIP CHAINS
+# The stitched netlist and the stitch report decide which pins carry a chain. A pin whose
+# tap is still tied and which the report leaves out is a spare, and is flushed only to see
+# that nothing arrives.
+kinds=()
+taps=()
+if [ $level = chip ] && [ $custom_chains -eq 0 ]; then
+  [ -n "$stitch" ] || fail "arguments: no stitch report (--stitch) for ${netlists[0]}"
+  tclsh "$here/chip_chains.tcl" "${netlists[0]}" "$stitch" ${#chains[@]} > "$work/chains.txt" 2> "$work/chains.log" \
+    || fail "chain list: $(head -1 "$work/chains.log")"
+  while read -r index kind first second; do
+    kinds[$index]=$kind
+    case $kind in
+      lane)
+        [ -n "$database" ] || continue
+        length=$(traced_length $first)
+        if [ $length = missing ]; then
+          expected[$index]=missing
+        else
+          expected[$index]=$((length * second))
+        fi
+        sources[$index]="the lane floorplan check"
+        [ $second -gt 1 ] && sources[$index]="$second lanes' chain $first in the lane floorplan check"
+        ;;
+      stitched | cut)
+        expected[$index]=$first
+        sources[$index]="the stitch report"
+        taps[$index]=$second
+        ;;
+      spare | unlisted)
+        taps[$index]=$first
+        ;;
+    esac
+  done < "$work/chains.txt"
+  [ ${#kinds[@]} -eq ${#chains[@]} ] || fail "chain list: ${#kinds[@]} of ${#chains[@]} chains in $work/chains.txt"
 fi
 for index in "${!chains[@]}"; do
   length=$(echo "${chains[$index]}" | cut -s -d, -f3)
-  [ -n "$length" ] && expected[$index]=$length
+  if [ -n "$length" ]; then
+    expected[$index]=$length
+    sources[$index]=""
+  fi
 done
 
 # CELL MODELS
@@ -180,6 +236,7 @@ verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wn
 # REPORT
 passed=0
 failed=0
+spares=0
 for index in "${!chains[@]}"; do
   name="chain $index ($(echo "${chains[$index]}" | cut -d, -f1) to $(echo "${chains[$index]}" | cut -d, -f2))"
   line=$(grep "^chain $index " "$work/flush.log")
@@ -188,10 +245,18 @@ for index in "${!chains[@]}"; do
   first=$(echo "$line" | awk '{print $8}')
   cycles=$(echo "$line" | awk '{print $10}')
   want=${expected[$index]:-}
+  kind=${kinds[$index]:-}
+  tap=${taps[$index]:-}
+  from=""
+  [ -n "${sources[$index]:-}" ] && from=" from ${sources[$index]}"
   flops="$length flops"
   [ "$length" = 1 ] && flops="1 flop"
   if [ -z "$line" ]; then
     result="FAIL $name: no result from the simulation"
+  elif [ "$kind" = spare ] && [ "$length" -lt 0 ]; then
+    result="SPARE $name: no chain, as $tap is tied and the stitch report leaves it out, and nothing arrived"
+  elif [ "$kind" = spare ]; then
+    result="FAIL $name: $tap is tied and the stitch report has no chain $index, yet the walking one arrived after $length cycles"
   elif [ "$length" -lt 0 ]; then
     result="FAIL $name: the walking one did not arrive within $limit cycles"
   elif [ "$errors" -ne 0 ]; then
@@ -201,15 +266,29 @@ for index in "${!chains[@]}"; do
   elif [ -z "$want" ]; then
     result="PASS $name: $flops, output matched the input for $cycles cycles, no expected length"
   elif [ "$length" -ne "$want" ]; then
-    result="FAIL $name: $flops, expected $want"
+    result="FAIL $name: $flops, expected $want$from"
   else
-    result="PASS $name: $flops as expected, output matched the input for $cycles cycles"
+    result="PASS $name: $flops as expected$from, output matched the input for $cycles cycles"
+  fi
+
+  # A tap that disagrees with the stitch report fails the chain whatever the flush gave.
+  if [ "$kind" = cut ]; then
+    result="FAIL ${result#* }, and $tap is tied although the stitch report gives $want flops"
+  elif [ "$kind" = unlisted ]; then
+    result="FAIL ${result#* }, and $tap is driven although the stitch report has no chain $index"
   fi
   case "$result" in
     PASS*) passed=$((passed + 1)) ;;
+    SPARE*) spares=$((spares + 1)) ;;
     *) failed=$((failed + 1)) ;;
   esac
   echo "$result"
 done
-echo "$passed passed, $failed failed"
+if [ $spares -gt 0 ]; then
+  plural=s
+  [ $spares -eq 1 ] && plural=""
+  echo "$passed passed, $failed failed, $spares unused spare$plural"
+else
+  echo "$passed passed, $failed failed"
+fi
 [ $failed -eq 0 ]
