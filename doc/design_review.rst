@@ -42,7 +42,9 @@ Testbench runs are named by their ``+test`` argument.
        FIFO inside them, the pixel FIFO through a reset synchronizer per
        side and a link FIFO's read side through a synchronous hold. The
        writer frees a partly written bank and waits for the next line.
-     - ``+test=resets_core``, ``+test=resets_lanes``
+     - ``+test=resets_core``, ``+test=resets_lanes`` (the EOFa must follow
+       each lane's pulse within its specified time, so stale link FIFO
+       words would show)
    * - 3
      - A link FIFO depth of 13, chosen for the cell count, wraps its Gray
        pointer at 26 with a three-bit change, and the read side decodes a

@@ -646,6 +646,10 @@ module vtx_chip_tb;
   localparam realtime TIMEOUT_PULSE_NS = 39.0;
   localparam realtime RESTART_PULSE_NS = 12.0;
 
+  // A lane reset sends EOFa 32 to 66 ns after its pulse, and the receiver takes the set on the forwarded
+  // clock three and a half bytes after the K28.5.
+  localparam realtime EOFA_AFTER_PULSE_NS = 66.0 + 35.0;
+
   // A credit edge at the pin is taken by the scheduler about this much later.
   localparam realtime CREDIT_TAKEN_NS = 42.0;
 
@@ -1562,6 +1566,7 @@ module vtx_chip_tb;
     int          aborts;
     int          sofs[LINK_COUNT];
     realtime     reset_at;
+    realtime     pulse_at;
 
     watchdog_ns = 2000000.0;
     anc_check_credit_errors = 1'b1;
@@ -1586,9 +1591,16 @@ module vtx_chip_tb;
       aborts = rx_abort_count[lane];
       link_down_event(lane);
       writes = '{write_word(REG_RESET, 16'(1 << (2 + lane)))};
-      send_packet(writes);
+      pulse_at = $realtime + 6.0 * pix_period + PACKET_LEAD_NS;
+      send_packet_at(writes, pulse_at - RESTART_PULSE_NS, $sformatf("the lane %0d reset", lane));
       reset_at = $realtime;
       wait_abort(lane, aborts + 1, 2000.0, $sformatf("the lane %0d reset", lane));
+      note($sformatf("lane %0d reset: EOFa taken %0.1f ns after the pulse", lane, rx_last_abort[lane] - pulse_at));
+      // The pulse itself can fall one pixel clock late.
+      if (rx_last_abort[lane] - pulse_at > pix_period + EOFA_AFTER_PULSE_NS) begin
+        fail($sformatf("link %0d: EOFa taken %0.1f ns after its lane reset, %0.1f ns allowed", lane,
+                       rx_last_abort[lane] - pulse_at, pix_period + EOFA_AFTER_PULSE_NS));
+      end
       while ($realtime - reset_at < 1200.0) begin
         #40.0;
         if ($realtime - reset_at > 300.0) begin
