@@ -173,3 +173,14 @@ the runs that decided something are beside this table.
      - 0 (density included)
      - 464,544
      - chip_r10.rst
+   * - chip_r11
+     - vtx_chip
+     - ca52e99 (chip_r10's RTL and placement)
+     - final report; sign-off timing groups and flat timing only
+     - +0.026 func
+     - 0
+     - -0.053 (slow), -0.041 (fast)
+     - 0
+     - not run
+     -
+     - chip_r11.rst
