@@ -88,3 +88,7 @@ density at most 0.78 of the LEF limit (chip, Via1) and 0.38 (lane), flat
 hold +0.010 ns, routed layers, pad list and the four-state runs pass. The chip
 scan flush failed on four of 27 chains (11, 16, 20 and 22); its cause is
 not known at this record.
+
+The lane of this run was signed off again at commit a9e41e0, with the
+bench that catches 26 of its 30 mutants, and gave SIGNOFF PASS with every
+check (its figures are recorded in ``runs/signoff.csv``).

@@ -154,7 +154,7 @@ the runs that decided something are beside this table.
    * - lane_r10
      - vtx_lane
      - 3c1a3a5 (clock pins at 0.1 ns input slew)
-     - GDS and abstracts, full sign-off
+     - GDS and abstracts; SIGNOFF PASS with the bench of a9e41e0 (recorded)
      - +0.625 func
      - 0
      - +0.065 (fast)

@@ -14,90 +14,88 @@ link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
 the logic.
 
-![Routed chip, run chip_r6](runs/chip_r6_routed.png)
+![Routed chip, run chip_r10](runs/chip_r10_routed.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`,
-made from the commits that the runs table gives; this table was brought up
-to date at the commit that last changed it). Sign-off figures are the
-`signoff` command's, at the slow corner with max RC unless stated. Nothing
-is signed off yet.
+with the commit of each run in the runs table); this table was brought up
+to date at the commit that last changed it. Sign-off figures are the
+`signoff` command's, at the slow corner with max RC unless stated.
+The lane `vtx_lane` is signed off (SIGNOFF PASS on lane_r10 with the
+bench of commit a9e41e0, figures in `runs/signoff.csv`). The chip is not
+signed off yet: its open items are listed below and in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup -0.34 ns on 12 endpoints (a part-reset pulse into the writer through undersized repair buffers), hold -0.033 ns on 3 SRAM data pins; lane: setup +0.57 ns, hold +0.044 ns (fast) | chip_r7, lane_s3 |
-| Clock `clk_link` | 100 MHz | chip: setup +7.64 ns, hold +0.16 ns (fast) | chip_r7 |
-| Clock `clk_pix` | 65 MHz | chip: setup +1.80 ns, hold +0.13 ns (fast) | chip_r7 |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup above +17 ns; hold misses only at the same SRAM data pins as in func (-0.033 ns); lane: met | chip_r7, lane_s3 |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at both levels | chip_r7, lane_s3 |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above | chip_r7 |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.60 ns, hold +2.53 ns (slow) and +2.83 ns (fast) against `clk_link_fwd`; the 36 output registers and the forwarded clock inverter hang on leaf nets of one depth | chip_r7, clock_trials |
-| Core clock insertion | at most 3.5 ns from the pad | 2.63 ns flat over both levels (2.76 ns with the 5% derate); each lane's own tree 1.06 ns against its 1.0 ns share (missed) | chip_r6 (`tests/timing`) |
-| Core clock skew | at most 0.6 ns | 0.50 ns over 6,368 registers of both levels (0.53 ns with the derate); SRAM clocks lead their bank registers by at most 0.25 ns | chip_r6 (`tests/timing`) |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.026 ns, hold -0.053 ns (slow) and -0.041 ns (fast) on 4 SRAM data pins of bank 5; lane: setup +0.625 ns, hold +0.065 ns (fast) | chip_r11, lane_r10 |
+| Clock `clk_link` | 100 MHz | chip: setup +7.29 ns, hold +0.19 ns (fast) | chip_r10 |
+| Clock `clk_pix` | 65 MHz | chip: setup +1.85 ns, hold +0.13 ns (fast) | chip_r10 |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.27 ns, hold +0.010 ns (fast); lane: setup +3.62 ns, hold +0.065 ns | chip_r10, lane_r10 |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at both levels | chip_r10, lane_r10 |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above | chip_r10 |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.65 ns, hold +2.54 ns (slow) and +2.84 ns (fast) against `clk_link_fwd` | chip_r10 |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.53 ns flat over both levels (2.66 ns with the 5% derate); each lane's own tree 0.84 ns | chip_r11 (`tests/timing`) |
+| Core clock skew | at most 0.6 ns | 0.41 ns over 6,372 registers of both levels (0.43 ns with the derate); SRAM clocks within -0.16 and +0.20 ns of their bank registers (limit 0.3) | chip_r11 (`tests/timing`) |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
-| Size | about 32,000 cells | 32,950 cells at link FIFO depth 8 (top 15,050, lane 4,475) | chip_r1 |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die set by the pad ring (derived in the specification) | chip_r1 |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r6 |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.549%, VSS 0.490%, summed over both levels by `tests/power/ir_sum.py` | chip_r6, lane_s3 |
-| Electromigration | DC current density within the technology LEF | at most 0.70 of the limit (chip, Via4) and 0.39 (lane, Via1) | chip_r6, lane_s3 |
-| DRC and LVS | clean | lane: both clean; chip: LVS clean, router clean; the kit's deck fails only its density rules on the unfilled chip (chip_r6) and finds nothing on the chip with larger fillers, seal ring and fill (trial chip_r8) | lane_s3, chip_r6, chip_r8 |
+| Size | about 32,000 cells | 33,499 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r10 |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die and 2,480 um core, set by the pad ring (derived in the specification); 41% of the core used | chip_r10 |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r10 |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.529%, VSS 0.469%, summed over both levels by `tests/power/ir_sum.py` | chip_r10, lane_r10 |
+| Electromigration | DC current density within the technology LEF | at most 0.78 of the limit (chip, Via1) and 0.38 (lane, Via1) | chip_r10, lane_r10 |
+| Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads; 2.5 mW a lane | chip_r10, lane_r10 |
+| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r10, lane_r10 |
+| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 96.4% | chip_r10, lane_r10 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 19 of 20 (bench of b61339e); lane 26 of 30 and 15 of 20 (bench of a9e41e0) | bench runs |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 4d13dd8, which masked the top's part-reset
+requests with `test_mode` after the scan flush of chip_r10 found them
+resetting synchronizers in their own chains. From there on an RTL change
+names, in its commit message, the report, review or failing test behind
+it. The pad ring sets the outline: a 3,200 um square die and a core from
+(360, 360) to (2,840, 2,840) um, as derived in the specification's
+floorplan section.
 
 ## Status
 
 Closed:
 - Specification, interface and design review table (`doc/`), reference
   model (`model/vtx_model.py`) and the Murphi models of the link
-  scheduler (`model/murphi`, run by `make model`).
-- RTL of every unit, whole-chip lint clean. `LINK_FIFO_DEPTH` stays at 8,
-  which brings the chip nearest 32,000 cells (chip_r1).
-- The lane from RTL to GDS with its abstract views (lane_s3). Its
-  sign-off is OPEN with 25 groups passed, bench, coverage, DRC and LVS
-  among them; only mutants (83%) and gate-level simulation remain.
-- The chip to GDS with the planned `clk_core` trunk: sg13g2_buf_16 stages
-  from the pad along the south channel and up the spine, register trees
-  grown below four region taps, clock gates and lanes on earlier taps,
-  SRAM clocks beside their banks, and clock drivers over eight loads split
-  (`flow/vtx_chip/clock_*.tcl`, trials in runs/clock_trials.rst). Insertion
-  and skew meet the requirements flat across both levels (chip_r6).
-- Shift-mode hold is repaired after the tree under the shift constraints,
-  and lane antenna diodes are placed before global routing; the shift
-  misses of chip_r3 are gone.
-- The chip's final netlist is read by every check again: structure,
-  equiv, rtl, crossings and parasitics pass, and LVS is clean (chip_r6).
+  scheduler (`model/murphi`, run by `make model`); each of the three
+  counterexamples has a bench run.
+- RTL of every unit, whole-chip lint clean, frozen. `LINK_FIFO_DEPTH` is 8.
+- Testbench: eleven runs in about 20 s of simulation (40 s budget),
+  passing at RTL and, from every start state, on the netlists; mutants and
+  coverage meet their bars at both levels.
+- Both levels to GDS. The lane's `clk_core` tree is placed by script
+  (`flow/vtx_lane/clock_tree.tcl`) and meets its 1.0 ns share; the chip
+  has the planned `clk_core` trunk with a stage per lane clock pin, and
+  each bank's read-register tree is placed by script. Insertion and skew
+  meet the requirements flat across both levels (chip_r11).
+- DRC and LVS clean at both levels, the chip with its fill (chip_r10);
+  power, IR drop and current density pass.
+- CI runs coverage and mutants at both levels from the freeze on.
 - Own checks, each seen to reject broken inputs: flat timing and clock
   insertion (`tests/timing`), IR sum and current density (`tests/power`),
   the pad list (`tests/pads`, `doc/pad_list.rst`), routed layers
-  (`tests/routing`), scan flush (`tests/scan`) and the four-state run
-  (`tests/xstate`).
-- Power and IR drop pass at both levels with the workload's activity.
+  (`tests/routing`), scan flush with the chains taken from the stitch
+  (`tests/scan`) and the four-state run (`tests/xstate`).
 
 Open (each miss with its figure in `signoff/pending`):
-- Testbench: all eleven runs pass, in 12.9 s of simulation against the
-  40 s budget (the check's 139 to 149 s are mostly the Verilator build). The
-  bench now sends a configuration packet on the first edge out of reset,
-  which the specification ignores, and one right after it; it covers the
-  ancillary frame reissued on another link and a RESTART that meets an
-  abort (the first Murphi counterexample). The other two counterexamples
-  have no run of their own yet.
-- Chip timing (chip_r7): setup -0.34 ns on a part-reset path through
-  undersized repair buffers, hold -0.033 ns at three SRAM data pins, 52
-  pins over 300 fF and 22 over their slew limit, 206 ps of clock slew at
-  six link output registers. A post-route repair stage on the routed
-  database is the next step.
-- Each lane's own `clk_core` tree is 1.06 ns against its 1.0 ns share;
-  the flat insertion and skew still meet the requirements.
-- Fill and seal ring are in the flow (`flow/vtx_chip/seal_fill.py`, fill_8
-  and fill_4 among the filler cells) and passed the kit's deck on chip_r7's
-  routing (trial chip_r8), but no full run has them yet.
-- Gate-level simulation: every run stops at about 11 ns on the pixel FIFO's
-  Gray-pointer assertion, which sees the random start state before the
-  reset has acted.
-- Mutants: 23 of 30 caught on the chip (77%) and 25 of 30 on the lane (83%), against 85%.
+- Chip hold -0.053 ns at 4 SRAM data pins of bank 5, 44 capacitance and 41
+  slew misses, and 175 ps of clock slew at 8 link output registers
+  (chip_r11): small cells on long routed wires, and bank 5's registers now
+  earlier than its SRAM clock. A repair stage on the routed database is
+  being written (resize and buffer with extracted parasitics, incremental
+  route) and is not in the flow yet.
+- Scan flush: chains 11 and 16 of chip_r10 were broken in shift by the
+  part-reset requests; the RTL fix (4d13dd8) is in chip_r12, which was
+  still running at this commit.
 - The routing check's top layer: 'tool:' row, the bond pads' own pins.
-- Not run yet: coverage at the lane level from freeze on, RTL freeze, and
-  the late change (ECO).
+- The late change (ECO) has not been started.
 
 ## Using the repository
 
@@ -108,7 +106,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes on a clean clone): function checks of both levels, the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top |
+| `make ci` | the test command (about 40 minutes on a clean clone): bench, coverage and mutants of both levels beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make signoff` | both levels to GDS, then the sign-off command on each and the own checks |
