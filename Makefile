@@ -111,9 +111,10 @@ ci:
 	done
 	set -- $$pids
 	for step in $(FUNCTION_STEPS); do
+	  if wait $$1; then status=0; else status=1; fi
 	  echo "== $$step"
 	  cat build/ci/$$step.log
-	  if wait $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step FAILED"; fi
 	  shift
 	done
 	echo "$$passed passed, $$failed failed"
