@@ -106,7 +106,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes on a clean clone): bench, coverage and mutants of both levels beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
+| `make ci` | the test command (about 15 minutes on a clean clone): bench, coverage and mutants of both levels beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make signoff` | both levels to GDS, then the sign-off command on each and the own checks |
