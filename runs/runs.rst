@@ -184,3 +184,14 @@ the runs that decided something are beside this table.
      - not run
      -
      - chip_r11.rst
+   * - chip_r12
+     - vtx_chip
+     - 4d13dd8 (frozen RTL), flow of ca52e99
+     - filled GDS; sign-off partly in at this record
+     - -0.006 func
+     - -0.01
+     - -0.164 (slow), -0.097 (fast)
+     - 0
+     - not in yet
+     -
+     - chip_r12.rst

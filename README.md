@@ -28,7 +28,7 @@ signed off yet: its open items are listed below and in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.026 ns, hold -0.053 ns (slow) and -0.041 ns (fast) on 4 SRAM data pins of bank 5; lane: setup +0.625 ns, hold +0.065 ns (fast) | chip_r11, lane_r10 |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup -0.006 ns on 2 endpoints, hold -0.164 ns (slow) and -0.097 ns (fast) at SRAM data pins (chip_r12; chip_r11 had setup +0.026 ns and hold -0.053 ns); lane: setup +0.625 ns, hold +0.065 ns (fast) | chip_r12, chip_r11, lane_r10 |
 | Clock `clk_link` | 100 MHz | chip: setup +7.29 ns, hold +0.19 ns (fast) | chip_r10 |
 | Clock `clk_pix` | 65 MHz | chip: setup +1.85 ns, hold +0.13 ns (fast) | chip_r10 |
 | Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.27 ns, hold +0.010 ns (fast); lane: setup +3.62 ns, hold +0.065 ns | chip_r10, lane_r10 |
@@ -36,7 +36,7 @@ signed off yet: its open items are listed below and in `signoff/pending`.
 | Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above | chip_r10 |
 | Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.65 ns, hold +2.54 ns (slow) and +2.84 ns (fast) against `clk_link_fwd` | chip_r10 |
 | Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.53 ns flat over both levels (2.66 ns with the 5% derate); each lane's own tree 0.84 ns | chip_r11 (`tests/timing`) |
-| Core clock skew | at most 0.6 ns | 0.41 ns over 6,372 registers of both levels (0.43 ns with the derate); SRAM clocks within -0.16 and +0.20 ns of their bank registers (limit 0.3) | chip_r11 (`tests/timing`) |
+| Core clock skew | at most 0.6 ns | 0.41 ns over 6,372 registers of both levels, SRAM clocks within -0.16 and +0.20 ns of their bank registers (chip_r11); 0.61 ns and a 0.42 ns SRAM lead on chip_r12, where one leaf of bank 6 spans 550 um (missed) | chip_r11, chip_r12 (`tests/timing`) |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
 | Size | about 32,000 cells | 33,499 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r10 |
@@ -74,10 +74,13 @@ Closed:
   (`flow/vtx_lane/clock_tree.tcl`) and meets its 1.0 ns share; the chip
   has the planned `clk_core` trunk with a stage per lane clock pin, and
   each bank's read-register tree is placed by script. Insertion and skew
-  meet the requirements flat across both levels (chip_r11).
+  met the requirements flat across both levels on chip_r11.
 - DRC and LVS clean at both levels, the chip with its fill (chip_r10);
   power, IR drop and current density pass.
 - CI runs coverage and mutants at both levels from the freeze on.
+- Scan flush: every stitched chain of chip_r12 returns the pattern, with
+  the chains and their lengths taken from the stitch (the two spare scan
+  pins are reported as spares).
 - Own checks, each seen to reject broken inputs: flat timing and clock
   insertion (`tests/timing`), IR sum and current density (`tests/power`),
   the pad list (`tests/pads`, `doc/pad_list.rst`), routed layers
@@ -85,15 +88,17 @@ Closed:
   (`tests/scan`) and the four-state run (`tests/xstate`).
 
 Open (each miss with its figure in `signoff/pending`):
-- Chip hold -0.053 ns at 4 SRAM data pins of bank 5, 44 capacitance and 41
-  slew misses, and 175 ps of clock slew at 8 link output registers
-  (chip_r11): small cells on long routed wires, and bank 5's registers now
-  earlier than its SRAM clock. A repair stage on the routed database is
-  being written (resize and buffer with extracted parasitics, incremental
-  route) and is not in the flow yet.
-- Scan flush: chains 11 and 16 of chip_r10 were broken in shift by the
-  part-reset requests; the RTL fix (4d13dd8) is in chip_r12, which was
-  still running at this commit.
+- Chip timing after routing (chip_r12, the frozen RTL): setup -0.006 ns,
+  hold -0.164 ns at SRAM data pins, 60 capacitance and 31 slew misses,
+  385 ps of clock slew and 0.61 ns of flat skew. The skew and clock slew
+  come from one leaf of bank 6 and 7's read-register trees over registers
+  that the placer put far from their bank; the split must give such
+  registers leaves of their own. The rest needs a repair stage on the
+  routed database (resize and buffer with extracted parasitics,
+  incremental route), which is being written and is not in the flow yet.
+- One antenna violation on a `clk_link` leaf net (chip_r12).
+- chip_r12's DRC, LVS, IR drop and the rest of its sign-off had not come
+  in at this commit; chip_r10 passed DRC with fill and LVS.
 - The routing check's top layer: 'tool:' row, the bond pads' own pins.
 - The late change (ECO) has not been started.
 
