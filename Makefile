@@ -14,7 +14,7 @@ CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip
 CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
 CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl supplies.tcl)
 CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl))
-CHIP_GRT       := $(sort $(wildcard flow/vtx_chip/route_*.tcl))
+CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps
 CHIP_STAMPS := build/vtx_chip/stamps
 LANE_VIEWS  := $(addprefix build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/,vtx_lane.lef vtx_lane_slow.lib vtx_lane_fast.lib vtx_lane_typ.lib)
@@ -72,10 +72,14 @@ chip-cts: chip-place
 	$(STAGE) vtx_chip cts "do-cts run RUN_SCRIPT=$(CURDIR)/flow/vtx_chip/clock_shift_hold.tcl" $(CHIP_STAMPS)/place $(CHIP_CTS)
 chip-grt: chip-cts
 	$(STAGE) vtx_chip grt "do-5_1_grt" $(CHIP_STAMPS)/cts $(CHIP_GRT)
+# The routed database is repaired with extracted parasitics before the filler cells go in.
 chip-route: chip-grt
-	$(STAGE) vtx_chip route "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/grt
+	$(STAGE) vtx_chip route "do-5_2_route" $(CHIP_STAMPS)/grt
+	flow/vtx_chip/route_repair.sh build/vtx_chip
+	$(STAGE) vtx_chip fillcell "do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/route \
+	  $(CHIP_RESULTS)/5_2_route.repaired
 chip-finish: chip-route
-	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/route
+	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/fillcell
 
 # Seal ring and fill go into a copy of the final GDS, the one that sign-off reads.
 chip-fill: chip-finish

@@ -1,0 +1,348 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(ROUTE_REPAIR_MODE)
+load_design 5_2_route.odb [dict get {shift 4_shift.sdc func 5_1_grt.sdc check 4_shift.sdc} $mode]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Sign-off extracts with the same rules and reads the result with 12% more capacitance at the
+# slow corner and 12% less at the fast one. Nets that the resizer changes are estimated from
+# their placement, and the rest keep the extraction.
+define_process_corner -ext_model_index 0 X
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set file [open $spef.$corner w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $corner $spef.$corner
+  }
+  est::set_parasitics_src placement
+}
+
+proc report_state {title} {
+  puts "ROUTE REPAIR $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "pins over their slew limit [sta::max_slew_violation_count],\
+    over their capacitance limit [sta::max_capacitance_violation_count] (pads included)"
+}
+
+# FORWARDED CLOCK
+# With both corners loaded, the latency of clk_link_fwd mixes them (slow data against a fast
+# strobe) and the link outputs read about 2 ns short. Each corner alone leaves them over 1.5 ns,
+# so they are kept out of this repair.
+set_false_path -to [get_clocks clk_link_fwd]
+
+# FROZEN NETS
+# Nets across a lane edge keep the diodes that stand in for the lane's missing antenna data, so
+# the resizer leaves them alone. It also leaves nets that are over eight loads only with the
+# router's diodes, which sign-off does not count as fanout. The router's antenna repair must
+# reach every net, so the nets are frozen only while the resizer works.
+proc freeze_nets {} {
+  set frozen {}
+  foreach net [[ord::get_db_block] getNets] {
+    set loads 0
+    set gates 0
+    set lane 0
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {[$master getName] eq "vtx_lane"} {
+        set lane 1
+      }
+      if {[$pin isInputSignal]} {
+        incr loads
+        if {![string match sg13g2_antenna* [$master getName]]} {
+          incr gates
+        }
+      }
+    }
+    if {$lane || ($loads > 8 && $gates <= 8)} {
+      $net setDoNotTouch 1
+      lappend frozen $net
+    }
+  }
+  return $frozen
+}
+
+# REPAIR STEPS
+# The resizer judges a net by its Steiner tree, but some routed nets run three times as long,
+# around the SRAMs, so a few extracted slew and capacitance misses survive repair_design, and
+# the frozen nets are not repaired at all. A buffer that drives such a net is made one size
+# larger. Any other net gets a buffer halfway between its driver and the middle of its loads,
+# which keeps every load and diode on one net, except a net that a lane drives, since the
+# buffer's input would have no diode.
+proc repair_leftovers {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $text] {
+    if {![string match u_pad_*/pad $name]} {
+      set net [get_nets -of_objects [get_pins $name]]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [$master getName] match size] && $size < 16} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      incr resized
+      continue
+    }
+    if {[$master getName] eq "vtx_lane"} {
+      continue
+    }
+    set loads 0
+    set load_x 0
+    set load_y 0
+    foreach pin [$db_net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        incr loads
+        incr load_x $x
+        incr load_y $y
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set x [expr {($x + $load_x / $loads) / 2.0 / $micron}]
+    set y [expr {($y + $load_y / $loads) / 2.0 / $micron}]
+    set frozen [$db_net isDoNotTouch]
+    $db_net setDoNotTouch 0
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name route_repair -net_name route_repair_net
+    $db_net setDoNotTouch $frozen
+    incr buffered
+  }
+  puts "route repair: $resized buffers made larger, $buffered nets buffered by hand"
+}
+
+proc repair {mode} {
+  set frozen [freeze_nets]
+  if {$mode eq "func"} {
+    repair_design_helper
+    repair_leftovers
+    repair_timing_helper -setup
+  }
+  repair_timing_helper -hold
+  foreach net $frozen {
+    $net setDoNotTouch 0
+  }
+}
+
+# PLACEMENT STEPS
+# Only new, resized and moved cells may move: every other cell is locked around the legaliser.
+proc record_placement {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $placed
+}
+
+proc place_changes {placed} {
+  set changed {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] ||
+        [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "route repair: [llength $changed] cells new, resized or moved"
+  if {[llength $changed] > 0} {
+    detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+    check_placement -verbose
+    global_connect
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# ROUTING STEPS
+proc route {} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
+  detailed_route {*}$arguments
+  set iteration 0
+  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr iteration
+  }
+  if {![design_is_routed]} {
+    error "route repair: nets left unrouted"
+  }
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] \
+      [lsort [lmap pin [$net getITerms] { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }]]
+  }
+  return $pins
+}
+
+proc remove_changed_wires {changed pins} {
+  set reroute {}
+  foreach inst $changed {
+    foreach pin [$inst getITerms] {
+      dict set reroute [$pin getNet] 1
+    }
+  }
+  set pins_now [net_pins]
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $pins_now $name]} {
+      dict set reroute $net 1
+    }
+  }
+  foreach net [dict keys $reroute] {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# FIRST REPAIR
+read_extraction 5_2_route_repair_${mode}_0
+report_state "$mode, before"
+
+# SHIFT CHECK
+# The functional round ends with a full route, which moves hold slack by a few ps, so shift mode
+# is judged once more and the stage fails on a miss.
+if {$mode eq "check"} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  if {$setup < 0 || $hold < 0} {
+    error "route repair: shift mode misses, setup $setup ns, hold $hold ns"
+  }
+  exit
+}
+
+set placed [record_placement]
+set pins [net_pins]
+global_route -start_incremental
+
+if {$mode eq "func"} {
+  # CLOCK LEAVES
+  # A few leaf buffers sit hundreds of microns from their registers (the link output registers
+  # and some bank output registers), which gives over 150 ps of clock slew. Each is moved to the
+  # middle of its registers. Leaves into macros, and those within 50 um of that point, stay.
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.150} {
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set xs {}
+    set ys {}
+    set macros 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        incr macros [[[$pin getInst] getMaster] isBlock]
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {$macros == 0 && abs($x - $driver_x) + abs($y - $driver_y) > 50 * [$block getDbUnitsPerMicron]} {
+      puts "clock leaf $name: [$driver getName] from $driver_x $driver_y to $x $y"
+      $driver setLocation $x $y
+    }
+  }
+}
+
+repair $mode
+set changed [place_changes $placed]
+
+# SHIFT ROUND
+# Shift hold is repaired first, and the functional round that follows routes its changes.
+if {$mode eq "shift"} {
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  if {[llength $changed] > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  }
+  exit
+}
+
+if {[llength $changed] == 0 && [design_is_routed]} {
+  global_route -end_incremental
+  puts "route repair: nothing to change, 5_2_route.odb kept"
+  exit
+}
+
+# FULL ROUTE
+# Every signal net is routed again from its guides. Read back from the database, the router's
+# own access wires at off-grid macro and pad pins stop it (DRT-1010), and with those nets
+# rerouted as well, the kept wires gave 250,000 violations that did not fall.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+route
+
+# CLOSURE
+# The new wires move slack by up to 0.24 ns on weakly driven paths, so the repair runs again on
+# a fresh extraction. Within this session the router takes its own wires back, so from here on
+# only the nets that changed are routed again.
+set pass 1
+while 1 {
+  read_extraction 5_2_route_repair_${mode}_$pass
+  report_state "$mode, routed, pass $pass"
+  if {$pass > 3} {
+    break
+  }
+  set placed [record_placement]
+  set pins [net_pins]
+  global_route -start_incremental
+  repair $mode
+  set changed [place_changes $placed]
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    break
+  }
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  route
+  incr pass
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/route_repair_${mode}_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
