@@ -195,3 +195,14 @@ the runs that decided something are beside this table.
      - not in yet
      -
      - chip_r12.rst
+   * - route_repair
+     - vtx_chip
+     - 1e53fae, on a copy of chip_r7's routed database
+     - repair stage and filler cells; no sign-off
+     - +0.188 func
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 router
+     -
+     - route_repair.rst

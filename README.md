@@ -93,9 +93,11 @@ Open (each miss with its figure in `signoff/pending`):
   385 ps of clock slew and 0.61 ns of flat skew. The skew and clock slew
   come from one leaf of bank 6 and 7's read-register trees over registers
   that the placer put far from their bank; the split must give such
-  registers leaves of their own. The rest needs a repair stage on the
-  routed database (resize and buffer with extracted parasitics,
-  incremental route), which is being written and is not in the flow yet.
+  registers leaves of their own. The rest is for the repair stage on the
+  routed database, now in the flow (`flow/vtx_chip/route_repair.sh`):
+  on a copy of chip_r7's routed database it met setup, hold, slew,
+  capacitance and clock slew (runs/route_repair.rst), but no chip run of
+  the flow has used it yet.
 - One antenna violation on a `clk_link` leaf net (chip_r12).
 - chip_r12's DRC, LVS, IR drop and the rest of its sign-off had not come
   in at this commit; chip_r10 passed DRC with fill and LVS.
