@@ -4,10 +4,12 @@ chip_r12: the frozen RTL from synthesis to the filled GDS
 chip_r12 built the chip from commit 4d13dd8 (the frozen RTL, with the
 part-reset requests masked in test mode) and the flow of commit ca52e99,
 with lane_r10's views, from synthesis to the filled GDS in a work folder
-of its own. Its sign-off was started with the bench of commit a9e41e0;
-the figures below are those that had come in when this record was
-written, and the checks that had not (DRC, LVS, IR drop, power, gate-level
-simulation, mutants, routing, macros, rtl) are not reported here.
+of its own, and was signed off with the bench of commit a9e41e0. Sign-off
+gave 25 checks passed, among them DRC (density included), LVS, gate-level
+simulation (22 of 22 runs), mutants (28 of 30, control 19 of 20),
+coverage (98.7% of lines, 97.0% of branches), IR drop (0.52%) and the
+lane's level. It failed on antenna, slack and record, with routing (the
+'tool:' row), clocks and electrical open.
 
 The scan flush now returns the pattern on every stitched chain, with the
 chains taken from the stitch::

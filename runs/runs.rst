@@ -187,12 +187,12 @@ the runs that decided something are beside this table.
    * - chip_r12
      - vtx_chip
      - 4d13dd8 (frozen RTL), flow of ca52e99
-     - filled GDS; sign-off partly in at this record
+     - filled GDS, full sign-off
      - -0.006 func
      - -0.01
      - -0.164 (slow), -0.097 (fast)
      - 0
-     - not in yet
+     - 0 (density included); 1 antenna net
      -
      - chip_r12.rst
    * - route_repair

@@ -42,10 +42,10 @@ signed off yet: its open items are listed below and in `signoff/pending`.
 | Size | about 32,000 cells | 33,499 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r10 |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die and 2,480 um core, set by the pad ring (derived in the specification); 41% of the core used | chip_r10 |
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r10 |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.529%, VSS 0.469%, summed over both levels by `tests/power/ir_sum.py` | chip_r10, lane_r10 |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.529%, VSS 0.469%, summed over both levels by `tests/power/ir_sum.py` (chip_r10); chip_r12's own drop 0.52% | chip_r10, chip_r12, lane_r10 |
 | Electromigration | DC current density within the technology LEF | at most 0.78 of the limit (chip, Via1) and 0.38 (lane, Via1) | chip_r10, lane_r10 |
 | Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads; 2.5 mW a lane | chip_r10, lane_r10 |
-| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r10, lane_r10 |
+| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r10, chip_r12, lane_r10 |
 | Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 96.4% | chip_r10, lane_r10 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 19 of 20 (bench of b61339e); lane 26 of 30 and 15 of 20 (bench of a9e41e0) | bench runs |
 
@@ -75,8 +75,9 @@ Closed:
   has the planned `clk_core` trunk with a stage per lane clock pin, and
   each bank's read-register tree is placed by script. Insertion and skew
   met the requirements flat across both levels on chip_r11.
-- DRC and LVS clean at both levels, the chip with its fill (chip_r10);
-  power, IR drop and current density pass.
+- DRC and LVS clean at both levels, the chip with its fill (chip_r10,
+  chip_r12); gate-level simulation passes at both levels; power, IR drop
+  and current density pass.
 - CI runs coverage and mutants at both levels from the freeze on.
 - Scan flush: every stitched chain of chip_r12 returns the pattern, with
   the chains and their lengths taken from the stitch (the two spare scan
@@ -99,8 +100,8 @@ Open (each miss with its figure in `signoff/pending`):
   capacitance and clock slew (runs/route_repair.rst), but no chip run of
   the flow has used it yet.
 - One antenna violation on a `clk_link` leaf net (chip_r12).
-- chip_r12's DRC, LVS, IR drop and the rest of its sign-off had not come
-  in at this commit; chip_r10 passed DRC with fill and LVS.
+- The chip's figures in `runs/signoff.csv` are chip_r6's: a run is
+  recorded once it signs off, so sign-off's `record` check fails.
 - The routing check's top layer: 'tool:' row, the bond pads' own pins.
 - The late change (ECO) has not been started.
 
