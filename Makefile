@@ -6,14 +6,14 @@ SHELL := /bin/bash
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 STAGE       := flow/stage.sh
-LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) $(wildcard constraints/vtx_lane_*.sdc)
+LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) flow/clock_groups.tcl $(wildcard constraints/vtx_lane_*.sdc)
 
 # Each chip stage reruns when its own hooks change, and every stage when the settings or
 # constraints do.
 CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip_*.sdc))
 CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
 CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl supplies.tcl)
-CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl))
+CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl)) flow/clock_groups.tcl
 CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps
 CHIP_STAMPS := build/vtx_chip/stamps

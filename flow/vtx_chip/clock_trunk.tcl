@@ -11,6 +11,7 @@ set ::trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
 set block $::trunk_block
 set dbu $::trunk_dbu
 set pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+source [file join [file dirname [info script]] .. clock_groups.tcl]
 
 proc trunk_stage {name x y input} {
   set inst [odb::dbInst_create $::trunk_block $::trunk_cell clktrunk_$name]
@@ -33,13 +34,6 @@ proc trunk_run {name input points} {
     incr index
   }
   return $net
-}
-
-proc move_sinks {net sinks} {
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
 }
 
 # SINKS
@@ -91,26 +85,14 @@ set spine_top [trunk_run spine_top $spine_high {{1244 1761}}]
 # Each tap stands at the middle of its loads, reached from a trunk stage through the listed
 # points. Taps near the pad repeat their last stage on the spot (about 0.1 ns each) to come level
 # with the far ones. The counts were set from the register arrivals after the tree.
-proc centroid {sinks} {
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    set box [[$sink getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set count [llength $sinks]
-  return [list [expr {$x / $count / $::trunk_dbu}] [expr {$y / $count / $::trunk_dbu}]]
-}
-
 proc tap {name input points delay sinks} {
-  set middle [centroid $sinks]
+  set middle [clock_centroid $sinks]
   lappend points $middle
   for {set stage 0} {$stage < $delay} {incr stage} {
     lappend points $middle
   }
   set net [trunk_run $name $input $points]
-  move_sinks $net $sinks
+  clock_move_sinks $net $sinks
   return $net
 }
 
@@ -127,34 +109,9 @@ proc gate_sinks {instances} {
 # 64 read registers three levels below their gate and others two, 0.3 ns apart. Each bank's
 # gate is placed at its registers' middle and drives a leaf buffer per eight registers through
 # a buffer beside it. The taps below then reach the gates where they stand.
-proc split_groups {iterms count} {
-  if {$count <= 1} {
-    return [list $iterms]
-  }
-  set keyed {}
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend keyed [list $x $y $iterm]
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-  set sorted {}
-  foreach item [lsort -integer -index $axis $keyed] {
-    lappend sorted [lindex $item 2]
-  }
-  set low_count [expr {$count / 2}]
-  set cut [expr {round([llength $sorted] * double($low_count) / $count)}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
-                 [split_groups [lrange $sorted $cut end] [expr {$count - $low_count}]]]
-}
 
+# A bank's row of read registers is about 40 um tall (chip_r10 to chip_r12).
+set ::bank_row_reach 50
 set leaf_cell [[ord::get_db] findMaster sg13g2_buf_8]
 set bank_gates {}
 foreach inst [$block getInsts] {
@@ -173,13 +130,46 @@ foreach gate $bank_gates {
   if {[llength $registers] > 64} {
     error "clock_trunk: [$gate getName] drives [llength $registers] registers, more than eight leaves hold"
   }
-  lassign [centroid $registers] x y
+  # A register that the placer drew toward its loads, away from its bank's row, goes back into
+  # the row before the leaves are grouped: the SRAM's read path into it binds, and a leaf over it
+  # would span hundreds of microns (chip_r12: eight of bank 6's registers up to 1 mm away, 385 ps
+  # of clock slew). The legaliser after the tree finds it a site.
+  set rows {}
+  foreach iterm $registers {
+    lappend rows [lindex [clock_position $iterm] 1]
+  }
+  set row_y [lindex [lsort -real $rows] [expr {[llength $rows] / 2}]]
+  set row_x {}
+  foreach iterm $registers {
+    lassign [clock_position $iterm] px py
+    if {abs($py - $row_y) <= $::bank_row_reach} {
+      lappend row_x $px
+    }
+  }
+  set row_x [lsort -real $row_x]
+  set moved 0
+  foreach iterm $registers {
+    lassign [clock_position $iterm] px py
+    if {abs($py - $row_y) > $::bank_row_reach} {
+      set px [expr {min(max($px, [lindex $row_x 0]), [lindex $row_x end])}]
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set x [expr {round($px * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}]
+      set y [expr {round($row_y * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  if {$moved} {
+    puts "clock_trunk: [$gate getName]: $moved registers moved back into the row at y $row_y"
+  }
+  lassign [clock_centroid $registers] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set bank [string map {u_core. {} .u_dout_gate.u_icg {}} [$gate getName]]
   set driver [trunk_stage ${bank}_read $x $y $gated_net]
   set index 0
-  foreach group [split_groups $registers [expr {([llength $registers] + 7) / 8}]] {
-    lassign [centroid $group] leaf_x leaf_y
+  foreach group [clock_split_groups $registers [expr {([llength $registers] + 7) / 8}]] {
+    lassign [clock_centroid $group] leaf_x leaf_y
     set leaf [odb::dbInst_create $block $leaf_cell clkleaf_${bank}_$index]
     $leaf setLocation [expr {round($leaf_x * $dbu)}] [expr {round($leaf_y * $dbu)}]
     $leaf setPlacementStatus PLACED
@@ -187,7 +177,7 @@ foreach gate $bank_gates {
     $net setSigType CLOCK
     [$leaf findITerm A] connect $driver
     [$leaf findITerm X] connect $net
-    move_sinks $net $group
+    clock_move_sinks $net $group
     incr index
   }
   # The gate now drives only the buffer beside it.
@@ -238,13 +228,13 @@ foreach pin $lane_pins {
   } else {
     set net [trunk_stage pin_$lane $x $y $lanes_high]
   }
-  move_sinks $net [list $pin]
+  clock_move_sinks $net [list $pin]
 }
 
 # TEST CLOCK INPUTS
 # The test multiplexers take clk_core from the nearest trunk stage.
-move_sinks $lane_node [dict get $mux_pins u_core.u_clock_ctl.u_link_mux.u_mux]
-move_sinks $spine_top [dict get $mux_pins u_core.u_clock_ctl.u_pix_mux.u_mux]
+clock_move_sinks $lane_node [dict get $mux_pins u_core.u_clock_ctl.u_link_mux.u_mux]
+clock_move_sinks $spine_top [dict get $mux_pins u_core.u_clock_ctl.u_pix_mux.u_mux]
 
 # TREES BELOW THE TAPS
 # With a list of nets the builder leaves the trunk alone. The list holds the register taps, the
