@@ -206,3 +206,14 @@ the runs that decided something are beside this table.
      - 0 router
      -
      - route_repair.rst
+   * - lane_r13
+     - vtx_lane
+     - 287b7c8 (committed flow constraints, buf_16 on the clock pins)
+     - GDS and abstracts; SIGNOFF PASS (recorded)
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - this table

@@ -14,16 +14,16 @@ vtx_chip,synth_cells,17614
 vtx_chip,timed_endpoints,21394
 vtx_chip,wire_length_um,3.04022e+06
 vtx_lane,bench_two_link_fps,81.58
-vtx_lane,cell_area_um2,110671
+vtx_lane,cell_area_um2,110720
 vtx_lane,core_area_um2,193212
 vtx_lane,die_area_um2,212503
 vtx_lane,excepted_endpoints,2178
 vtx_lane,exceptions,26
-vtx_lane,hold_slack_ns,0.06499
+vtx_lane,hold_slack_ns,0.065186
 vtx_lane,max_delays_ns,8.695
 vtx_lane,period_ns,8.695
-vtx_lane,power_mw,2.51829
-vtx_lane,setup_slack_ns,0.625206
+vtx_lane,power_mw,2.51775
+vtx_lane,setup_slack_ns,0.616115
 vtx_lane,synth_cells,4754
 vtx_lane,timed_endpoints,6148
-vtx_lane,wire_length_um,230884
+vtx_lane,wire_length_um,231072
