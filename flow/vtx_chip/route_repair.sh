@@ -22,7 +22,8 @@ fi
 
 # Shift hold is repaired first, without routing. The functional round then repairs, routes every
 # net again and closes on fresh extractions, and the last round only judges shift mode again.
-cp "$results/5_2_route_unrepaired.odb" "$results/5_2_route.odb"
+# The rounds work on a copy, so a stopped repair leaves the routed database as it was.
+cp "$results/5_2_route_unrepaired.odb" "$results/5_2_route_repair.odb"
 rm -f "$stamp"
 for mode in shift func check; do
   ROUTE_REPAIR_MODE=$mode make --no-print-directory -C "$FLOW_HOME" \
@@ -30,4 +31,5 @@ for mode in shift func check; do
     WORK_HOME="$work" \
     run RUN_SCRIPT="$root/flow/vtx_chip/route_repair.tcl" RUN_LOG_NAME_STEM="5_2_route_repair_$mode"
 done
+cp "$results/5_2_route_repair.odb" "$results/5_2_route.odb"
 printf '%s\n%s\n' "$(sha256sum < "$results/5_2_route.odb")" "$inputs" > "$stamp"

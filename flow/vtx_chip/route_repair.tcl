@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ROUTE_REPAIR_MODE)
-load_design 5_2_route.odb [dict get {shift 4_shift.sdc func 5_1_grt.sdc check 4_shift.sdc} $mode]
+load_design 5_2_route_repair.odb [dict get {shift 4_shift.sdc func 5_1_grt.sdc check 4_shift.sdc} $mode]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -46,10 +46,14 @@ set_false_path -to [get_clocks clk_link_fwd]
 # Nets across a lane edge keep the diodes that stand in for the lane's missing antenna data, so
 # the resizer leaves them alone. It also leaves nets that are over eight loads only with the
 # router's diodes, which sign-off does not count as fanout. The router's antenna repair must
-# reach every net, so the nets are frozen only while the resizer works.
+# reach every net, so the nets are frozen only while the resizer works. The supplies also reach
+# the lanes, but a frozen supply stops the resizer from removing any buffer (ODB-0372).
 proc freeze_nets {} {
   set frozen {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
     set loads 0
     set gates 0
     set lane 0
@@ -295,14 +299,14 @@ if {$mode eq "shift"} {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   if {[llength $changed] > 0} {
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
   }
   exit
 }
 
 if {[llength $changed] == 0 && [design_is_routed]} {
   global_route -end_incremental
-  puts "route repair: nothing to change, 5_2_route.odb kept"
+  puts "route repair: nothing to change, 5_2_route_repair.odb kept"
   exit
 }
 
@@ -345,4 +349,4 @@ while 1 {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/route_repair_${mode}_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
