@@ -188,6 +188,14 @@ proc place_changes {placed} {
 }
 
 # ROUTING STEPS
+# chip_r13's setup repair stopped with GRT-0703 (a pin that no global route reaches) once the
+# incremental router had started, so the changed nets are estimated from their placement, not
+# from the incremental global routes.
+proc start_incremental_route {} {
+  global_route -start_incremental
+  est::set_parasitics_src placement
+}
+
 proc route {} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
@@ -251,7 +259,7 @@ if {$mode eq "check"} {
 
 set placed [record_placement]
 set pins [net_pins]
-global_route -start_incremental
+start_incremental_route
 
 if {$mode eq "func"} {
   # CLOCK LEAVES
@@ -335,7 +343,7 @@ while 1 {
   }
   set placed [record_placement]
   set pins [net_pins]
-  global_route -start_incremental
+  start_incremental_route
   repair $mode
   set changed [place_changes $placed]
   if {[llength $changed] == 0} {
