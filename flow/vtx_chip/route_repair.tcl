@@ -141,14 +141,19 @@ proc repair_leftovers {} {
 
 proc repair {mode} {
   set frozen [freeze_nets]
-  if {$mode eq "func"} {
-    repair_design_helper
-    repair_leftovers
-    repair_timing_helper -setup
-  }
-  repair_timing_helper -hold
+  set status [catch {
+    if {$mode eq "func"} {
+      repair_design_helper
+      repair_leftovers
+      repair_timing_helper -setup
+    }
+    repair_timing_helper -hold
+  } message]
   foreach net $frozen {
     $net setDoNotTouch 0
+  }
+  if {$status} {
+    return -code error $message
   }
 }
 
@@ -188,14 +193,6 @@ proc place_changes {placed} {
 }
 
 # ROUTING STEPS
-# chip_r13's setup repair stopped with GRT-0703 (a pin that no global route reaches) once the
-# incremental router had started, so the changed nets are estimated from their placement, not
-# from the incremental global routes.
-proc start_incremental_route {} {
-  global_route -start_incremental
-  est::set_parasitics_src placement
-}
-
 proc route {} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
@@ -257,9 +254,11 @@ if {$mode eq "check"} {
   exit
 }
 
+# With global routes in memory, the resizer follows them, and a net whose driver it had resized
+# stopped setup repair (GRT-0703 on chip_r13, a pin that no global route reaches). The first
+# repair therefore runs before any global route in this session.
 set placed [record_placement]
 set pins [net_pins]
-start_incremental_route
 
 if {$mode eq "func"} {
   # CLOCK LEAVES
@@ -305,7 +304,6 @@ set changed [place_changes $placed]
 # Shift hold is repaired first, and the functional round that follows routes its changes.
 if {$mode eq "shift"} {
   remove_changed_wires $changed $pins
-  global_route -end_incremental
   if {[llength $changed] > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
   }
@@ -313,7 +311,6 @@ if {$mode eq "shift"} {
 }
 
 if {[llength $changed] == 0 && [design_is_routed]} {
-  global_route -end_incremental
   puts "route repair: nothing to change, 5_2_route_repair.odb kept"
   exit
 }
@@ -327,7 +324,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 route
 
 # CLOSURE
@@ -343,8 +341,11 @@ while 1 {
   }
   set placed [record_placement]
   set pins [net_pins]
-  start_incremental_route
-  repair $mode
+  global_route -start_incremental
+  set stopped [catch {repair $mode} message]
+  if {$stopped} {
+    puts "route repair: pass $pass stopped, $message"
+  }
   set changed [place_changes $placed]
   if {[llength $changed] == 0} {
     global_route -end_incremental
@@ -353,6 +354,11 @@ while 1 {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   route
+  if {$stopped} {
+    read_extraction 5_2_route_repair_${mode}_final
+    report_state "$mode, routed, after the stopped pass"
+    break
+  }
   incr pass
 }
 
