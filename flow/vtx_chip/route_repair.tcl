@@ -139,12 +139,19 @@ proc repair_leftovers {} {
   puts "route repair: $resized buffers made larger, $buffered nets buffered by hand"
 }
 
+# The resizer follows the incremental global routes. A net whose pins changed under them (a
+# driver resized by hand, a swapped pin) stopped setup repair on chip_r13 (GRT-0703, a pin that
+# no global route reaches), so the changed nets are routed again before setup repair, and pin
+# swaps are left out here.
 proc repair {mode} {
   set frozen [freeze_nets]
   set status [catch {
     if {$mode eq "func"} {
       repair_design_helper
       repair_leftovers
+      global_route -end_incremental
+      global_route -start_incremental
+      set ::env(SKIP_PIN_SWAP) 1
       repair_timing_helper -setup
     }
     repair_timing_helper -hold
@@ -254,11 +261,9 @@ if {$mode eq "check"} {
   exit
 }
 
-# With global routes in memory, the resizer follows them, and a net whose driver it had resized
-# stopped setup repair (GRT-0703 on chip_r13, a pin that no global route reaches). The first
-# repair therefore runs before any global route in this session.
 set placed [record_placement]
 set pins [net_pins]
+global_route -start_incremental
 
 if {$mode eq "func"} {
   # CLOCK LEAVES
@@ -297,13 +302,17 @@ if {$mode eq "func"} {
   }
 }
 
-repair $mode
+set stopped [catch {repair $mode} message]
+if {$stopped} {
+  puts "route repair: first repair stopped, $message"
+}
 set changed [place_changes $placed]
 
 # SHIFT ROUND
 # Shift hold is repaired first, and the functional round that follows routes its changes.
 if {$mode eq "shift"} {
   remove_changed_wires $changed $pins
+  global_route -end_incremental
   if {[llength $changed] > 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
   }
@@ -311,6 +320,7 @@ if {$mode eq "shift"} {
 }
 
 if {[llength $changed] == 0 && [design_is_routed]} {
+  global_route -end_incremental
   puts "route repair: nothing to change, 5_2_route_repair.odb kept"
   exit
 }
@@ -324,8 +334,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 route
 
 # CLOSURE
@@ -354,11 +363,6 @@ while 1 {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   route
-  if {$stopped} {
-    read_extraction 5_2_route_repair_${mode}_final
-    report_state "$mode, routed, after the stopped pass"
-    break
-  }
   incr pass
 }
 
