@@ -14,7 +14,8 @@ if [ ! -f "$stamp" ] || [ "$(sha256sum < "$results/5_2_route.odb")" != "$(sed -n
 fi
 
 inputs=$(cat "$results/5_2_route_unrepaired.odb" "$results/5_1_grt.sdc" "$results/4_shift.sdc" \
-  "$root/flow/vtx_chip/config.mk" "$root/flow/vtx_chip/route_repair.tcl" | sha256sum)
+  "$root/flow/vtx_chip/config.mk" "$root/flow/vtx_chip/route_repair.tcl" \
+  "$root/flow/vtx_chip/route_extract.tcl" | sha256sum)
 if [ -f "$stamp" ] && [ "$(sed -n 2p "$stamp")" = "$inputs" ]; then
   echo "vtx_chip route repair: inputs unchanged, kept"
   exit 0

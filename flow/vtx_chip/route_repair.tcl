@@ -9,11 +9,16 @@ set block [ord::get_db_block]
 # Sign-off extracts with the same rules and reads the result with 12% more capacitance at the
 # slow corner and 12% less at the fast one. Nets that the resizer changes are estimated from
 # their placement, and the rest keep the extraction.
-define_process_corner -ext_model_index 0 X
+# The extractor reorders every wire and drops the router's minimum-area patches (10,110 of the
+# lane's patch rectangles were left at 334), so it runs in a session of its own on a copy.
+set ::extract_script [file join [file dirname [file normalize [info script]]] route_extract.tcl]
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy $::env(OBJECTS_DIR)/$name.odb
   set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_init -exit $::extract_script \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
+  file delete $copy
   set file [open $spef]
   set text [read $file]
   close $file
@@ -139,10 +144,10 @@ proc repair_leftovers {} {
   puts "route repair: $resized buffers made larger, $buffered nets buffered by hand"
 }
 
-# The resizer follows the incremental global routes. A net whose pins changed under them (a
-# driver resized by hand, a swapped pin) stopped setup repair on chip_r13 (GRT-0703, a pin that
-# no global route reaches), so the changed nets are routed again before setup repair, and pin
-# swaps are left out here.
+# The resizer follows the incremental global routes. Setup repair stopped on chip_r13 with
+# GRT-0703 (a pin that no global route reaches) three times at bank 7's read register dout[6],
+# whose register the clock script had moved back into its row. The changed nets are routed again
+# before setup repair, and setup repair here only sizes, clones and removes buffers.
 proc repair {mode} {
   set frozen [freeze_nets]
   set status [catch {
@@ -152,7 +157,7 @@ proc repair {mode} {
       global_route -end_incremental
       global_route -start_incremental
       set ::env(SKIP_PIN_SWAP) 1
-      repair_timing_helper -setup
+      repair_timing_helper -setup -skip_buffering
     }
     repair_timing_helper -hold
   } message]
