@@ -217,3 +217,14 @@ the runs that decided something are beside this table.
      - 0
      - 110,720
      - this table
+   * - chip_r12b
+     - vtx_chip
+     - 287b7c8 and 9d02d8f, on chip_r12's placement with lane_r10's views
+     - filled GDS, full sign-off
+     - +0.199 func
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 15 (Metal2 width and space, router patches lost); 9,477 router rule misses
+     - 460,188
+     - chip_r12b.rst
