@@ -147,8 +147,8 @@ proc repair_leftovers {} {
 # The resizer follows the incremental global routes. Setup repair stopped on chip_r13 with
 # GRT-0703 (a pin that no global route reaches) four times at bank 7's read register dout[6],
 # whose register the clock script had moved back into its row, the last time with buffering and
-# pin swaps left out. The changed nets are routed again before setup repair, which here only sizes
-# and clones, and hold repair runs even where setup repair stops.
+# pin swaps left out. Setup repair here only sizes and clones, and hold repair runs even where
+# setup repair stops.
 proc repair {mode} {
   set frozen [freeze_nets]
   set status 0
@@ -157,8 +157,6 @@ proc repair {mode} {
     set status [catch {
       repair_design_helper
       repair_leftovers
-      global_route -end_incremental
-      global_route -start_incremental
       set ::env(SKIP_PIN_SWAP) 1
       repair_timing_helper -setup -skip_buffering -skip_buffer_removal
     } message]
