@@ -144,11 +144,10 @@ proc repair_leftovers {} {
   puts "route repair: $resized buffers made larger, $buffered nets buffered by hand"
 }
 
-# The resizer follows the incremental global routes. Setup repair stopped on chip_r13 with
-# GRT-0703 (a pin that no global route reaches) four times at bank 7's read register dout[6],
-# whose register the clock script had moved back into its row, the last time with buffering and
-# pin swaps left out. Setup repair here only sizes and clones, and hold repair runs even where
-# setup repair stops.
+# Setup repair stopped on chip_r13 with GRT-0703 (a pin that no global route reaches) at bank 7's
+# read register dout[6] whenever buffer removal was among its moves, and chip_r12b's met ODB-0372
+# in that move. Without buffering, -0.74 ns stayed on the writer's wr_done_container. Buffer
+# removal alone is left out, a stop keeps what was repaired, and hold repair runs in any case.
 proc repair {mode} {
   set frozen [freeze_nets]
   set status 0
@@ -157,8 +156,7 @@ proc repair {mode} {
     set status [catch {
       repair_design_helper
       repair_leftovers
-      set ::env(SKIP_PIN_SWAP) 1
-      repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+      repair_timing_helper -setup -skip_buffer_removal
     } message]
   }
   set hold_status [catch {repair_timing_helper -hold} hold_message]
