@@ -228,3 +228,14 @@ the runs that decided something are beside this table.
      - 15 (Metal2 width and space, router patches lost); 9,477 router rule misses
      - 460,188
      - chip_r12b.rst
+   * - chip_r13
+     - vtx_chip
+     - fdcc755 with lane_r13's views
+     - filled GDS; no sign-off
+     - -0.44 func (flow figure of the repair stage)
+     - -1.02 (flow)
+     - +0.10 (flow, both corners)
+     - 0
+     - not run
+     -
+     - chip_r13.rst
