@@ -5,32 +5,57 @@ set -eu
 root=$(pwd)
 work=$(cd "$1" && pwd)
 results=$work/results/ihp-sg13g2/vtx_chip/base
+flow=$root/flow/vtx_chip
+repair_stamp=$results/5_2_route_repaired.stamp
 stamp=$results/5_2_route.repaired
+
+rounds() {
+  for mode in "$@"; do
+    script=route_repair.tcl
+    [ "$mode" = eco ] && script=route_eco.tcl
+    ROUTE_REPAIR_MODE=$mode make --no-print-directory -C "$FLOW_HOME" \
+      DESIGN_CONFIG="$flow/config.mk" \
+      WORK_HOME="$work" \
+      run RUN_SCRIPT="$flow/$script" RUN_LOG_NAME_STEM="5_2_route_repair_$mode"
+  done
+}
 
 # A routed database that this script did not write comes from a new detailed route, and is kept
 # as the input of every later repair.
 if [ ! -f "$stamp" ] || [ "$(sha256sum < "$results/5_2_route.odb")" != "$(sed -n 1p "$stamp")" ]; then
   cp "$results/5_2_route.odb" "$results/5_2_route_unrepaired.odb"
 fi
+settings=$(cat "$results/5_1_grt.sdc" "$results/4_shift.sdc" "$flow/config.mk" \
+  "$flow/route_common.tcl" "$flow/route_extract.tcl" | sha256sum)
 
-inputs=$(cat "$results/5_2_route_unrepaired.odb" "$results/5_1_grt.sdc" "$results/4_shift.sdc" \
-  "$root/flow/vtx_chip/config.mk" "$root/flow/vtx_chip/route_repair.tcl" \
-  "$root/flow/vtx_chip/route_extract.tcl" | sha256sum)
-if [ -f "$stamp" ] && [ "$(sed -n 2p "$stamp")" = "$inputs" ]; then
+# REPAIR
+# Shift hold is repaired first, without routing. The functional round then repairs, routes every
+# net again and closes on fresh extractions. The rounds work on a copy, so a stopped repair leaves
+# the routed database as it was.
+inputs=$(printf '%s\n' "$settings" "$(sha256sum < "$results/5_2_route_unrepaired.odb")" \
+  "$(sha256sum < "$flow/route_repair.tcl")" | sha256sum)
+if [ -f "$repair_stamp" ] && [ -f "$results/5_2_route_repaired.odb" ] &&
+   [ "$(cat "$repair_stamp")" = "$inputs" ]; then
   echo "vtx_chip route repair: inputs unchanged, kept"
-  exit 0
+else
+  rm -f "$repair_stamp" "$stamp"
+  cp "$results/5_2_route_unrepaired.odb" "$results/5_2_route_repair.odb"
+  rounds shift func
+  cp "$results/5_2_route_repair.odb" "$results/5_2_route_repaired.odb"
+  printf '%s\n' "$inputs" > "$repair_stamp"
 fi
 
-# Shift hold is repaired first, without routing. The functional round then repairs, routes every
-# net again and closes on fresh extractions, and the last round only judges shift mode again.
-# The rounds work on a copy, so a stopped repair leaves the routed database as it was.
-cp "$results/5_2_route_unrepaired.odb" "$results/5_2_route_repair.odb"
+# ECO AND CHECK
+# The ECO mends the paths that still miss setup on the extracted routed database, and the last
+# round judges shift mode again.
+inputs=$(printf '%s\n' "$settings" "$(sha256sum < "$results/5_2_route_repaired.odb")" \
+  "$(cat "$flow/route_repair.tcl" "$flow/route_eco.tcl" | sha256sum)" | sha256sum)
+if [ -f "$stamp" ] && [ "$(sed -n 2p "$stamp")" = "$inputs" ]; then
+  echo "vtx_chip route ECO: inputs unchanged, kept"
+  exit 0
+fi
 rm -f "$stamp"
-for mode in shift func check; do
-  ROUTE_REPAIR_MODE=$mode make --no-print-directory -C "$FLOW_HOME" \
-    DESIGN_CONFIG="$root/flow/vtx_chip/config.mk" \
-    WORK_HOME="$work" \
-    run RUN_SCRIPT="$root/flow/vtx_chip/route_repair.tcl" RUN_LOG_NAME_STEM="5_2_route_repair_$mode"
-done
+cp "$results/5_2_route_repaired.odb" "$results/5_2_route_repair.odb"
+rounds eco check
 cp "$results/5_2_route_repair.odb" "$results/5_2_route.odb"
 printf '%s\n%s\n' "$(sha256sum < "$results/5_2_route.odb")" "$inputs" > "$stamp"

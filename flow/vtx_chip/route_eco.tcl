@@ -1,0 +1,196 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_repair.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] route_common.tcl]
+
+# ROUTE ECO
+# The repair rounds judge the nets that they change by placement, and a net that must go round
+# an SRAM is routed up to three times as long. This stage mends the paths whose slack on the
+# extracted routed database is below ::eco_margin:
+#   - A gate on such a path whose output slew is over ::weak_slew gets an sg13g2_buf_8 beside it
+#     that takes all its loads; a buffer below sg13g2_buf_16 is made twice as large instead.
+#     On chip_r13 sign-off found four setup misses (-0.44 ns), all behind one NOR3 whose single
+#     load sat on the far side of bank 4 (1.06 mm of wire, 2.5 ns of slew).
+#   - A run of single-load buffers whose cells lie more than ::detour um off the straight line
+#     from the run's driver to its load is spread along that line. The clock stage puts bank read
+#     registers back into their row, but the repeaters that placement gave their data nets stay:
+#     on chip_r13 bank 7's dout[28] ran 1.1 mm from its SRAM pin to a register 20 um away.
+# Hold repair follows, then only the changed nets are routed again, and the round repeats on a
+# new extraction while such paths remain and something was changed.
+# Strings of single-load buffers that setup repair leaves on side paths (twenty on one chip_r13
+# path) are not removed: remove_buffers stops with GRT-0703 in an incremental global-route
+# session, as buffer removal in setup repair does.
+set ::eco_margin 0.1
+set ::weak_slew 1.0
+set ::detour 200
+set ::rounds 3
+
+# The forwarded clock's outputs are kept out, as in the repair rounds.
+set_false_path -to [get_clocks clk_link_fwd]
+
+proc position {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [$inst getLocation]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A run of single-load buffers, driven by the pin before it and ending at one load, is spread
+# along the straight line between them when its cells add more than ::detour um to it.
+proc straighten {run moves} {
+  set block [ord::get_db_block]
+  set first [$block findInst [lindex $run 0]]
+  set last [$block findInst [lindex $run end]]
+  set driver [[[$first findITerm A] getNet] getFirstOutput]
+  set load {}
+  foreach pin [[[$last findITerm X] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set load $pin
+    }
+  }
+  if {$driver eq "NULL" || $load eq ""} {
+    return $moves
+  }
+  set start [position $driver]
+  set end [position $load]
+  set length 0
+  set previous $start
+  foreach name $run {
+    set here [[$block findInst $name] getLocation]
+    incr length [distance $previous $here]
+    set previous $here
+  }
+  incr length [distance $previous $end]
+  if {$length - [distance $start $end] <= $::detour * [$block getDbUnitsPerMicron]} {
+    return $moves
+  }
+  set count [llength $run]
+  set step 0
+  foreach name $run {
+    incr step
+    set f [expr {double($step) / ($count + 1)}]
+    dict set moves $name [list \
+      [expr {round([lindex $start 0] + $f * ([lindex $end 0] - [lindex $start 0]))}] \
+      [expr {round([lindex $start 1] + $f * ([lindex $end 1] - [lindex $start 1]))}]]
+  }
+  return $moves
+}
+
+# The weak driving pins and detoured buffer runs of every path below the margin.
+proc eco_edits {} {
+  set drivers {}
+  set moves {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::eco_margin] {
+    set run {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set net [$iterm getNet]
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[regexp {^sg13g2_buf_[0-9]+$} [$master getName]] && $loads == 1} {
+        lappend run [$inst getName]
+        continue
+      }
+      if {[llength $run] > 0} {
+        set moves [straighten $run $moves]
+        set run {}
+      }
+      if {![$master isBlock] && ![$master isPad] && [$master getType] eq "CORE"
+          && [get_property $pin slew_max] > $::weak_slew} {
+        dict set drivers [$inst getName] [$net getName]
+      }
+    }
+    if {[llength $run] > 0} {
+      set moves [straighten $run $moves]
+    }
+  }
+  return [list $drivers $moves]
+}
+
+proc eco_round {} {
+  set block [ord::get_db_block]
+  lassign [eco_edits] drivers moves
+  set frozen [freeze_nets]
+  set edits 0
+  dict for {name location} $moves {
+    set inst [$block findInst $name]
+    puts "route eco: $name moved from [$inst getLocation] to $location"
+    $inst setLocation {*}$location
+    incr edits
+  }
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || [$net isDoNotTouch]} {
+      puts "route eco: $name left, its net is frozen"
+      continue
+    }
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [$master getName] match size] && $size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+      puts "route eco: $name made sg13g2_buf_[expr {$size * 2}]"
+    } else {
+      set micron [$block getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name route_eco -net_name route_eco_net
+      puts "route eco: $name ([$master getName]) buffered on $net_name"
+    }
+    incr edits
+  }
+  set hold_status [catch {repair_timing_helper -hold} hold_message]
+  foreach net $frozen {
+    $net setDoNotTouch 0
+  }
+  if {$hold_status} {
+    puts "route eco: hold repair stopped, $hold_message"
+  }
+  return $edits
+}
+
+read_extraction 5_2_route_eco_0
+report_state "eco, before"
+for {set round 1} {$round <= $::rounds} {incr round} {
+  if {[sta::worst_slack_cmd max] >= $::eco_margin * 1e-9} {
+    break
+  }
+  set placed [record_placement]
+  set pins [net_pins]
+  global_route -start_incremental
+  set edits [eco_round]
+  set changed [place_changes $placed]
+  if {$edits == 0 && [llength $changed] == 0} {
+    global_route -end_incremental
+    puts "route eco: nothing left to change"
+    break
+  }
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  route
+  read_extraction 5_2_route_eco_$round
+  report_state "eco, round $round"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
