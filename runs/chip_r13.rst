@@ -84,3 +84,13 @@ off: the session ended before a sign-off run.
      - -0.44
      - +0.10
      - 38 and 38
+
+Sign-off
+--------
+
+A full sign-off ran on chip_r13's filled GDS in the next session
+(build/signoff/chip_r13, 32 minutes at ``-j 8``). Routing rules, DRC, LVS,
+antenna, electrical, clocks and hold passed. Setup missed by 0.436 ns on four
+endpoints of the writer's ``wr_done_container``, all behind one NOR3 whose
+net is routed round bank 4 (chip_r14.rst), and the record check compared
+against chip_r6's figures.

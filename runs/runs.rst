@@ -231,11 +231,22 @@ the runs that decided something are beside this table.
    * - chip_r13
      - vtx_chip
      - fdcc755 with lane_r13's views
-     - filled GDS; no sign-off
-     - -0.44 func (flow figure of the repair stage)
-     - -1.02 (flow)
-     - +0.10 (flow, both corners)
+     - filled GDS, full sign-off: every check passed but setup
+     - -0.436 func
+     - -1.024
+     - +0.100 (fast)
      - 0
-     - not run
-     -
-     - chip_r13.rst
+     - 0
+     - 462,240
+     - chip_r13.rst, chip_r14.rst
+   * - chip_r14
+     - vtx_chip
+     - 3e3dd07 (route ECO stage) with lane_r13's views, on chip_r13's routed database
+     - filled GDS, full sign-off: every check passed but the 'tool:' row; recorded
+     - +0.221 func
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 462,262
+     - chip_r14.rst

@@ -1,18 +1,18 @@
 name,figure,value
 vtx_chip,bench_two_link_fps,81.58
-vtx_chip,cell_area_um2,461217
+vtx_chip,cell_area_um2,462262
 vtx_chip,core_area_um2,6.13944e+06
 vtx_chip,die_area_um2,1.024e+07
-vtx_chip,excepted_endpoints,548
+vtx_chip,excepted_endpoints,552
 vtx_chip,exceptions,26
-vtx_chip,hold_slack_ns,-0.055723
+vtx_chip,hold_slack_ns,0.100682
 vtx_chip,max_delays_ns,8.695
 vtx_chip,period_ns,8.695
-vtx_chip,power_mw,145.022
-vtx_chip,setup_slack_ns,-0.729561
-vtx_chip,synth_cells,17614
-vtx_chip,timed_endpoints,21394
-vtx_chip,wire_length_um,3.04022e+06
+vtx_chip,power_mw,143.954
+vtx_chip,setup_slack_ns,0.221168
+vtx_chip,synth_cells,17693
+vtx_chip,timed_endpoints,21416
+vtx_chip,wire_length_um,3.0101e+06
 vtx_lane,bench_two_link_fps,81.58
 vtx_lane,cell_area_um2,110720
 vtx_lane,core_area_um2,193212

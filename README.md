@@ -14,7 +14,7 @@ link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
 the logic.
 
-![Routed chip, run chip_r10](runs/chip_r10_routed.png)
+![Routed chip, run chip_r14](runs/chip_r14_routed.png)
 
 ## Targets and results
 
@@ -23,33 +23,35 @@ with the commit of each run in the runs table); this table was brought up
 to date at the commit that last changed it. Sign-off figures are the
 `signoff` command's, at the slow corner with max RC unless stated.
 The lane `vtx_lane` is signed off (SIGNOFF PASS on lane_r13, built by
-`make` from commit 287b7c8, figures in `runs/signoff.csv`). The chip is
-not signed off yet: its open items are listed below and in
-`signoff/pending`. Its best figures come from chip_r12b, a run on
-chip_r12's placement with stage versions that later commits replaced, so
-no commit rebuilds it exactly.
+`make` from commit 287b7c8, figures in `runs/signoff.csv`). The chip was
+built by `make` with the flow of commit 3e3dd07 (chip_r14). Every sign-off
+check passes on it, and its figures are recorded in `runs/signoff.csv`,
+except one: the routing check's top-layer item. That item counts the bond
+pads' own TopMetal2 pins as nets, and it stays open in `signoff/pending` as
+a 'tool:' row. The verdict is therefore SIGNOFF OPEN, and the chip is not
+signed off. `tests/routing` stands in for that item.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.199 ns, hold +0.105 ns (fast) after the repair stage (chip_r12b); -0.006 ns and -0.164 ns without it (chip_r12); lane: setup +0.616 ns, hold +0.065 ns (fast) | chip_r12b, chip_r12, lane_r13 |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.221 ns, hold +0.104 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | chip_r14, lane_r13 |
 | Clock `clk_link` | 100 MHz | chip: setup +7.29 ns, hold +0.19 ns (fast) | chip_r10 |
 | Clock `clk_pix` | 65 MHz | chip: setup +1.85 ns, hold +0.13 ns (fast) | chip_r10 |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.20 ns, hold +0.105 ns (fast); lane: setup +3.61 ns, hold +0.065 ns | chip_r12b, lane_r13 |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.29 ns, hold +0.101 ns (fast); lane: setup +3.61 ns, hold +0.065 ns | chip_r14, lane_r13 |
 | Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at both levels | chip_r10, lane_r10 |
 | Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above | chip_r10 |
 | Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.65 ns, hold +2.54 ns (slow) and +2.84 ns (fast) against `clk_link_fwd` | chip_r10 |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.52 ns flat over both levels (2.64 ns with the 5% derate); each lane's own tree 0.84 ns | chip_r12b (`tests/timing`) |
-| Core clock skew | at most 0.6 ns | 0.44 ns over 6,372 registers of both levels, every SRAM clock within its 0.3 ns lead (banks 6 and 7 lag by up to 0.25 ns); 0.61 ns on chip_r12 before the bank read registers were put back into their rows | chip_r12b, chip_r12 (`tests/timing`) |
-| Clock slew | 150 ps at the typical corner | 99.9 ps worst (385 ps on chip_r12) | chip_r12b |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.57 ns flat over both levels (2.70 ns with the 5% derate); lane registers 2.16 to 2.37 ns from the pad | chip_r14 (`tests/timing`); lane trees 0.84 ns on chip_r12b |
+| Core clock skew | at most 0.6 ns | 0.49 ns over 6,372 registers of both levels (0.52 ns with the derate); every SRAM clock within its 0.3 ns lead (banks 6 and 7 lag their registers by up to 0.31 ns, which only shortens their read paths) | chip_r14 (`tests/timing`) |
+| Clock slew | 150 ps at the typical corner | 118.5 ps worst | chip_r14 |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
 | Size | about 32,000 cells | 33,499 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r10 |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die and 2,480 um core, set by the pad ring (derived in the specification); 41% of the core used | chip_r10 |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r10 |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.529%, VSS 0.469%, summed over both levels by `tests/power/ir_sum.py` (chip_r10); chip_r12b's own drop 0.52% | chip_r10, chip_r12b, lane_r10 |
-| Electromigration | DC current density within the technology LEF | at most 0.78 of the limit (chip, Via1) and 0.38 (lane, Via1) | chip_r10, lane_r10 |
-| Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads; 2.5 mW a lane | chip_r10, lane_r10 |
-| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill (chip_r12). chip_r12b had LVS clean but 15 Metal2 width and space errors and 9,477 router rule misses, because its repair stage lost the router's minimum-area patches (fixed in the stage since) | chip_r12, chip_r12b, lane_r13 |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below, 24,317 signal nets (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r14 |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465%, summed over both levels by `tests/power/ir_sum.py`; sign-off's own figure for the chip 0.514% | chip_r14, lane_r13 |
+| Electromigration | DC current density within the technology LEF | at most 0.68 of the limit (chip, Via4) and 0.38 (lane, Via1) | chip_r14, lane_r13 |
+| Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads; 2.5 mW a lane | chip_r14, lane_r13 |
+| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r14, lane_r13 |
 | Antenna | kit rules, and every net across a lane edge | sign-off's check clean on chip_r12b (one net on chip_r12); the strict deck (`tests/antenna`) found chip_r12's one net and passes the lane | chip_r12b, chip_r12, lane_r13 |
 | Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.1% | chip_r10, lane_r13 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 19 of 20 (bench of b61339e); lane 26 of 30 and 15 of 20 (bench of a9e41e0) | bench runs |
@@ -97,28 +99,58 @@ Closed:
 - Bank read registers that the placer draws away from their bank are put
   back into their row before the clock leaves are grouped: flat skew
   0.44 ns and clock slew 99.9 ps on chip_r12b.
-- The repair stage on the routed chip (`flow/vtx_chip/route_repair.sh`)
-  met setup, hold, slew, capacitance, clock slew and antenna at sign-off
-  on chip_r12b (runs/chip_r12b.rst).
+- The repair stage on the routed chip (`flow/vtx_chip/route_repair.sh`):
+  repair rounds on extracted parasitics, then an ECO round
+  (`flow/vtx_chip/route_eco.tcl`) on the paths with less than 0.1 ns of
+  slack. It buffers gates with over 1.0 ns of output slew and puts back
+  repeaters that run far off their driver-to-load line, then judges shift
+  mode again (runs/chip_r14.rst).
+- chip_r14, built by `make` with the flow of commit 3e3dd07 and lane_r13's
+  views, passes every sign-off check but the routing check's top-layer
+  item. Setup is +0.221 ns, hold +0.101 ns (fast), clock slew 118.5 ps,
+  DRC, LVS, antenna and router rules are clean, and IR drop is 0.514%. Its
+  figures are recorded in `runs/signoff.csv`. Eleven of the twelve own
+  checks pass on it: flat timing in both modes, `clk_core` insertion
+  2.57 ns and skew 0.49 ns, IR sum, current density, pad list, routed
+  layers, the lane's strict antenna deck, scan flush of every chain at
+  both levels and the four-state runs. The chip's strict antenna deck
+  fails (below).
 
 Open (each miss with its figure in `signoff/pending`):
-- The chip is not signed off. On chip_r13, the committed flow with
-  lane_r13's views, the repair stage ended at -0.44 ns of setup in its
-  own figures (the writer's `wr_done_container`), with hold met, and no
-  sign-off was run (runs/chip_r13.rst). The stage's setup repair stops
-  with GRT-0703 when buffer removal is allowed, so that move is left out,
-  and the closure passes still drift after each reroute.
-- chip_r12b's routing and DRC misses came from the stage's lost
-  minimum-area patches; the stage now extracts on a copy, which no
-  sign-off has judged yet.
-- The chip's figures in `runs/signoff.csv` are chip_r6's: a run is
-  recorded once it signs off, so sign-off's `record` check fails.
-- The routing check's top layer: 'tool:' row, the bond pads' own pins
-  (signoff 1.6d gives the same result).
+- The routing check's top-layer item ('tool:' row) counts the bond pads'
+  own TopMetal2 pins as nets above Metal5, and signoff 1.6d does the same.
+  Because of it the chip's verdict is SIGNOFF OPEN, not PASS.
+  `tests/routing` stands in: every routed wire and via is on Metal5 or
+  below. The locked limit names Metal5 for every net, ports included,
+  which a pad-ring chip cannot meet; this may be a limit that misstates
+  the requirements rather than a tool fault.
+- The strict antenna deck (`tests/antenna`) fails on chip_r14's GDS with
+  40 items on two nets, each feeding SRAM data pins of banks 0 and 1:
+  `A_DIN[32]` with a cumulative ratio of 205.1, and `A_DIN[39]` with
+  201.8, against the limit of 200. Both nets are driven by repeaters
+  that the repair stage added. Sign-off's antenna check and the kit's own
+  deck pass them. The check counts every item, so it stays failed. No
+  diode has been added yet.
 - The late change (ECO) has not been started.
 
+Weaknesses found and left, none of them failing a check:
+- The clock stage puts bank read registers back into their rows but
+  leaves the repeaters that placement gave their data nets. The ECO round
+  moves them back only on paths under 0.1 ns of slack.
+- No signal layer crosses an SRAM upright, and the placer puts some
+  unrelated logic in the channels between banks: 74 nets of chip_r14's
+  routed DEF run over 2.5 times their pin box and over 200 um long. The
+  repair rounds judge changed nets by placement, so they do not see these
+  detours.
+- Buffer removal stops with GRT-0703 inside the stage's incremental
+  global-route session. So setup repair runs without it, and a string of
+  twenty `sg13g2_buf_1` that an earlier repair pass left stays on the path
+  to `wr_done_container[11]` (2 ns of delay; the path has 1.4 ns of slack
+  on chip_r14).
+
 Figures in this README come from the runs named in the target table; the
-flow and records are those of commit fdcc755 and later record commits.
+chip's flow and records are those of commit 3e3dd07 and the record commit
+that follows it.
 
 ## Using the repository
 
