@@ -12,13 +12,18 @@ module vtx_chip_tb;
   logic clk_core = 1'b0;
   logic clk_pix  = 1'b0;
   logic clk_link = 1'b0;
+  bit   clocks_stopped = 1'b0;   // each clock parks at its next low phase
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #0.7;
     forever begin
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (clocks_stopped && !clk_core) begin
+        wait (!clocks_stopped);
+      end else begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -26,7 +31,11 @@ module vtx_chip_tb;
     #3.1;
     forever begin
       #(pix_period / 2.0);
-      clk_pix = ~clk_pix;
+      if (clocks_stopped && !clk_pix) begin
+        wait (!clocks_stopped);
+      end else begin
+        clk_pix = ~clk_pix;
+      end
     end
   end
 
@@ -34,7 +43,11 @@ module vtx_chip_tb;
     #1.9;
     forever begin
       #(link_period / 2.0);
-      clk_link = ~clk_link;
+      if (clocks_stopped && !clk_link) begin
+        wait (!clocks_stopped);
+      end else begin
+        clk_link = ~clk_link;
+      end
     end
   end
 
@@ -78,11 +91,12 @@ module vtx_chip_tb;
     .pix_vsync (pix_vsync)
   );
 
+  // In test mode link_data carries the scan outputs, so the receivers hold their decoders in reset.
   vtx_link_receiver #(.LINK(0)) rx0 (
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[7:0]),
     .link_k       (link_k[0]),
-    .chip_reset   (!rst_n),
+    .chip_reset   (!rst_n || test_mode),
     .credit       (link_credit[0])
   );
 
@@ -90,7 +104,7 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[15:8]),
     .link_k       (link_k[1]),
-    .chip_reset   (!rst_n),
+    .chip_reset   (!rst_n || test_mode),
     .credit       (link_credit[1])
   );
 
@@ -98,7 +112,7 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[23:16]),
     .link_k       (link_k[2]),
-    .chip_reset   (!rst_n),
+    .chip_reset   (!rst_n || test_mode),
     .credit       (link_credit[2])
   );
 
@@ -106,7 +120,7 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[31:24]),
     .link_k       (link_k[3]),
-    .chip_reset   (!rst_n),
+    .chip_reset   (!rst_n || test_mode),
     .credit       (link_credit[3])
   );
 
@@ -154,6 +168,31 @@ module vtx_chip_tb;
       2:       rx2.keep_over_lr = keep;
       default: rx3.keep_over_lr = keep;
     endcase
+  endfunction
+
+  function automatic void rx_credit_at(int link, realtime when);
+    case (link)
+      0:       rx0.credit_at(when);
+      1:       rx1.credit_at(when);
+      2:       rx2.credit_at(when);
+      default: rx3.credit_at(when);
+    endcase
+  endfunction
+
+  function automatic void rx_exact(int link, bit exact);
+    case (link)
+      0:       rx0.exact = exact;
+      1:       rx1.exact = exact;
+      2:       rx2.exact = exact;
+      default: rx3.exact = exact;
+    endcase
+  endfunction
+
+  function automatic void rx_resync_all();
+    rx0.resync = 1'b1;
+    rx1.resync = 1'b1;
+    rx2.resync = 1'b1;
+    rx3.resync = 1'b1;
   endfunction
 
   function automatic void rx_extra_credit(int link);
@@ -450,6 +489,36 @@ module vtx_chip_tb;
     pulse_clock(1'b0, 1'b1, "shift");
     pulse_clock(1'b1, 1'b0, "shift");
     scan_en = 1'b0;
+  endtask
+
+  // STOPPED CLOCKS
+  // The test pins change only with the clocks stopped. A clock high when stopped falls half a period later and
+  // parks at the next half period, so the wait covers one whole period of the slowest clock.
+  task automatic stop_clocks();
+    clocks_stopped = 1'b1;
+    #(2.0 * pix_period);
+  endtask
+
+  task automatic start_clocks();
+    clocks_stopped = 1'b0;
+  endtask
+
+  // Two capture pulses on each clock pad, one pad at a time.
+  task automatic capture_pulses();
+    repeat (2) begin
+      #5.0;
+      clk_link = 1'b1;
+      #5.0;
+      clk_link = 1'b0;
+      #5.0;
+      clk_pix = 1'b1;
+      #5.0;
+      clk_pix = 1'b0;
+      #5.0;
+      clk_core = 1'b1;
+      #5.0;
+      clk_core = 1'b0;
+    end
   endtask
 
   task automatic chip_reset_begin();
@@ -787,6 +856,98 @@ module vtx_chip_tb;
     end
   endtask
 
+  // CREDIT AT THE TIMEOUT
+  // A link goes down 1024 x TIMEOUT + 3 cycles after the credit it took last. The credit of frame 0 restarts the
+  // count, and the credit of frame 1 follows that many cycles plus the offset later. Both reach the pin at the
+  // same phase of clk_core, so the synchronizer delays them alike. A negative offset must keep the link up, and
+  // a positive one must find it down with the line sent again elsewhere.
+  localparam int EDGE_TIMEOUT = 2;
+
+  task automatic credit_near_timeout(input int offset, output line_entry entry, output int link);
+    int      counts[LINK_COUNT];
+    realtime start;
+
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(64, 3);
+    entry = last_line();
+    next_video_link(counts, 20000.0, "a line for a credit at the timeout", link);
+    rx_hold(link);
+    rx_delay(link, 100000.0, 100000.0);
+
+    start = $realtime;
+    while (rx_owed(link) == 0 && $realtime - start < 20000.0) begin
+      #20.0;
+    end
+    @(negedge clk_core);
+    rx_credit_at(link, $realtime + 4.0 * core_period);
+    repeat (1024 * EDGE_TIMEOUT + 3 + offset) begin
+      @(negedge clk_core);
+    end
+    if (rx_owed(link) != 1) begin
+      fail($sformatf("link %0d owes %0d credits when frame 1 of line (%0d, %0d) is credited, 1 expected", link,
+                     rx_owed(link), entry.container, entry.line));
+    end
+    // Frame 1 has arrived, so a copy from here on counts as its reissue.
+    if (offset > 0) begin
+      link_down_event(link);
+    end
+    rx_credit_at(link, $realtime + 4.0 * core_period);
+    #(8.0 * core_period + 100.0);
+    rx_exact(link, 1'b0);
+    rx_delay(link, 200.0, 900.0);
+    note($sformatf("link %0d: frame 1 credited %0d cycles after the timeout from frame 0's credit", link, offset));
+
+    if (offset > 0) begin
+      start = $realtime;
+      while (entry.copies[1] < 2 && $realtime - start < 80000.0) begin
+        #1000.0;
+      end
+      if (entry.copies[1] < 2) begin
+        fail($sformatf("link %0d stayed up with frame 1 credited %0d cycles after its timeout", link, offset));
+      end
+      mark_links();
+      write_register(REG_RESTART, 16'(1 << link));
+      wait_up(4'(1 << link), 200000.0, "RESTART after a late credit");
+    end
+  endtask
+
+  // LINK FIFO UNDERRUN
+  // A core clock slower than one word per 80 ns runs the link FIFO empty inside frame 1 of a line, which ends
+  // in EOFa at once. The framer is not told and writes the rest of the frame, which the gearbox must discard.
+  localparam realtime UNDERRUN_CORE_NS = 200.0;
+
+  task automatic link_fifo_underrun(output int link);
+    int        counts[LINK_COUNT];
+    int        sofs;
+    int        aborts;
+    line_entry entry;
+
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(LINE_PIXELS, 3);
+    entry          = last_line();
+    entry.optional = 1'b1;
+    next_video_link(counts, 20000.0, "a line to run its link FIFO empty", link);
+    sofs   = rx_sof_count[link];
+    aborts = rx_abort_count[link];
+    wait_sof(link, sofs + 1, 20000.0, "frame 1 of a line to run its link FIFO empty");
+    #2000.0;
+
+    // The credit of the aborted frame frees the bank, so it waits until the framer has written the rest.
+    rx_hold(link);
+    aborts_allowed[link] = 1'b1;
+    core_period = UNDERRUN_CORE_NS;
+    wait_abort(link, aborts + 1, 10000.0, "a core clock too slow for the link");
+    core_period = 8.695;
+    void'($value$plusargs("period_ns=%f", core_period));
+    aborts_allowed[link] = 1'b0;
+    note($sformatf("link %0d: frame 1 of line (%0d, %0d) ended in EOFa with its link FIFO empty", link,
+                   entry.container, entry.line));
+    #12000.0;
+    rx_release(link);
+  endtask
+
   // WORKLOAD
   // Links 0 and 1 carry lines sent back to back, faster than two links can take them.
   task automatic test_workload();
@@ -1055,6 +1216,9 @@ module vtx_chip_tb;
   task automatic test_overflow();
     logic [23:0] writes[$];
     int          overflowed;
+    int          link;
+    int          sofs[LINK_COUNT];
+    logic [3:0]  emptied;
 
     watchdog_ns = 2000000.0;
     start(16'd4, 8'h31, 8'h01);
@@ -1123,6 +1287,24 @@ module vtx_chip_tb;
       fail($sformatf("status shows %0d pixel FIFO overflows, FLAGS %02h", last_anc_words[1][15:0],
                      last_anc_words[3][7:0]));
     end
+
+    // Each link runs its link FIFO empty once, then must carry whole lines again.
+    emptied = 4'd0;
+    for (int i = 0; i < LINK_COUNT; i++) begin
+      link_fifo_underrun(link);
+      emptied[link] = 1'b1;
+    end
+    if (emptied != 4'hF) begin
+      fail($sformatf("link FIFOs run empty on links %b only", emptied));
+    end
+    sofs = rx_video_count;
+    lines(8, 64, 3, 4);
+    drain(200000.0);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (rx_video_count[n] == sofs[n]) begin
+        fail($sformatf("link %0d carried no line after its link FIFO ran empty", n));
+      end
+    end
   endtask
 
   // LINK DOWN AND REISSUE
@@ -1141,10 +1323,31 @@ module vtx_chip_tb;
     int          held;
     line_entry   entry;
     int          offsets[3] = '{2, 6, 10};
+    line_entry   in_time[LINK_COUNT];
+    logic [3:0]  edge_links;
 
-    watchdog_ns = 2000000.0;
+    watchdog_ns = 2500000.0;
     start(16'd4, 8'h41);
     frame_start();
+
+    // Frame 1 credited two cycles inside the timeout on every link, then two cycles outside it on one.
+    write_register(REG_TIMEOUT, 16'(EDGE_TIMEOUT));
+    edge_links = 4'd0;
+    for (int i = 0; i < LINK_COUNT; i++) begin
+      credit_near_timeout(-2, in_time[i], link);
+      edge_links[link] = 1'b1;
+    end
+    credit_near_timeout(2, entry, link);
+    write_register(REG_TIMEOUT, 16'd4);
+    if (edge_links != 4'hF) begin
+      fail($sformatf("credits at the timeout reached links %b only", edge_links));
+    end
+    foreach (in_time[i]) begin
+      if (in_time[i].copies[0] != 1 || in_time[i].copies[1] != 1) begin
+        fail($sformatf("line (%0d, %0d) credited inside its timeout arrived %0d and %0d times", in_time[i].container,
+                       in_time[i].line, in_time[i].copies[0], in_time[i].copies[1]));
+      end
+    end
 
     // Lane 1 reset alone in the middle of a frame: the line goes out again at once elsewhere.
     sofs = rx_video_count[1];
@@ -1195,6 +1398,7 @@ module vtx_chip_tb;
     write_register(REG_IRQ_CLEAR, 16'h0010);
     expect_irq(1'b0, 3000.0, "IRQ_CLEAR of the link-down flag");
     write_register(REG_IRQ_MASK, 16'h0000);
+    irq_must_stay_low = 1'b1;
 
     // Receiver 2 stops returning credit: link 2 times out and its lines go out again elsewhere.
     rx_hold(2);
@@ -1300,8 +1504,8 @@ module vtx_chip_tb;
     if (last_anc_words[2][31:16] != 16'd1) begin
       fail($sformatf("status counts %0d credit errors, 1 expected", last_anc_words[2][31:16]));
     end
-    if (last_anc_words[2][15:0] != 16'(6 + SWEEP_STEPS)) begin
-      fail($sformatf("status counts %0d link-down events, %0d expected", last_anc_words[2][15:0], 6 + SWEEP_STEPS));
+    if (last_anc_words[2][15:0] != 16'(7 + SWEEP_STEPS)) begin
+      fail($sformatf("status counts %0d link-down events, %0d expected", last_anc_words[2][15:0], 7 + SWEEP_STEPS));
     end
     if (last_anc_words[1][63:48] == 16'd0) begin
       fail("status counts no reissued line");
@@ -1309,6 +1513,13 @@ module vtx_chip_tb;
     if (last_anc_words[3][5:4] != 2'b11) begin
       fail($sformatf("FLAGS %02h lacks link down or credit error", last_anc_words[3][7:0]));
     end
+
+    // The credit error left FLAGS bit 5 set.
+    irq_must_stay_low = 1'b0;
+    write_register(REG_IRQ_MASK, 16'h0020);
+    expect_irq(1'b1, 3000.0, "IRQ_MASK over the credit-error flag");
+    write_register(REG_IRQ_CLEAR, 16'h0020);
+    expect_irq(1'b0, 3000.0, "IRQ_CLEAR of the credit-error flag");
   endtask
 
   // PIXEL PATH, DATAPATH AND CHIP RESETS
@@ -1317,6 +1528,7 @@ module vtx_chip_tb;
     logic [23:0] words[$];
     int unsigned container;
     int          sofs;
+    realtime     since;
 
     watchdog_ns = 2000000.0;
     anc_check_credit_errors = 1'b1;
@@ -1397,6 +1609,29 @@ module vtx_chip_tb;
     lines(3, 512, 3);
     drain(200000.0);
 
+    // Datapath resets with TIMEOUT 1 and no credit on any link. Every quiet count starts as the scheduler leaves
+    // the reset and runs one whole timeout, so all links must leave LR in the same ordered set. The resets land at
+    // different phases of the link clock.
+    write_register(REG_TIMEOUT, 16'd1);
+    for (int i = 0; i < 4; i++) begin
+      wait_credited(50000.0);
+      #(1000.0 + 7.0 * i);
+      mark_links();
+      write_register(REG_RESET, 16'h0002);
+      datapath_reset_model();
+      wait_up(4'hF, 50000.0, "a datapath reset with TIMEOUT 1");
+      model_up_mask = 4'hF;
+      for (int n = 1; n < LINK_COUNT; n++) begin
+        if (rx_up_at[n] != rx_up_at[0]) begin
+          fail($sformatf("after a datapath reset link %0d left LR at %0.1f ns and link 0 at %0.1f ns", n, rx_up_at[n],
+                         rx_up_at[0]));
+        end
+      end
+    end
+    write_register(REG_TIMEOUT, 16'd4);
+    lines(2, 300, 3);
+    drain(200000.0);
+
     // Chip reset in the middle of a line and of frames, then a credit in the first cycle. A run whose
     // first pixel is sampled on the first edge out of reset is ignored, and the next one is line 0.
     fork
@@ -1447,6 +1682,41 @@ module vtx_chip_tb;
     wait_up(4'hF, 100000.0, "chip reset with TIMEOUT 4 in its first packet");
     model_up_mask = 4'hF;
     lines(2, 300, 3);
+    drain(200000.0);
+
+    // Chip reset in test mode in the middle of a frame on link 0. Capture pulses follow it, so every reset
+    // synchronizer has released when test_mode falls, and only the test-mode bypass has reset the chip. The
+    // link output then resumes inside an IDLE set.
+    sofs  = rx_video_count[0];
+    since = $realtime;
+    while (rx_video_count[0] == sofs && $realtime - since < 200000.0) begin
+      if (undelivered() < 3) begin
+        source.line(200, 3);
+      end else begin
+        #1000.0;
+      end
+    end
+    #3000.0;
+    irq_must_stay_low = 1'b0;
+    mark_links();
+    stop_clocks();
+    test_mode = 1'b1;
+    #1.0;
+    chip_reset_begin();
+    #20.0;
+    rst_n = 1'b1;
+    capture_pulses();
+    #1.0;
+    rx_resync_all();
+    test_mode = 1'b0;
+    #1.0;
+    start_clocks();
+    source.blank(2);
+    configure(16'd4, 8'h53, 8'h0C);
+    irq_must_stay_low = 1'b1;
+    wait_up(4'hF, 200000.0, "chip reset in test mode");
+    model_up_mask = 4'hF;
+    lines(3, 300, 3);
     drain(200000.0);
     final_snapshot();
   endtask

@@ -17,6 +17,7 @@ module vtx_link_receiver #(
   realtime delay_max         = 900.0;
   bit      withhold          = 1'b0;
   bit      keep_over_lr      = 1'b0;   // ignore LR and keep owed credits, as an older receiver would
+  bit      exact             = 1'b0;   // pulse each credit at its due time rather than at the next poll
   realtime owed_due[$];
   bit      owed_stale[$];              // owed for a frame sent before the last reset or LR
   int      outstanding       = 0;
@@ -35,6 +36,7 @@ module vtx_link_receiver #(
   int           length           = 0;
   int           fill_sets        = 0;
   bit           lr_active        = 1'b0;
+  bit           resync           = 1'b0;   // skip any bytes ahead of the next K28.5, as after test mode
 
   // CREDIT CONTROL
   function automatic void set_delay(realtime minimum, realtime maximum);
@@ -62,6 +64,13 @@ module vtx_link_receiver #(
     for (int i = 0; i < owed_due.size(); i++) begin
       owed_due[i] = times[i];
     end
+    release_credits();
+  endfunction
+
+  // Moves the oldest owed credit to the given time, which the pin then meets to the picosecond.
+  function automatic void credit_at(realtime when);
+    owed_due[0] = when;
+    exact       = 1'b1;
     release_credits();
   endfunction
 
@@ -107,9 +116,15 @@ module vtx_link_receiver #(
 
   // Pulses are at least 20 ns high and 20 ns low.
   initial begin
+    realtime step;
     credit = 1'b0;
     forever begin
-      #10.0;
+      // A remainder under a picosecond would round to no delay at all, so it waits one picosecond.
+      step = 10.0;
+      if (exact && owed_due.size() > 0 && owed_due[0] > $realtime && owed_due[0] - $realtime < step) begin
+        step = (owed_due[0] - $realtime < 0.001) ? 0.001 : owed_due[0] - $realtime;
+      end
+      #(step);
       if (!withhold && owed_due.size() > 0 && owed_due[0] <= $realtime) begin
         if (!owed_stale[0]) begin
           outstanding--;
@@ -155,6 +170,7 @@ module vtx_link_receiver #(
       lr_active = 1'b0;
       if ($realtime - rx_lr_start[LINK] > 2000.0) begin
         rx_up_count[LINK]++;
+        rx_up_at[LINK] = $realtime;
         link_came_up(LINK);
         if (verbose) begin
           note($sformatf("link %0d: IDLE after LR", LINK));
@@ -257,12 +273,13 @@ module vtx_link_receiver #(
   function automatic void take_byte(byte unsigned value, bit k);
     if (hunting) begin
       if (!k) begin
-        if (value != 8'd0) begin
+        if (value != 8'd0 && !resync) begin
           fail($sformatf("link %0d: data %02h before the first ordered set after reset", LINK, value));
         end
         return;
       end
       hunting          = 1'b0;
+      resync           = 1'b0;
       phase            = 0;
       running_positive = 1'b0;
     end
@@ -297,7 +314,12 @@ module vtx_link_receiver #(
     end
   end
 
+  // The decoder also restarts here, for a reset applied with the clocks stopped.
   always @(posedge chip_reset) begin
+    hunting   = 1'b1;
+    in_frame  = 1'b0;
+    lr_active = 1'b0;
+    fill_sets = 0;
     mark_stale();
     expect_frame1[LINK] = 1'b0;
   end

@@ -185,6 +185,7 @@ package vtx_tb_pkg;
   // RECEIVER COUNTS
   int      rx_lr_count[LINK_COUNT] = '{default: 0};      // LR runs started
   int      rx_up_count[LINK_COUNT] = '{default: 0};      // LR runs ended by IDLE, so the link left its quiet time
+  realtime rx_up_at[LINK_COUNT] = '{default: 0};         // end of the last such LR run
   int      rx_sof_count[LINK_COUNT] = '{default: 0};
   int      rx_video_count[LINK_COUNT] = '{default: 0};   // SOFn3 only
   int      rx_abort_count[LINK_COUNT] = '{default: 0};
