@@ -193,4 +193,75 @@ for {set round 1} {$round <= $::rounds} {incr round} {
   read_extraction 5_2_route_eco_$round
   report_state "eco, round $round"
 }
+
+# ANTENNA MARGIN
+# The kit's deck reads cumulative ratios on SRAM pins about 10 above the router's checker: on
+# chip_r14 the data net into A_DIN[32] of banks 0 and 1 read 194.5 in check_antennas and 205.1
+# in the strict copy of the kit's deck (tests/antenna), against 200. repair_antennas applies its
+# -ratio_margin to partial ratios only, and the kit's rules for Metal2 to Metal4 are cumulative,
+# so every pin on a net into an SRAM that reaches ::antenna_margin percent of its cumulative
+# limit gets an sg13g2_antennanp beside it here.
+set ::antenna_margin 10
+
+proc near_limit_pins {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          dict set nets [[$pin getNet] getName] 1
+        }
+      }
+    }
+  }
+  set report $::env(OBJECTS_DIR)/5_2_route_eco_antenna_net.txt
+  set found {}
+  foreach name [dict keys $nets] {
+    check_antennas -verbose -net $name -report_file $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line match pin]} {
+        continue
+      }
+      if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line match ratio]} {
+        continue
+      }
+      if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line match limit] && $limit > 0 &&
+          $ratio >= (1.0 - $::antenna_margin / 100.0) * $limit} {
+        dict set found $pin [list $name $ratio $limit]
+      }
+    }
+  }
+  return $found
+}
+
+set near [near_limit_pins]
+if {[dict size $near] > 0} {
+  set placed [record_placement]
+  set pins [net_pins]
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  dict for {pin_name item} $near {
+    lassign $item net_name ratio limit
+    set split [string last / $pin_name]
+    set pin [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] \
+      findITerm [string range $pin_name [expr {$split + 1}] end]]
+    lassign [$pin getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master route_eco_antenna_$count]
+    [$diode findITerm A] connect [$block findNet $net_name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    puts "route eco: diode beside $pin_name on $net_name, cumulative ratio $ratio of $limit"
+    incr count
+  }
+  set changed [place_changes $placed]
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  route
+  read_extraction 5_2_route_eco_antenna
+  report_state "eco, antenna diodes"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
