@@ -250,3 +250,25 @@ the runs that decided something are beside this table.
      - 0
      - 462,262
      - chip_r14.rst
+   * - lane_r15
+     - vtx_lane
+     - 287b7c8's lane flow, from an empty build folder on a new build machine; bench of b0627de
+     - GDS and abstracts; SIGNOFF PASS, figures equal to lane_r13's
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - chip_r15.rst
+   * - chip_r15
+     - vtx_chip
+     - 643439d (antenna diodes in the route ECO) with lane_r15's views, from an empty build folder
+     - filled GDS, full sign-off: every check passed but the 'tool:' row; strict antenna deck clean
+     - +0.221 func
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 462,295
+     - chip_r15.rst

@@ -14,7 +14,7 @@ link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
 the logic.
 
-![Routed chip, run chip_r14](runs/chip_r14_routed.png)
+![Routed chip, run chip_r15](runs/chip_r15_routed.png)
 
 ## Targets and results
 
@@ -22,39 +22,40 @@ Figures come from the runs named in the last column (records in `runs/`,
 with the commit of each run in the runs table); this table was brought up
 to date at the commit that last changed it. Sign-off figures are the
 `signoff` command's, at the slow corner with max RC unless stated.
-The lane `vtx_lane` is signed off (SIGNOFF PASS on lane_r13, built by
-`make` from commit 287b7c8, figures in `runs/signoff.csv`). The chip was
-built by `make` with the flow of commit 3e3dd07 (chip_r14). Every sign-off
-check passes on it, and its figures are recorded in `runs/signoff.csv`,
-except one: the routing check's top-layer item. That item counts the bond
-pads' own TopMetal2 pins as nets, and it stays open in `signoff/pending` as
-a 'tool:' row. The verdict is therefore SIGNOFF OPEN, and the chip is not
+The lane `vtx_lane` is signed off (SIGNOFF PASS on lane_r15, built by
+`make` from an empty build folder with the lane flow of commit 287b7c8,
+the figures of lane_r13 in `runs/signoff.csv`). The chip was built by
+`make` from an empty build folder with the flow of commit 643439d
+(chip_r15). Every sign-off check passes on it, within 2% of the figures
+recorded in `runs/signoff.csv`, except one: the routing check's top-layer
+item. That item counts the bond pads' own TopMetal2 pins as nets, and it
+stays open in `signoff/pending` as a 'tool:' row. The verdict is therefore SIGNOFF OPEN, and the chip is not
 signed off. `tests/routing` stands in for that item.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.221 ns, hold +0.104 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | chip_r14, lane_r13 |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.221 ns, hold +0.104 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | chip_r15, lane_r15 |
 | Clock `clk_link` | 100 MHz | chip: setup +7.29 ns, hold +0.19 ns (fast) | chip_r10 |
 | Clock `clk_pix` | 65 MHz | chip: setup +1.85 ns, hold +0.13 ns (fast) | chip_r10 |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.29 ns, hold +0.101 ns (fast); lane: setup +3.61 ns, hold +0.065 ns | chip_r14, lane_r13 |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.29 ns, hold +0.101 ns (fast); lane: setup +3.61 ns, hold +0.065 ns | chip_r15, lane_r13 |
 | Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at both levels | chip_r10, lane_r10 |
 | Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above | chip_r10 |
 | Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.65 ns, hold +2.54 ns (slow) and +2.84 ns (fast) against `clk_link_fwd` | chip_r10 |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.57 ns flat over both levels (2.70 ns with the 5% derate); lane registers 2.16 to 2.37 ns from the pad | chip_r14 (`tests/timing`); lane trees 0.84 ns on chip_r12b |
-| Core clock skew | at most 0.6 ns | 0.49 ns over 6,372 registers of both levels (0.52 ns with the derate); every SRAM clock within its 0.3 ns lead (banks 6 and 7 lag their registers by up to 0.31 ns, which only shortens their read paths) | chip_r14 (`tests/timing`) |
-| Clock slew | 150 ps at the typical corner | 118.5 ps worst | chip_r14 |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.57 ns flat over both levels (2.70 ns with the 5% derate); lane registers 2.16 to 2.37 ns from the pad, each lane's own tree 0.85 ns | chip_r15 (`tests/timing`) |
+| Core clock skew | at most 0.6 ns | 0.49 ns over 6,372 registers of both levels (0.52 ns with the derate); every SRAM clock within its 0.3 ns lead (banks 6 and 7 lag their registers by up to 0.31 ns, which only shortens their read paths) | chip_r15 (`tests/timing`) |
+| Clock slew | 150 ps at the typical corner | 118.5 ps worst | chip_r15 |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | bench |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | bench, workload |
-| Size | about 32,000 cells | 33,499 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r10 |
+| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8 (sign-off count) | chip_r15 |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die and 2,480 um core, set by the pad ring (derived in the specification); 41% of the core used | chip_r10 |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below, 24,317 signal nets (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r14 |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465%, summed over both levels by `tests/power/ir_sum.py`; sign-off's own figure for the chip 0.514% | chip_r14, lane_r13 |
-| Electromigration | DC current density within the technology LEF | at most 0.68 of the limit (chip, Via4) and 0.38 (lane, Via1) | chip_r14, lane_r13 |
-| Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads; 2.5 mW a lane | chip_r14, lane_r13 |
-| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r14, lane_r13 |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean on chip_r12b (one net on chip_r12); the strict deck (`tests/antenna`) found chip_r12's one net and passes the lane | chip_r12b, chip_r12, lane_r13 |
-| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.1% | chip_r10, lane_r13 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 19 of 20 (bench of b61339e); lane 26 of 30 and 15 of 20 (bench of a9e41e0) | bench runs |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | every routed wire and via on Metal5 or below, 24,317 signal nets (`tests/routing`); the sign-off routing check counts the bond pads' TopMetal2 pins (pending, 'tool:') | chip_r15 |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465%, summed over both levels by `tests/power/ir_sum.py`; sign-off's own figure for the chip 0.514% | chip_r15, lane_r15 |
+| Electromigration | DC current density within the technology LEF | at most 0.68 of the limit (chip, Via4) and 0.38 (lane, Via1) | chip_r15, lane_r15 |
+| Power | (workload activity) | 144 mW for the chip, 107 mW of it in the pads and 10 mW in the four lanes; 2.5 mW a lane | chip_r15, lane_r15 |
+| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill | chip_r15, lane_r15 |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; the strict deck (`tests/antenna`) finds no item at either level, with six diodes beside SRAM pins within 10% of their limit | chip_r15, lane_r15 |
+| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | chip_r15, lane_r15 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20 (29 of 30 in chip_r15's first sign-off run, see the weaknesses); lane 27 of 30 and 16 of 20; bench of b0627de | chip_r15, lane_r15 |
 
 ## RTL freeze and outline
 
@@ -95,7 +96,8 @@ Closed:
   (`tests/routing`), the strict antenna deck on both levels' GDS
   (`tests/antenna`), scan flush with the chains taken from the stitch
   (`tests/scan`) and the four-state run (`tests/xstate`).
-- The lane rebuilt by `make` from the committed flow signs off (lane_r13).
+- The lane rebuilt by `make` from the committed flow signs off (lane_r13,
+  and lane_r15 from an empty build folder on a new build machine).
 - Bank read registers that the placer draws away from their bank are put
   back into their row before the clock leaves are grouped: flat skew
   0.44 ns and clock slew 99.9 ps on chip_r12b.
@@ -105,32 +107,30 @@ Closed:
   slack. It buffers gates with over 1.0 ns of output slew and puts back
   repeaters that run far off their driver-to-load line, then judges shift
   mode again (runs/chip_r14.rst).
-- chip_r14, built by `make` with the flow of commit 3e3dd07 and lane_r13's
-  views, passes every sign-off check but the routing check's top-layer
-  item. Setup is +0.221 ns, hold +0.101 ns (fast), clock slew 118.5 ps,
-  DRC, LVS, antenna and router rules are clean, and IR drop is 0.514%. Its
-  figures are recorded in `runs/signoff.csv`. Eleven of the twelve own
-  checks pass on it: flat timing in both modes, `clk_core` insertion
-  2.57 ns and skew 0.49 ns, IR sum, current density, pad list, routed
-  layers, the lane's strict antenna deck, scan flush of every chain at
-  both levels and the four-state runs. The chip's strict antenna deck
-  fails (below).
+- The route ECO puts an antenna diode beside every SRAM input pin whose
+  cumulative ratio is within 10% of its limit, because the kit's deck reads
+  those pins about 10 higher than the router's checker (runs/chip_r15.rst).
+- chip_r15, built by `make` from an empty build folder with the flow of
+  commit 643439d and lane_r15's views, passes every sign-off check but the
+  routing check's top-layer item. Setup is +0.221 ns, hold +0.101 ns
+  (fast), clock slew 118.5 ps, DRC, LVS, antenna and router rules are
+  clean, and IR drop is 0.514%. Its figures are within 2% of those in
+  `runs/signoff.csv`. All twelve own checks pass on it: flat timing in
+  both modes, `clk_core` insertion 2.57 ns and skew 0.49 ns, IR sum,
+  current density, pad list, routed layers, the strict antenna deck at
+  both levels, scan flush of every chain at both levels and the
+  four-state runs.
+- The bench catches four more mutants than before (chip 30 and 99, lane 22
+  and 92). The survivors left are listed under the weaknesses below.
 
 Open (each miss with its figure in `signoff/pending`):
 - The routing check's top-layer item ('tool:' row) counts the bond pads'
-  own TopMetal2 pins as nets above Metal5, and signoff 1.6d does the same.
-  Because of it the chip's verdict is SIGNOFF OPEN, not PASS.
+  own TopMetal2 pins as nets above Metal5, and signoff 1.6d still does so
+  on chip_r15. Because of it the chip's verdict is SIGNOFF OPEN, not PASS.
   `tests/routing` stands in: every routed wire and via is on Metal5 or
   below. The locked limit names Metal5 for every net, ports included,
-  which a pad-ring chip cannot meet; this may be a limit that misstates
+  which a pad-ring chip cannot meet. This may be a limit that misstates
   the requirements rather than a tool fault.
-- The strict antenna deck (`tests/antenna`) fails on chip_r14's GDS with
-  40 items on two nets, each feeding SRAM data pins of banks 0 and 1:
-  `A_DIN[32]` with a cumulative ratio of 205.1, and `A_DIN[39]` with
-  201.8, against the limit of 200. Both nets are driven by repeaters
-  that the repair stage added. Sign-off's antenna check and the kit's own
-  deck pass them. The check counts every item, so it stays failed. No
-  diode has been added yet.
 - The late change (ECO) has not been started.
 
 Weaknesses found and left, none of them failing a check:
@@ -147,10 +147,38 @@ Weaknesses found and left, none of them failing a check:
   twenty `sg13g2_buf_1` that an earlier repair pass left stays on the path
   to `wr_done_container[11]` (2 ns of delay; the path has 1.4 ns of slack
   on chip_r14).
+- Mutants that survive the bench, with the reason that no run catches
+  them. None of them changes a chip pin in a way that the specification
+  defines.
+  - Chip 21, the pixel clock multiplexer's test select stuck at 0: it acts
+    only in scan shift, and the RTL has no chains, since they are stitched
+    after placement. The scan flush on the final netlist shifts the pixel
+    domain's chains through that select, but it was not run with this
+    mutant.
+  - Chip 10, `desc_base` without reset: the mutant check's analysis sets
+    it aside, by rule and without a proof, as changing only RAM reads
+    that no output uses, and it did so in chip_r15's first sign-off run.
+    In the second run, started while other runs loaded the machine, that
+    analysis did not finish, and the mutant counted as a survivor.
+  - Lane 16 (`token_kind` without reset) and lane 24 (`wr_gray_sync`
+    without reset): each value is written before it is used.
+  - Lane 23, the framer's `rd_en` pulsing while it waits for link FIFO
+    room: the extra reads reload a bank word that the next real read
+    overwrites before use, so no link byte changes. The rule that a lane
+    reads only when its FIFO has room shows only at the lane's edge,
+    which the bench does not probe.
+  - Lane 90, the IDLE-set count wrapping: after an idle gap of over six
+    sets the next frame can start up to seven sets (280 ns) later. The
+    specification gives only the minimum of six sets.
+  - Lane 98, the lane's core reset synchronizer stage without reset: the
+    lane's core reset asserts one edge late and releases on time.
+  - Lane 101 and 102, the framer's abort handshake: a longer or second
+    `abort_ack`, which the scheduler ignores as the specification
+    requires, and the framer is reset before any later abort.
 
 Figures in this README come from the runs named in the target table; the
-chip's flow and records are those of commit 3e3dd07 and the record commit
-that follows it.
+chip's flow is that of commit 643439d, and its records come from the
+record commit that follows it.
 
 ## Using the repository
 
