@@ -1,6 +1,7 @@
 # Lingen-VTX build: RTL checks, both levels through the flow, sign-off.
 
 SHELL := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
 .ONESHELL:
 .DEFAULT_GOAL := help
 
@@ -78,8 +79,17 @@ chip-route: chip-grt
 	flow/vtx_chip/route_repair.sh build/vtx_chip
 	$(STAGE) vtx_chip fillcell "do-5_3_fillcell do-5_route do-5_route.sdc" $(CHIP_STAMPS)/route \
 	  $(CHIP_RESULTS)/5_2_route.repaired
+# The flow's final timing, one corner and mode a session, in reports/6_timing_CORNER_MODE.rpt.
+CHIP_REPORT := flow/vtx_chip/report_corner.tcl
 chip-finish: chip-route
 	$(STAGE) vtx_chip finish "do-finish do-gds" $(CHIP_STAMPS)/fillcell
+	for corner in slow fast; do
+	  for mode in func shift; do
+	    $(STAGE) vtx_chip report_$${corner}_$$mode "run RUN_SCRIPT=$(CURDIR)/$(CHIP_REPORT) CORNERS=$$corner REPORT_MODE=$$mode" \
+	      $(CHIP_STAMPS)/finish $(CHIP_REPORT)
+	  done
+	done
+	openroad -python -exit -no_init flow/vtx_chip/report_routes.py $(CHIP_RESULTS)/6_final.odb > $(CHIP_REPORTS)/6_routes.rpt
 
 # Seal ring and fill go into a copy of the final GDS, the one that sign-off reads.
 chip-fill: chip-finish
@@ -96,6 +106,7 @@ lane-abstract-placed: lane-place
 
 LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
+CHIP_REPORTS := build/vtx_chip/reports/ihp-sg13g2/vtx_chip/base
 CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
 FUNCTION_STEPS := ci-chip-function ci-lane-function
 
@@ -148,12 +159,31 @@ ci-chip-early: lane-abstract-placed
 LANE_SIGNOFF := build/signoff/vtx_lane
 CHIP_SIGNOFF := build/signoff/vtx_chip
 
+SIGNOFF_LEVELS := vtx_lane vtx_chip
+SIGNOFF_JOBS   := 8
+
+# Every level and every own check runs whatever the earlier ones gave. The partition signs off
+# ahead of the top, whose levels check and power read the partition's run.
 .PHONY: signoff own-checks own-checks-bad
 signoff: lane-abstract
 	$(MAKE) --no-print-directory chip-fill
-	signoff run signoff/vtx_lane.toml --out $(LANE_SIGNOFF) || true
-	signoff run signoff/vtx_chip.toml --out $(CHIP_SIGNOFF) || true
-	$(MAKE) --no-print-directory own-checks
+	mkdir -p build/signoff
+	: > build/signoff/verdicts.txt
+	failed=0
+	for level in $(SIGNOFF_LEVELS); do
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log || true
+	  verdict=$$(grep '^SIGNOFF ' build/signoff/$$level.log | tail -n 1 || true)
+	  echo "$$level: $${verdict:-no verdict}" >> build/signoff/verdicts.txt
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac
+	done
+	if $(MAKE) --no-print-directory own-checks; then
+	  echo "own checks: passed" >> build/signoff/verdicts.txt
+	else
+	  echo "own checks: failed" >> build/signoff/verdicts.txt
+	  failed=1
+	fi
+	cat build/signoff/verdicts.txt
+	[ $$failed -eq 0 ]
 
 # The project's own checks, on the sign-off runs' outputs and the final databases.
 own-checks:

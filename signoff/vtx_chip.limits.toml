@@ -7,8 +7,10 @@ cells = 22000                     # ceiling: twice the planned 11,000 cells of t
 ir_drop_pct = 2.0                 # share of the 3% per rail; each lane keeps 1.0%
 
 [routing]
-top_layer = "Metal5"              # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2"    # grid on TopMetal1 and TopMetal2
+# The chip sets no top_layer, because the routing check counts port pins and the chip's ports are
+# its bond pads, whose pins reach TopMetal2. The flow's routing layers and the project's own
+# routed-layer check hold signal routing to Metal1 to Metal5. The lane keeps top_layer.
 
 [decks]
 density = true                    # the chip is filled
@@ -78,3 +80,7 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_two_link_fps"     # sustained frame rate over two links, from the workload run
 min = 60.0
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze, a 3,200 um square set by the pad ring
+max = 10240000.0

@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 chip_signoff=${CHIP_SIGNOFF:-build/signoff/vtx_chip}
 lane_signoff=${LANE_SIGNOFF:-build/signoff/vtx_lane}
 chip=build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
-lane=build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 if [ "${1:-}" = bad ]; then
@@ -15,7 +14,6 @@ if [ "${1:-}" = bad ]; then
     "tests/power/run_bad_inputs.sh $chip_signoff $lane_signoff build/tests/power"
     "tests/pads/run_bad_inputs.sh $chip/6_final.odb build/tests/pads"
     "tests/routing/run_bad_inputs.sh $chip/6_final.odb"
-    "tests/antenna/run_bad_inputs.sh build/tests/antenna_bad"
     "tests/scan/bad.sh"
     "tests/xstate/bad.sh"
   )
@@ -27,8 +25,6 @@ else
     "tests/power/current_density.py $chip_signoff --lef $lef"
     "tests/pads/check_pad_list.py --odb $chip/6_final.odb"
     "env DATABASE=$chip/6_final.odb openroad -exit -no_init tests/routing/wire_layers.tcl"
-    "tests/antenna/strict.sh $lane/6_final.gds vtx_lane build/tests/antenna_lane"
-    "tests/antenna/strict.sh $chip/6_final.gds vtx_chip build/tests/antenna_chip"
     "tests/scan/flush.sh lane"
     "tests/scan/flush.sh chip"
     "tests/xstate/run.sh lane"

@@ -195,12 +195,11 @@ for {set round 1} {$round <= $::rounds} {incr round} {
 }
 
 # ANTENNA MARGIN
-# The kit's deck reads cumulative ratios on SRAM pins about 10 above the router's checker: on
-# chip_r14 the data net into A_DIN[32] of banks 0 and 1 read 194.5 in check_antennas and 205.1
-# in the strict copy of the kit's deck (tests/antenna), against 200. repair_antennas applies its
-# -ratio_margin to partial ratios only, and the kit's rules for Metal2 to Metal4 are cumulative,
-# so every pin on a net into an SRAM that reaches ::antenna_margin percent of its cumulative
-# limit gets an sg13g2_antennanp beside it here.
+# A diode goes beside every input pin of a block on whose net the router's checker reads a
+# cumulative ratio within ::antenna_margin percent of its limit. The margin covers the
+# difference between the checker's sums and the kit's deck on long nets into the SRAMs.
+# repair_antennas applies its -ratio_margin to partial ratios only, and the kit's rules for
+# Metal2 to Metal4 are cumulative, so the pins are found and diodes placed here.
 set ::antenna_margin 10
 
 proc near_limit_pins {} {
