@@ -8,7 +8,10 @@ a failing case, and the plan was fixed before any RTL was written. Rows 11
 to 15 come from a second pass over the fixed plan. Rows 16 to 18 are
 counterexamples from the scheduler's protocol models (the specification,
 section Protocol model), fixed before the scheduler's RTL was written.
-Testbench runs are named by their ``+test`` argument.
+Rows 19 to 27 come from the same kind of review of the late change's ECO
+plan (the specification, section Late change), fixed before its RTL patch
+was written. Testbench runs are named by their ``+test`` argument, and
+runs of the ECO bench (``eco/tb.patch``) are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +81,8 @@ Testbench runs are named by their ``+test`` argument.
      - The output registers sit beside their pads on one ``clk_link`` leaf
        level, and the forwarded clock's inverter sits beside its pad on the
        same level, so the tree insertion cancels.
-     - sign-off timing of ``func`` at both corners, output setup and hold
-       against ``clk_link_fwd`` with 10 pF
+     - sign-off timing of ``func`` at the slow and fast corners, output
+       setup and hold against ``clk_link_fwd`` with 10 pF (chip_r15)
    * - 7
      - The CRC went out as a whole 64-bit word, so a frame was 1,576 bytes
        and the receiver read the unused half as the CRC.
@@ -96,23 +99,25 @@ Testbench runs are named by their ``+test`` argument.
      - The link side holds 46 pads in 48 slots, the core supply pairs move
        to the other sides, and every supply pad has a filler on each side.
        The die stays 3,200 um.
-     - DRC of the placed pad ring before RTL freeze
+     - DRC of the placed pad ring before RTL freeze, and sign-off DRC of
+       the filled chip (chip_r15)
    * - 9
      - The lane's 0.7 ns share of core clock insertion is too small. Its
        tree needs a root, a second level, the clock gate and a leaf level,
        about 0.95 ns at the slow corner.
      - medium
      - The lane keeps 1.0 ns and the pad and top tree 2.5 ns of 3.5 ns.
-     - lane clock latency after its clock tree, then flat latency from the
-       pad to every ``clk_core`` register
+     - ``tests/timing`` on every chip sign-off run: each lane's own tree
+       0.85 ns, 2.57 ns flat from the pad to every ``clk_core`` register
+       (chip_r15)
    * - 10
      - Metal5 runs east to west and the SRAMs block Metal1 to Metal4, so
        north-south clock branches could not cross a bank row.
      - medium
      - North-south clock branches and buses use the spine and the strips
        beside the field. Metal5 carries east-west routes over the rows.
-     - global route of the top with the placed trunk, no overflow in the
-       spine
+     - global route of the top with the placed trunk without overflow,
+       and detailed route without violation (chip_r15)
    * - 11
      - The EOF form was fixed. After a frame that ends at positive
        disparity, K28.5 and D21.4 leave the link positive, the idles keep
@@ -156,7 +161,7 @@ Testbench runs are named by their ``+test`` argument.
        are reset only by the chip reset. The link side switches to idles at
        a four-byte boundary on ``clk_link``.
      - ``+test=resets_lanes`` (the receiver checks every ordered set through
-       each lane pulse), crossing check of sign-off
+       each lane pulse), sign-off crossing check at both levels
    * - 15
      - If the test clock multiplexers follow ``test_mode``, one capture
        pulse on ``clk_core`` clocks all three domains, and a link FIFO
@@ -168,9 +173,10 @@ Testbench runs are named by their ``+test`` argument.
        so ``func`` timing covers every capture path.
      - sign-off timing of ``func``, and every run at power-up, where
        ``link_clk_fwd`` must follow ``clk_link`` in capture and
-       ``clk_core`` in shift. The pixel domain's multiplexer shows at the
-       pins only through the scan chains, which the RTL lacks. A scan shift
-       simulation through every chain is not covered yet.
+       ``clk_core`` in shift. The scan flush (``tests/scan``) shifts a
+       pattern through every stitched chain of both levels on
+       ``clk_core`` in shift, the pixel domain's chains included, on every
+       routed chip since chip_r12 (last chip_r15).
    * - 16
      - Link 1 times out with a frame in lane 1, and ``RESTART`` 1 comes
        before ``abort_ack``. The reset releases the bank but leaves
@@ -213,3 +219,83 @@ Testbench runs are named by their ``+test`` argument.
        another link taken in the cycle of the reset event. The link must
        start no frame before its quiet time ends, and the line must arrive
        whole on another link.)
+   * - 19
+     - The ECO's clock rule took any ``clk_core`` leaf with a free slot. A
+       leaf near the scheduler can sit behind the status snapshot's clock
+       gate, so a count flop there misses the raise of a line that returns
+       to ready while the gate is shut, and the next copy carries the old
+       count.
+     - medium
+     - New flops join only leaves of the ungated top tree. The ECO script
+       traces each new flop's clock back to the trunk and stops on a
+       clock gate.
+     - ECO script clock check, and every ECO bench run on the ECO netlist
+   * - 20
+     - A new ``issued_last`` register copied ``bank_owner_valid`` one cycle
+       late, which is exactly each bank's owner register on the same clock
+       and reset. A flat resynthesis can merge the two, and the equivalence
+       check then finds a register without a partner.
+     - medium
+     - The existing owner registers of ``vtx_bank`` and ``vtx_status`` are
+       brought out as ``owned`` and no copy is added.
+     - sign-off equivalence of the ECO netlist against the resynthesised
+       patched RTL
+   * - 21
+     - "Each later copy carries a higher count" contradicts the hold at
+       15. A line returned to ready 16 times sends two copies with 15.
+     - low
+     - A later copy carries a higher count, or 15 when the copy before
+       carried 15.
+     - ECO bench ``+test=resets_lanes`` (16 restarts of one line, counts 0,
+       4, 8, 12, 15 and 15)
+   * - 22
+     - "A copy differs in the link number" is false when a line returns to
+       the same link after a restart.
+     - low
+     - A copy differs in header byte 11 and in the CRC, and in the link
+       number only when it goes out on another link.
+     - ECO bench ``+test=resets_lanes``
+   * - 23
+     - The plan selected the count on ``issue_select`` and loaded it on
+       ``issue_valid``, while the specification used the issue-stage
+       registers. Read from the decision cycle, a copy decided in the
+       cycle of the return to ready would carry the old count.
+     - low
+     - One name throughout, the issue-stage registers ``stage_select`` and
+       ``stage_valid``, and ``bank_state`` with its real width.
+     - protocol model with counts, ECO bench ``+test=link_down`` (a line
+       timed out twice arrives with counts 0, 1 and 2)
+   * - 24
+     - The placement comparison kept only the TopMetal1 and TopMetal2
+       layers of the grid, so a change to the Metal1 followpins, the core
+       ring or the SRAM joins would pass it.
+     - low
+     - The ECO script touches no special net and stops if its count of
+       special wires and vias on any layer changes. Metal1 is not compared
+       as a layer, because it also carries the ECO's signal routing.
+     - ECO script special-net count, sign-off ``frozen`` check
+   * - 25
+     - Tie cells whose lane pins move to the new header flops were kept
+       without a load.
+     - low
+     - Tie cells left without a load are removed, the placement
+       comparison's second listed exception.
+     - sign-off ``frozen`` check with its exceptions
+   * - 26
+     - The interface specification showed header byte 11 as zero and left
+       its rules to the main specification, so a testbench written from
+       the interface alone could not check it.
+     - low
+     - The byte's table and rules, and their meeting cases, are in the
+       interface specification, section Link state byte, marked for the
+       ECO chip.
+     - ECO bench, every run (both fields in every frame)
+   * - 27
+     - The new count table is written one edge after the bank table and
+       read by the issue stage, but the protocol models were left as they
+       were.
+     - low
+     - The pipeline model gets a two-bit count per bank and checks that
+       every copy carries a higher count or the limit, and both frames of
+       a copy the same count.
+     - ``make model`` on the patched copy (779,996 states, no error)

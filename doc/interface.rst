@@ -419,7 +419,7 @@ Header byte  Frame byte  Video frame                    Ancillary frame
 4 to 7       8 to 11     container count                container count
 8 to 9       12 to 13    line number, 0 to 767          0
 10           14          link number, 0 to 3            link number
-11           15          zero                           zero
+11           15          zero, link state in ECO chip   same
 12 to 15     16 to 19    line x 3072 + frame x 1536     0
 16 to 17     20 to 21    zero                           zero
 18 to 19     22 to 23    1536                           128
@@ -427,9 +427,9 @@ Header byte  Frame byte  Video frame                    Ancillary frame
 ===========  ==========  =============================  =============================
 
 Multi-byte fields are little-endian. The link number is that of the link
-carrying this copy, so a reissued frame differs from its first copy in
-byte 14 and in the CRC. ``USER`` is the register's value when the frame is
-issued.
+carrying this copy, so a reissued frame that goes out on another link
+differs from its first copy in byte 14 and in the CRC. ``USER`` is the
+register's value when the frame is issued.
 
 =====  ==================================================
 Bit    Flags byte
@@ -441,6 +441,49 @@ Bit    Flags byte
 4      overflow (words of this line were lost)
 7:5    zero
 =====  ==================================================
+
+Link state byte
+~~~~~~~~~~~~~~~
+
+Header byte 11 (frame byte 15) is filled only by the chip of the late
+change, ``vtx_chip_eco``. The signed-off chip, ``vtx_chip``, sends it as
+zero, and the rules below hold for ``vtx_chip_eco`` alone.
+
+=====  ==================================================
+Bit    Header byte 11, ``vtx_chip_eco`` only
+=====  ==================================================
+3:0    link-up mask, bit n for link n
+7:4    reissue count, unsigned, held at 15
+=====  ==================================================
+
+The video frame and the ancillary frame carry the byte alike, and the CRC
+covers it. Both fields are sampled in the cycle in which the frame's
+descriptor leaves the scheduler's issue stage. That is the cycle in which
+``USER`` is sampled, one cycle before ``desc_valid`` rises.
+
+- The mask shows the links that are up. The bit of the link that carries
+  the frame is always set, because a descriptor whose link is not up in
+  that cycle is dropped.
+- The count is the number of times the line has returned to ready since it
+  was written, for any cause: a timeout, an abort acknowledge, a lane
+  reset, a restart, or a descriptor dropped in the issue stage. These are
+  the events counted in lines reissued. The count is held at 15, which
+  reads as 15 or more.
+- A line's first copy carries 0. Each later copy carries a higher count
+  than the copy before, or 15 when the copy before carried 15. Both frames
+  of one copy carry the same count, but they can carry different masks.
+- A copy that never reaches the receiver whole, such as a dropped
+  descriptor or a frame ended by EOFa, is counted as well. The first copy
+  received can therefore carry more than 0, and the count can step by more
+  than one between the copies received.
+- A later copy differs from the copy before in byte 11, and therefore in
+  the CRC, except when both carry a count of 15 with the same mask. It
+  differs in byte 10 only when it goes out on another link, because a line
+  can be sent again on its own link after a restart.
+- The ancillary frame carries the count of its snapshot, which is held,
+  credited and reissued like a line.
+- The chip and datapath resets clear every count. A pixel path reset, a
+  lane reset and a restart clear none.
 
 Payload
 -------
@@ -607,6 +650,22 @@ Where requests meet
        without loading the bank's output register.
    * - A pixel path reset during a line or a packet
      - see Resets at the ports
+   * - Another link goes down, from a timeout or a lane reset, in the cycle
+       a descriptor leaves the issue stage
+     - in ``vtx_chip_eco`` the frame's mask still shows that link as up
+   * - A link's quiet period ends in the cycle a descriptor leaves the
+       issue stage
+     - in ``vtx_chip_eco`` the frame's mask shows that link as down
+   * - A lane reset or restart of another link is pending, its pulse
+       begun but not yet taken by the scheduler, when a descriptor leaves
+       the issue stage
+     - in ``vtx_chip_eco`` the frame's mask still shows that link as up.
+       The bit falls one cycle after the scheduler takes the reset.
+   * - A lane reset or restart takes a link down while lines issued to it
+       wait for credit
+     - every such line returns to ready once, the lane's own line included,
+       and in ``vtx_chip_eco`` its count goes up by one whether or not its
+       frames arrived
 
 Lane partition
 ==============
@@ -912,6 +971,11 @@ chip's pads, with the same names.
        ``lane_data[3:0][7:0]``, ``lane_k[3:0]``, ``scan_out[26:0]``
      - ``link_data[31:0]``, ``link_k[3:0]``, ``link_clk_fwd`` (inverter
        ``u_link_fwd``)
+
+In ``vtx_chip_eco``, ``vtx_bank`` and ``vtx_status`` have one more output,
+``owned``, the owner register that follows ``owner_valid`` one cycle later.
+``vtx_sched`` takes the nine of them as ``bank_owned[8:0]``, with bank 8
+from ``vtx_status``.
 
 The pixel FIFO entry (``pf_entry``, ``fifo_wr_data``) is 68 bits.
 

@@ -548,6 +548,21 @@ clock-to-output, the ``test_mode`` multiplexer, the route difference and
 the pads' rise and fall mismatch, about 1 ns at the slow corner against
 2.6 ns.
 
+The outputs use ``sg13g2_IOPadOut30mA``. Its Liberty ``max_capacitance`` on
+the pad pin is 2.63 pF at the slow corner, 4.53 pF typical and 9.69 pF fast,
+all below the 10 pF board load, but its delay and transition tables reach
+30 pF, so the figures at 10 pF are read from the tables and not
+extrapolated. At 10 pF and the slow corner the pad takes 4.15 ns to a rising
+and 3.91 ns to a falling output, and the output edge itself takes 2.44 ns
+rising and 2.54 ns falling (from the kit's slow Liberty with a 0.2 ns input
+edge). The window still holds because the forwarded clock leaves through
+the same pad cell into the same load, so the pad's delay and its slow edge
+appear on both sides of the serializer's check. What is left is the
+mismatch between a data edge and the clock's rising edge, 0.24 ns at the
+slow corner and 0.40 ns at the fast corner, inside the rise and fall
+allowance above. The 10 pF load is set on every output in the SDC, and
+sign-off times the outputs against ``clk_link_fwd`` with it.
+
 Pixel input
 -----------
 
@@ -729,6 +744,135 @@ link output setup and hold margin (ns)         2.6 and 3.6     not measured yet
 static IR drop, top and lane                   2.0% and 1.0%   not measured yet
 sustained rate of two links (containers/s)     81.6            not measured yet
 =============================================  ==============  ==================
+
+Late change
+===========
+
+The late change puts the link-up mask and the line's reissue count into
+every frame header, so that a receiver can order the copies of a line
+without waiting for its own timeout. It comes after sign-off, and we make it
+as an ECO on the signed-off database. The result is the chip
+``vtx_chip_eco``. Its outline, pads, macro placement and power grid are
+those of the frozen chip, and it meets the same limits. The frozen chip,
+``vtx_chip``, keeps sending zero in the new byte.
+
+The byte and every rule that a receiver or a testbench relies on are given
+in the interface specification, section Header. How the change is placed
+and checked is given in the Lingen-VTX late change ECO.
+
+Registers
+---------
+
+The change stays in the scheduler at the top. The lane registers the whole
+header from ``desc_header`` and does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 42
+
+   * - Register
+     - Module
+     - Bits
+     - Function
+   * - ``reissue_table``
+     - ``vtx_sched``
+     - 9 x 4
+     - new, reissue count of banks 0 to 7 and of the snapshot (bank 8)
+   * - ``desc_header[95:88]``
+     - ``vtx_sched_desc``
+     - 8
+     - new, header byte 11, loaded with the rest of the descriptor
+   * - ``owned``
+     - ``vtx_bank``, ``vtx_status``
+     - 1 each
+     - existing owner register, now also an output
+
+A bank's count is cleared while the bank is written, so a new line never
+starts from the count of the line before it in that bank. The count goes
+up by one, unless it is at 15, in a cycle in which the table shows the bank
+ready and the bank's owner register still shows it owned. The owner
+register is ``bank_owner_valid`` one cycle later, and ``bank_owner_valid``
+is exactly the issued state, so that cycle is the first one after a return
+to ready.
+
+The raise lands one edge after the table change. A new issue of the line is
+decided at the earliest in the first cycle in which the table shows it
+ready. It enters the issue stage at the next edge, the one that raises the
+count, and loads the header one edge later, so the header always carries
+the raised count. Header byte 11 takes
+the links' ``up`` registers and the count of the bank in the issue stage,
+selected by the issue-stage register ``stage_select`` like the other line
+fields and loaded on ``stage_valid``.
+
+The raise is taken from registers so that the ECO finds every input of the
+new logic by name in the signed-off netlist. The scheduler's ``reissue``
+vector is combinational and keeps no name after synthesis. A new register
+that copies ``bank_owner_valid`` would duplicate the owner register of the
+bank on the same clock and reset, and a flat resynthesis would merge the
+two, which breaks the register pairing of the equivalence check. We
+therefore bring the existing owner registers out. Each ``vtx_bank`` and
+``vtx_status``, whose copy serves the snapshot's read port as bank 8, gets
+an output ``owned``, and ``vtx_core`` passes the nine to the scheduler as
+``bank_owned``.
+
+A synthesis of the patched RTL with the flow's settings adds 44 flops and
+253 gates that feed only them. These 297 cells take about 4,790 um2 with
+scan flops at the typical corner, which is 0.9% of the chip's 33,495 cells
+and 1.0% of its cell area.
+
+Protocol model
+--------------
+
+A patch of the ECO adds the count to the pipeline model. Each bank gets a
+two-bit count held at 3, which is cleared
+while the bank is written and raised one edge after the table from the
+bank's owner register, as in the RTL. The descriptor stage takes the count
+of its bank. The model checks, besides its other properties, that:
+
+- the issue stage reads a count equal to the line's returns to ready, held
+  at 3
+- each copy of a line that a lane takes carries a higher count than the
+  copy before, or 3 when the copy before carried 3
+- both frames of one copy carry the same count
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 28 16 16
+
+   * - Model
+     - Line ids
+     - Faults
+     - States
+     - Run time
+   * - pipeline, frozen
+     - 2
+     - timeouts, 1 restart
+     - 626,560
+     - 40 s
+   * - pipeline with counts
+     - 2
+     - timeouts, 1 restart
+     - 779,996
+     - 54 s
+
+Both runs were made in one session on the same machine, with 4 threads
+each. No error is found, and the model with counts stays well under five
+minutes, so it keeps the sizes and faults of the frozen model. With the
+raise taken out, it fails on the rising count within a second. It leaves
+out the link-up mask and counts above 3, and the link model does not
+change.
+
+Reference model for the ECO
+---------------------------
+
+The reference model is changed by a patch of its own. It fills byte 11
+from the links that are up at its own issue and from the line's count of
+returns to ready. Since it issues a ready line at once, its mask and count
+can differ from the chip's in the same way as the link a line lands on. For
+the ECO chip the bytes of a frame are therefore fixed by its container,
+line, frame index, link, mask and count. In the crosscheck case every link
+is up before the first issue and no line is reissued, so every reference
+frame carries 0x0F in byte 11.
 
 Reference model
 ===============

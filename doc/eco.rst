@@ -1,0 +1,263 @@
+============================
+Lingen-VTX late change ECO
+============================
+
+The late change puts the link-up mask and the line's reissue count into
+header byte 11 of every frame. Its behaviour is given in the interface
+specification, section Header, and its registers in the specification,
+section Late change. We place it as an ECO on the signed-off
+chip database. The frozen RTL, flow scripts and database stay as they are,
+so ``make`` still rebuilds the signed-off chip. The ECO is a script that
+edits a copy of that database, and each RTL, model or testbench change is a
+patch in ``eco/`` that is applied to a copy of the repository, never to the
+repository itself.
+
+Plan
+====
+
+RTL change
+----------
+
+The change stays inside the scheduler at the top. Each lane takes the
+header whole on ``desc_header`` and registers all 192 bits, so ``vtx_lane``,
+its hardened layout and its views do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Change
+   * - ``vtx_sched``
+     - new input ``bank_owned[8:0]``, new register ``reissue_table``
+       (9 x 4) with its update, and two new connections to ``u_desc``:
+       ``link_up`` (the links' ``up``) and ``reissue_table``
+   * - ``vtx_sched_desc``
+     - new inputs ``link_up[3:0]`` and ``reissue_table[8:0][3:0]``. The
+       count of the bank in the issue stage is selected on ``stage_select``
+       like ``container``, and ``desc_header[95:88]`` loads
+       ``{count, link_up}`` on ``stage_valid`` where it loaded zero. A new
+       assertion checks that every descriptor has the bit of its own link
+       set in the mask.
+   * - ``vtx_bank``
+     - the owner register ``owned`` becomes an output
+   * - ``vtx_status``
+     - the owner register ``owned`` of the bank 8 read port becomes an
+       output
+   * - ``vtx_core``
+     - new net ``bank_owned[8:0]`` from the eight banks and ``u_status``
+       to ``u_sched``
+
+Every input of the new logic is the output of a register that the frozen
+netlist already has, or of a new register. A synthesis of the patched RTL
+confirms it: the fan-in cones of the new flops start at exactly the
+registers below and at the new flops themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Existing register
+     - Bits
+     - Used for
+   * - ``u_core.u_bank0.owned`` to ``u_core.u_bank7.owned``
+     - 8
+     - raise of the counts of banks 0 to 7
+   * - ``u_core.u_status.owned``
+     - 1
+     - raise of the count of bank 8
+   * - ``u_core.u_sched.bank_state[8:0][1:0]``
+     - 18
+     - raise (ready) and clear (writing) of each count. The netlist names
+       the bits ``bank_state[0]`` to ``bank_state[17]``, bank i in bits
+       2i+1 and 2i.
+   * - ``u_core.u_sched.stage_select[8:0]``
+     - 9
+     - count select for the header
+   * - ``u_core.u_sched.stage_valid``
+     - 1
+     - load of header byte 11
+   * - ``u_core.u_sched.g_link[0..3].u_link.up``
+     - 4
+     - link-up mask
+
+The count could be raised from the scheduler's ``reissue`` vector in the
+cycle of the table change. That vector is combinational and keeps no name
+after synthesis, so the script would have to rebuild the event selection
+to find it. A new copy of ``bank_owner_valid`` one cycle later would avoid
+that, but each owner register in the banks and in ``vtx_status`` is already
+exactly that copy, on the same clock and reset. A flat resynthesis would
+merge the two, and the equivalence check would then find no register to
+pair with the new one. We therefore take the existing owner registers. The
+snapshot has no ``vtx_bank``, but ``vtx_status`` keeps an owner copy for
+its read port, so bank 8 needs no new flop either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - New register
+     - Bits
+     - Netlist names
+   * - ``u_core.u_sched.reissue_table[8:0][3:0]``
+     - 36
+     - ``reissue_table[0]`` to ``reissue_table[35]``, bank i in bits 4i+3
+       to 4i
+   * - ``u_core.u_sched.u_desc.desc_header[95:88]``
+     - 8
+     - ``desc_header[88]`` to ``desc_header[95]``
+
+Netlist change
+--------------
+
+We synthesised the frozen and the patched RTL with the flow's own
+synthesis settings. The new logic is 44 flops and the 253 gates that feed
+only them.
+
+===================================================  =======  =======
+Part                                                 Flops    Gates
+===================================================  =======  =======
+``reissue_table`` with its update                    36       181
+header byte 11 and its select                        8        65
+gates feeding both                                            7
+total                                                44       253
+===================================================  =======  =======
+
+The gates take 1,999 um2 at the typical corner, and the flops take
+2,794 um2 as scan flops, so the change is about 4,790 um2 before repair.
+That is 1.0% of the chip's 462,295 um2 of cell area and 0.9% of its 33,495
+cells. The whole netlist grows from 17,721 to 18,021 cells and from 3,742
+to 3,786 flops. The 3 cells beyond the new logic come from ABC restructuring
+shared logic, which is not part of the ECO. The fan-in cones of the
+new flops hold 372 cells in all, and 119 of them also drive existing logic.
+These are buffers on the ``stage_select`` and ``stage_valid`` fanout (49),
+buffers, inverters and state decodes of ``bank_state`` (54), and buffers
+and inverters of ``up`` and of the owner registers (16).
+
+The frozen netlist has no flops for header byte 11, since synthesis removed
+the eight constant registers, and each lane's ``desc_header[95:88]`` pins
+are tied low. The ECO moves those 32 lane pins to the eight new header
+flops and adds loads to these existing nets:
+
+- the Q nets of the registers in the table of existing registers
+- ``clk_core`` leaf nets of the ungated top tree, the ``rst_dp_n`` reset
+  net and the scan enable
+- one spare scan input and its tap
+
+Tie cells that are left without a load are removed.
+
+Physical ECO
+------------
+
+The script starts from the frozen chip's final database and writes its own
+flow variant, so the frozen results are never overwritten. It follows
+these rules:
+
+- The floorplan, pads, macros, power grid, clock trunk and lanes do not
+  change. No start cell is moved or resized, and none is removed except
+  filler cells and the tie cells left without a load. Every start cell is
+  locked before legalisation, and only new cells are legalised.
+- New cells are placed in free rows beside the logic they join, in the
+  scheduler's area between the macro field and the lane cluster. Filler
+  cells are taken out of the sites that new cells need and put back after
+  routing.
+- No clock tree is built. Each new flop joins an existing ``clk_core`` leaf
+  net of the ungated top tree, one with no clock gate between the trunk and
+  the leaf, near it and driving fewer than 8 loads, since the kit's fanout
+  limit of 8 holds on clock nets. The gated leaves behind a
+  ``vtx_clock_gate``, such as the status snapshot's beside the scheduler,
+  are never used. If the free leaf slots near the scheduler do not suffice,
+  a leaf buffer of the same cell as its neighbours is added under an
+  ungated parent with a free slot, and that is the only change to the tree.
+- The new flops are the scan flop that scan replacement gives their
+  neighbours. They form a chain of their own, from the scan input of one of
+  the two spare top chains to that chain's tap, which is tied low today.
+  No existing chain is cut. The chain is all ``clk_core``, holds 44 flops
+  against the limit of 400, and does not end on a synchronizer. The ECO
+  adds it to a copy of the stitch report, so the scan flush checks it with
+  the others.
+- Only new and touched nets are routed again. Their old wires are
+  destroyed inside an incremental global route, and detailed routing
+  follows. Signals stay on Metal1 to Metal5.
+- The script touches no special net. It counts the special wires and vias
+  of every layer before and after the edit, and fails if any count
+  differs. This covers the Metal1 followpins, which the frozen comparison
+  below cannot.
+- Setup and hold repair runs on extracted parasitics and only on paths
+  through new cells or touched nets. It sizes new cells and places new
+  buffers in free rows. A start cell whose new loads are too much for it
+  gets a new buffer rather than a larger size.
+- The route ECO's antenna rule (a diode beside any SRAM input pin within
+  10% of its limit) is applied again to the touched nets. Seal ring and
+  fill then go into the ECO's GDS as for the frozen chip.
+
+Every new path starts at a register. The raise of a count passes a decode
+of ``bank_state`` and a 4-bit saturating increment, and the header paths
+pass a nine-way AND-OR select and the load multiplexer. The owner registers
+lie within about 500 um of the scheduler's issue stage in the frozen
+placement, so their new branches are short. These are a few gate
+levels against the 8.695 ns period, so we expect the repair to add hold
+buffers on the new paths at most and to leave the chip's worst setup paths
+alone.
+
+Verification
+------------
+
+The ECO has its own make targets and its own sign-off configuration,
+apart from those of the frozen chip. The targets copy the repository, apply
+the patches in ``eco/`` to the copy, build the copy's reference netlist,
+run the ECO script on a copy of the frozen database and run the ECO's
+sign-off. The frozen chip's targets never read ``eco/``.
+
+- Model. The patched reference model writes the crosscheck file in the
+  copy and then passes its selftest, which checks the new byte, the
+  saturation, the count of a reissued copy and two frames of one line with
+  different masks.
+- Bench. A testbench patch drops byte 11 from the reserved-byte check and
+  checks every received frame against the rules of the interface
+  specification, section Header: the carrying link's bit is set, a line's
+  first copy carries 0 when no link has gone down since it was written, a
+  later copy carries a higher count, or 15 when the copy before carried
+  15, and both frames of one copy carry the same count. The mask is
+  checked at the receivers against the links that the bench knows to be up
+  or down around each frame's start, since the bench sees only the chip's
+  pins, and an RTL assertion checks the carrying link's bit at each
+  ``desc_valid``. ``+test=crosscheck`` compares whole frames with the
+  model. ``+test=link_down`` times one line out twice (counts 0, 1 and 2),
+  ``+test=resets_lanes`` restarts one line's link 16 times (counts up to
+  15 and held there), and ``+test=resets_core`` checks the counts after a
+  datapath reset. Every run passes on the patched
+  RTL and on the ECO netlist, and coverage and mutants meet the frozen
+  chip's bars.
+- Equivalence. The sign-off equivalence check compares the ECO's final
+  netlist with a synthesis of the patched RTL, register by register, and
+  its RTL check compares it with the patched RTL. The new flops are named
+  after the patched RTL's registers so that the checks pair them. Every
+  existing flop keeps its cell name in the resynthesis, except the two
+  flops of ``u_core.u_writer.line_next[1:0]``. They have generated cell
+  names in the frozen netlist, and one of them in the resynthesis too,
+  while their Q nets keep the register's name in both.
+- Frozen comparison. The ECO's ``[frozen]`` table starts from the frozen
+  chip's final database and keeps ``ports``, ``placement``, ``pins``,
+  ``pin_order`` and ``outline``, and lists the layers TopMetal1 and
+  TopMetal2, which carry the grid straps. Metal1 is left out because the
+  followpins share it with signal wires, so a comparison there would flag
+  the ECO's own routing. The placement comparison has two exceptions, the
+  filler cells and the tie cells that the ECO removes. We record cells
+  added, resized and moved and nets rerouted, and expect no start cell
+  resized or moved.
+- Sign-off. The ECO's configuration includes the chip's limits unchanged.
+  The project's own checks run on the ECO database too: flat timing with
+  ``clk_core`` insertion and skew, IR sum, current density, pad list,
+  routed layers, the scan flush and the four-state run.
+- Protocol model. A patch adds a two-bit count per bank to the pipeline
+  model, updated as in the RTL, and checks that each copy carries a higher
+  count than the one before, or stays at the limit, and that both frames
+  of a copy carry the same count. The result is in the specification,
+  section Late change. The link model leaves out header fields and does not
+  change.
+
+Result
+======
+
+This section is filled in after the ECO run.
