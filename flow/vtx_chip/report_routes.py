@@ -5,7 +5,8 @@ import odb
 
 # DETOURS AND BUFFER CHAINS
 # A net counts as detoured when its route is over 2.5 times the half perimeter of its pins' box
-# and over 200 um long. A buffer chain is a run of buffers each of which drives the next.
+# and over 200 um long. A buffer chain is a run of buffers each of which drives the next, and a
+# string is such a run in which every buffer drives only the next.
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
@@ -68,9 +69,31 @@ while True:
         break
     chain.append(following[0])
 
+def single_load(inst):
+    net = output_net(inst)
+    if net is None or net.getSigType() != "SIGNAL":
+        return None
+    loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
+    return loads[0].getInst() if len(loads) == 1 else None
+
+
+string_length = {}
+
+
+def string_from(inst):
+    name = inst.getName()
+    if name not in string_length:
+        following = single_load(inst)
+        string_length[name] = 1 + (string_from(following) if following is not None and is_buffer(following) else 0)
+    return string_length[name]
+
+
+longest_string = max(buffers, key=string_from)
+
 print(f"signal and clock wire: {total / 1e6:.3f} m")
 print(f"detoured nets (over 2.5 x pin box and 200 um): {len(detours)}")
 for length, half_perimeter, name in sorted(detours, reverse=True)[:10]:
     print(f"  {length:8.1f} um over {half_perimeter:7.1f} um  {name}")
 print(f"buffers: {len(buffers)}, longest buffer chain: {len(chain)}")
 print("  " + " -> ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in chain))
+print(f"longest string of single-load buffers: {string_from(longest_string)}, from {longest_string.getName()}")

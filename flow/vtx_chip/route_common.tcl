@@ -152,3 +152,40 @@ proc remove_changed_wires {changed pins} {
   }
 }
 
+
+# BUFFER STRINGS
+# Setup repair runs here without buffer removal (GRT-0703), and across its passes it can put one
+# isolating buffer after another in front of the same off-path load: chip_r15 had twenty
+# sg13g2_buf_1 within 25 um on the path to wr_done_container[11]. Each run of single-load repair
+# buffers is cut back to its first buffer, which keeps the isolation, by moving the last
+# buffer's loads onto the first buffer's output. The cells are removed through the database, not
+# with remove_buffers.
+proc collapse_buffer_strings {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lmap inst [$block getInsts] {$inst getName}] {
+    set first [$block findInst $name]
+    if {$first eq "NULL" || ![regexp {^rebuffer\d+$} $name] ||
+        ![string match sg13g2_buf_* [[$first getMaster] getName]]} continue
+    set output [[$first findITerm X] getNet]
+    while 1 {
+      set loads [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $loads] != 1} break
+      set next [[lindex $loads 0] getInst]
+      if {![regexp {^rebuffer\d+$} [$next getName]] ||
+          ![string match sg13g2_buf_* [[$next getMaster] getName]]} break
+      set next_output [[$next findITerm X] getNet]
+      foreach pin [$next_output getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin disconnect
+          $pin connect $output
+        }
+      }
+      odb::dbInst_destroy $next
+      odb::dbNet_destroy $next_output
+      incr removed
+    }
+  }
+  puts "route repair: $removed buffers removed from strings of single-load repair buffers"
+  return $removed
+}

@@ -19,9 +19,6 @@ source [file join [file dirname [file normalize [info script]]] route_common.tcl
 #     on chip_r13 bank 7's dout[28] ran 1.1 mm from its SRAM pin to a register 20 um away.
 # Hold repair follows, then only the changed nets are routed again, and the round repeats on a
 # new extraction while such paths remain and something was changed.
-# Strings of single-load buffers that setup repair leaves on side paths (twenty on one chip_r13
-# path) are not removed: remove_buffers stops with GRT-0703 in an incremental global-route
-# session, as buffer removal in setup repair does.
 set ::eco_margin 0.1
 set ::weak_slew 1.0
 set ::detour 200

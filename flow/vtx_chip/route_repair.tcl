@@ -77,7 +77,8 @@ proc repair_leftovers {} {
 # Setup repair stopped on chip_r13 with GRT-0703 (a pin that no global route reaches) at bank 7's
 # read register dout[6] whenever buffer removal was among its moves, and chip_r12b's met ODB-0372
 # in that move. Without buffering, -0.74 ns stayed on the writer's wr_done_container. Buffer
-# removal alone is left out, a stop keeps what was repaired, and hold repair runs in any case.
+# removal alone is left out, the strings of repair buffers that this leaves are cut back after
+# each setup repair, a stop keeps what was repaired, and hold repair runs in any case.
 proc repair {mode} {
   set frozen [freeze_nets]
   set status 0
@@ -88,6 +89,7 @@ proc repair {mode} {
       repair_leftovers
       repair_timing_helper -setup -skip_buffer_removal
     } message]
+    collapse_buffer_strings
   }
   set hold_status [catch {repair_timing_helper -hold} hold_message]
   foreach net $frozen {
