@@ -82,7 +82,7 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        level, and the forwarded clock's inverter sits beside its pad on the
        same level, so the tree insertion cancels.
      - sign-off timing of ``func`` at the slow and fast corners, output
-       setup and hold against ``clk_link_fwd`` with 10 pF (chip_r15)
+       setup and hold against ``clk_link_fwd`` with 10 pF (chip_r16)
    * - 7
      - The CRC went out as a whole 64-bit word, so a frame was 1,576 bytes
        and the receiver read the unused half as the CRC.
@@ -100,7 +100,7 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        to the other sides, and every supply pad has a filler on each side.
        The die stays 3,200 um.
      - DRC of the placed pad ring before RTL freeze, and sign-off DRC of
-       the filled chip (chip_r15)
+       the filled chip (chip_r16)
    * - 9
      - The lane's 0.7 ns share of core clock insertion is too small. Its
        tree needs a root, a second level, the clock gate and a leaf level,
@@ -109,7 +109,7 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
      - The lane keeps 1.0 ns and the pad and top tree 2.5 ns of 3.5 ns.
      - ``tests/timing`` on every chip sign-off run: each lane's own tree
        0.85 ns, 2.57 ns flat from the pad to every ``clk_core`` register
-       (chip_r15)
+       (chip_r16)
    * - 10
      - Metal5 runs east to west and the SRAMs block Metal1 to Metal4, so
        north-south clock branches could not cross a bank row.
@@ -117,7 +117,7 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
      - North-south clock branches and buses use the spine and the strips
        beside the field. Metal5 carries east-west routes over the rows.
      - global route of the top with the placed trunk without overflow,
-       and detailed route without violation (chip_r15)
+       and detailed route without violation (chip_r16)
    * - 11
      - The EOF form was fixed. After a frame that ends at positive
        disparity, K28.5 and D21.4 leave the link positive, the idles keep
@@ -176,7 +176,7 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        ``clk_core`` in shift. The scan flush (``tests/scan``) shifts a
        pattern through every stitched chain of both levels on
        ``clk_core`` in shift, the pixel domain's chains included, on every
-       routed chip since chip_r12 (last chip_r15).
+       routed chip since chip_r12 (last chip_r16).
    * - 16
      - Link 1 times out with a frame in lane 1, and ``RESTART`` 1 comes
        before ``abort_ack``. The reset releases the bank but leaves

@@ -272,3 +272,47 @@ the runs that decided something are beside this table.
      - 0
      - 462,295
      - chip_r15.rst
+   * - lane_r16
+     - vtx_lane
+     - d11fc2e, one ``make signoff`` from a clean checkout and an empty build folder
+     - GDS and abstracts; SIGNOFF PASS, figures equal to lane_r15's
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - chip_r16.rst
+   * - chip_r16
+     - vtx_chip
+     - d11fc2e, the same ``make signoff`` run
+     - filled GDS; SIGNOFF PASS, every own check passed; figures equal to chip_r15's
+     - +0.221 func
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 462,295
+     - chip_r16.rst
+   * - place_trials
+     - vtx_chip
+     - d11fc2e's flow with trial placement hooks, in a separate build folder
+     - global route (p1 to p4), p4 detailed route
+     - -0.046 at global route (p4)
+     -
+     - not run
+     - 0 (p3, p4); 538 (p2)
+     - not run
+     -
+     - place_trials.rst
+   * - chip_r17
+     - vtx_chip
+     - 74c49db (string collapse in the repair stage), rebuild from chip_r16's flow database
+     - filled GDS, flow reports only; not signed off
+     - +0.281 func (flow, slow)
+     - 0
+     - +0.109 (flow, fast)
+     - 0
+     - 0 router
+     -
+     - place_trials.rst
