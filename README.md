@@ -104,9 +104,13 @@ Open:
 - The logic in the SRAM pin channels: four placement trials did not reduce
   the 65 detoured nets (runs/place_trials.rst); the cause lies in the
   floorplan and is not fixed.
-- The late change's ECO script, its sign-off (`vtx_chip_eco`), `make
-  signoff` with three levels, the hand-off views, the integration notes and
-  release 1.0.
+- The late change's ECO: the script, its make targets and its sign-off
+  configuration are in the repository (`flow/vtx_chip_eco/`, `eco/eco.mk`,
+  `signoff/vtx_chip_eco.toml`) but not yet included in the Makefile. The
+  script was tried on a rebuild of the frozen database as far as the
+  filled GDS, and has not been signed off. `make signoff` with three
+  levels, the hand-off views, the integration notes and release 1.0 are
+  not done.
 
 Weaknesses found and left, none of them failing a check:
 - The clock stage puts bank read registers back into their rows but
@@ -180,7 +184,7 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and Tcl hooks of each level, stage runner, flow and floorplan checks |
 | `signoff/` | sign-off configuration and locked limits of each level |
-| `eco/` | the late change's RTL, model, Murphi and testbench patches |
+| `eco/` | the late change's RTL, model, Murphi and testbench patches, and its make targets |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and records |
 | `tests/` | cases the project writes itself, and the bad inputs of the flow checks |
