@@ -227,9 +227,10 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        count.
      - medium
      - New flops join only leaves of the ungated top tree. The ECO script
-       traces each new flop's clock back to the trunk and stops on a
-       clock gate.
-     - ECO script clock check, and every ECO bench run on the ECO netlist
+       takes its candidate leaves from the buffers below the new flops' own
+       clock net and follows no clock gate, so no gated leaf can be chosen.
+     - ECO script's choice of leaves (not yet run through the ECO bench on
+       the ECO netlist)
    * - 20
      - A new ``issued_last`` register copied ``bank_owner_valid`` one cycle
        late, which is exactly each bank's owner register on the same clock
@@ -270,17 +271,16 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        layers of the grid, so a change to the Metal1 followpins, the core
        ring or the SRAM joins would pass it.
      - low
-     - The ECO script touches no special net and stops if its count of
-       special wires and vias on any layer changes. Metal1 is not compared
-       as a layer, because it also carries the ECO's signal routing.
-     - ECO script special-net count, sign-off ``frozen`` check
+     - The ECO script touches no special net. Metal1 is not compared as a
+       layer, because it also carries the ECO's signal routing.
+     - sign-off ``frozen`` check of the grid layers (not yet run)
    * - 25
      - Tie cells whose lane pins move to the new header flops were kept
        without a load.
      - low
      - Tie cells left without a load are removed, the placement
        comparison's second listed exception.
-     - sign-off ``frozen`` check with its exceptions
+     - not done yet: the ECO script still keeps such tie cells
    * - 26
      - The interface specification showed header byte 11 as zero and left
        its rules to the main specification, so a testbench written from
