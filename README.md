@@ -107,8 +107,14 @@ Open:
 - The late change's ECO: the script, its make targets and its sign-off
   configuration are in the repository (`flow/vtx_chip_eco/`, `eco/eco.mk`,
   `signoff/vtx_chip_eco.toml`) but not yet included in the Makefile. The
-  script was tried on a rebuild of the frozen database as far as the
-  filled GDS, and has not been signed off. `make signoff` with three
+  script was tried on an earlier rebuild of the frozen database (the same
+  flow as chip_r16) as far as the filled GDS: 44 flops and 291 gates
+  added, no start cell moved, resized or removed, and in a partial
+  sign-off run equivalence, the frozen comparison, slack (setup +0.223 ns,
+  hold +0.090 ns), electrical, routing and DRC passed. Known misses there:
+  the ECO bench's `crosscheck` run reads the frozen crosscheck file from
+  the project root instead of the patched copy, LVS lacked the lane's run,
+  and tie cells left without a load are kept. It has not been signed off. `make signoff` with three
   levels, the hand-off views, the integration notes and release 1.0 are
   not done.
 
