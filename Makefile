@@ -108,9 +108,9 @@ LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
 CHIP_REPORTS := build/vtx_chip/reports/ihp-sg13g2/vtx_chip/base
 CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
-FUNCTION_STEPS := ci-chip-function ci-lane-function
+FUNCTION_STEPS := ci-chip-function ci-lane-function ci-eco-function
 
-# The function checks of both levels run beside the flow steps, each with its own log.
+# The function checks of the three levels run beside the flow steps, each with its own log.
 .PHONY: ci $(CI_STEPS) $(FUNCTION_STEPS)
 ci:
 	@passed=0; failed=0
@@ -141,6 +141,10 @@ ci-chip-function:
 ci-lane-function:
 	signoff run signoff/vtx_lane.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/lane_function
 
+# The late change's bench, coverage and mutants on the patched copy of the sources.
+ci-eco-function: eco-src
+	signoff run signoff/vtx_chip_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
 ci-lane-flow: lane-place
 
 ci-lane-checks: lane-place
@@ -156,32 +160,50 @@ ci-chip-early: lane-abstract-placed
 
 # SIGN-OFF
 
-LANE_SIGNOFF := build/signoff/vtx_lane
-CHIP_SIGNOFF := build/signoff/vtx_chip
-
-SIGNOFF_LEVELS := vtx_lane vtx_chip
+SIGNOFF_LEVELS := vtx_lane vtx_chip vtx_chip_eco
 SIGNOFF_JOBS   := 8
+# make signoff RELEASE=1 applies the release bars in every level's run.
+SIGNOFF_FLAGS  := $(if $(filter 1,$(RELEASE)),--release)
 
-# Every level and every own check runs whatever the earlier ones gave. The partition signs off
-# ahead of the top, whose levels check and power read the partition's run.
-.PHONY: signoff own-checks own-checks-bad
+# One level's sign-off, its output in build/signoff/LEVEL.log; its verdict is read afterwards.
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) \
+  > build/signoff/$(1).log 2>&1 || true
+
+# Every level and every own check runs whatever the earlier ones gave. The lane signs off beside
+# the chip's flow, and the frozen chip beside the late change's flow, which starts from the frozen
+# chip's database. The top's levels check and power read the lane's run, so the lane comes first.
+.PHONY: signoff own-checks own-checks-eco own-checks-bad handoff
 signoff: lane-abstract
-	$(MAKE) --no-print-directory chip-fill
 	mkdir -p build/signoff
+	rm -f build/signoff/*.log
+	$(call signoff_level,vtx_lane) &
+	lane=$$!
+	$(MAKE) --no-print-directory chip-fill || true
+	wait $$lane
+	$(call signoff_level,vtx_chip) &
+	chip=$$!
+	$(MAKE) --no-print-directory chip-eco || true
+	wait $$chip
+	$(call signoff_level,vtx_chip_eco)
+	tests/own_checks.sh > build/signoff/own_checks.log 2>&1 &
+	frozen=$$!
+	tests/own_checks.sh eco > build/signoff/own_checks_eco.log 2>&1 &
+	eco=$$!
 	: > build/signoff/verdicts.txt
 	failed=0
 	for level in $(SIGNOFF_LEVELS); do
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level 2>&1 | tee build/signoff/$$level.log || true
+	  cat build/signoff/$$level.log
 	  verdict=$$(grep '^SIGNOFF ' build/signoff/$$level.log | tail -n 1 || true)
 	  echo "$$level: $${verdict:-no verdict}" >> build/signoff/verdicts.txt
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac
 	done
-	if $(MAKE) --no-print-directory own-checks; then
-	  echo "own checks: passed" >> build/signoff/verdicts.txt
-	else
-	  echo "own checks: failed" >> build/signoff/verdicts.txt
-	  failed=1
-	fi
+	for checks in frozen:own_checks eco:own_checks_eco; do
+	  which=$${checks%%:*}
+	  log=build/signoff/$${checks#*:}.log
+	  if wait $${!which}; then result=passed; else result=failed; failed=1; fi
+	  cat $$log
+	  echo "own checks, $$which chip: $$result ($$(tail -n 1 $$log))" >> build/signoff/verdicts.txt
+	done
 	cat build/signoff/verdicts.txt
 	[ $$failed -eq 0 ]
 
@@ -189,6 +211,16 @@ signoff: lane-abstract
 own-checks:
 	tests/own_checks.sh
 
+# The same checks on the late change's database and its sign-off run.
+own-checks-eco:
+	tests/own_checks.sh eco
+
 # Each own check fed a broken input, which it must reject.
 own-checks-bad:
 	tests/own_checks.sh bad
+
+# Hand-off views of the three signed-off databases, in build/handoff/LEVEL.
+handoff: lane-abstract chip-eco
+	flow/handoff/handoff.sh
+
+include eco/eco.mk

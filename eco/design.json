@@ -68,7 +68,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=crosscheck",
+      "+test=crosscheck +frames=build/eco/src/tests/cases/crosscheck_frames.hex",
       "+test=ancillary",
       "+test=config",
       "+test=short_long",

@@ -1,5 +1,5 @@
 diff --git a/tb/vtx_chip_tb.sv b/tb/vtx_chip_tb.sv
-index 6d78782..152c56a 100644
+index 6d78782..99387fb 100644
 --- a/tb/vtx_chip_tb.sv
 +++ b/tb/vtx_chip_tb.sv
 @@ -231,6 +231,10 @@ module vtx_chip_tb;
@@ -46,7 +46,40 @@ index 6d78782..152c56a 100644
      wait_up(4'b0011, 200000.0, "chip reset");
      model_up_mask = 4'b0011;
  
-@@ -1369,6 +1382,7 @@ module vtx_chip_tb;
+@@ -985,22 +998,28 @@ module vtx_chip_tb;
+     int          file;
+     int          base;
+     bit          reference_ok;
++    string       frames_file;
+ 
+     watchdog_ns = 600000.0;
+     reference_ok = 1'b0;
+     for (int i = 0; i < 25088; i++) begin
+       reference_bytes[i] = 9'h100;
+     end
+-    file = $fopen("tests/cases/crosscheck_frames.hex", "r");
++    // The late change's frames are the patched model's, which lie in the patched copy of the
++    // sources: +frames names that file.
++    if (!$value$plusargs("frames=%s", frames_file)) begin
++      frames_file = "tests/cases/crosscheck_frames.hex";
++    end
++    file = $fopen(frames_file, "r");
+     if (file == 0) begin
+-      fail("tests/cases/crosscheck_frames.hex is missing, so the frames cannot be compared with the model");
++      fail($sformatf("%s is missing, so the frames cannot be compared with the model", frames_file));
+     end else begin
+       $fclose(file);
+-      $readmemh("tests/cases/crosscheck_frames.hex", reference_bytes);
++      $readmemh(frames_file, reference_bytes);
+       reference_ok = 1'b1;
+       for (int i = 0; i < 25088; i++) begin
+         if (reference_bytes[i] > 9'h0FF) begin
+-          fail($sformatf("tests/cases/crosscheck_frames.hex holds %0d bytes, 25088 expected", i));
++          fail($sformatf("%s holds %0d bytes, 25088 expected", frames_file, i));
+           reference_ok = 1'b0;
+           break;
+         end
+@@ -1369,6 +1388,7 @@ module vtx_chip_tb;
      send_packet(writes);
      reset_at = $realtime;
      wait_abort(1, aborts + 1, 2000.0, "the lane 1 reset");
@@ -54,7 +87,7 @@ index 6d78782..152c56a 100644
      container = field(1, 4, 4);
      line      = field(1, 8, 2);
      key       = make_key(1'b0, container, line);
-@@ -1420,6 +1434,7 @@ module vtx_chip_tb;
+@@ -1420,6 +1440,7 @@ module vtx_chip_tb;
      if (first_on_two == 0) begin
        fail("no line held on link 2 was sent again after its timeout");
      end
@@ -62,7 +95,7 @@ index 6d78782..152c56a 100644
      rx_release(2);
  
      // A credit with nothing outstanding is dropped and counted.
-@@ -1468,6 +1483,7 @@ module vtx_chip_tb;
+@@ -1468,6 +1489,7 @@ module vtx_chip_tb;
        fail($sformatf("ancillary frame of container %0d: %0d copies, the first on link %0d, expected two with the first on link %0d",
                       entry.container, entry.copies[0], entry.copy_link[0], held));
      end
@@ -70,7 +103,7 @@ index 6d78782..152c56a 100644
      mark_links();
      write_register(REG_RESTART, 16'(1 << held));
      rx_release(held);
-@@ -1497,6 +1513,7 @@ module vtx_chip_tb;
+@@ -1497,6 +1519,7 @@ module vtx_chip_tb;
        end
      end
      write_register(REG_TIMEOUT, 16'd4);
@@ -78,7 +111,7 @@ index 6d78782..152c56a 100644
      fill_banks("the RESTARTs that met an abort");
      abort_ahead_of_descriptor();
  
-@@ -1504,8 +1521,8 @@ module vtx_chip_tb;
+@@ -1504,8 +1527,8 @@ module vtx_chip_tb;
      if (last_anc_words[2][31:16] != 16'd1) begin
        fail($sformatf("status counts %0d credit errors, 1 expected", last_anc_words[2][31:16]));
      end
@@ -89,7 +122,7 @@ index 6d78782..152c56a 100644
      end
      if (last_anc_words[1][63:48] == 16'd0) begin
        fail("status counts no reissued line");
-@@ -1522,6 +1539,63 @@ module vtx_chip_tb;
+@@ -1522,6 +1545,63 @@ module vtx_chip_tb;
      expect_irq(1'b0, 3000.0, "IRQ_CLEAR of the credit-error flag");
    endtask
  
@@ -153,7 +186,7 @@ index 6d78782..152c56a 100644
    // PIXEL PATH, DATAPATH AND CHIP RESETS
    task automatic test_resets_core();
      logic [23:0] writes[$];
-@@ -1611,7 +1685,9 @@ module vtx_chip_tb;
+@@ -1611,7 +1691,9 @@ module vtx_chip_tb;
  
      // Datapath resets with TIMEOUT 1 and no credit on any link. Every quiet count starts as the scheduler leaves
      // the reset and runs one whole timeout, so all links must leave LR in the same ordered set. The resets land at
@@ -164,7 +197,7 @@ index 6d78782..152c56a 100644
      write_register(REG_TIMEOUT, 16'd1);
      for (int i = 0; i < 4; i++) begin
        wait_credited(50000.0);
-@@ -1830,6 +1906,100 @@ module vtx_chip_tb;
+@@ -1830,6 +1912,100 @@ module vtx_chip_tb;
      end
    endtask
  
@@ -265,7 +298,7 @@ index 6d78782..152c56a 100644
    // LANE RESETS
    task automatic test_resets_lanes();
      logic [23:0] writes[$];
-@@ -1865,6 +2035,7 @@ module vtx_chip_tb;
+@@ -1865,6 +2041,7 @@ module vtx_chip_tb;
        send_packet_at(writes, pulse_at - RESTART_PULSE_NS, $sformatf("the lane %0d reset", lane));
        reset_at = $realtime;
        wait_abort(lane, aborts + 1, 2000.0, $sformatf("the lane %0d reset", lane));
@@ -273,7 +306,7 @@ index 6d78782..152c56a 100644
        note($sformatf("lane %0d reset: EOFa taken %0.1f ns after the pulse", lane, rx_last_abort[lane] - pulse_at));
        // The pulse itself can fall one pixel clock late.
        if (rx_last_abort[lane] - pulse_at > pix_period + EOFA_AFTER_PULSE_NS) begin
-@@ -1910,14 +2081,15 @@ module vtx_chip_tb;
+@@ -1910,14 +2087,15 @@ module vtx_chip_tb;
        end
      end
      descriptor_after_lane_reset();
@@ -291,7 +324,7 @@ index 6d78782..152c56a 100644
      end
    endtask
  
-@@ -2020,6 +2192,7 @@ module vtx_chip_tb;
+@@ -2020,6 +2198,7 @@ module vtx_chip_tb;
      link_down_event(1);
      writes = '{write_word(REG_RESET, 16'h0008)};
      send_packet(writes);

@@ -150,7 +150,7 @@ reason = "the new flops join clk_core leaf nets, and where no leaf near them has
 
 [[timing.macro_pin]]
 name = ["u_pad_link_data_*/pad", "u_pad_link_k_*/pad", "u_pad_link_clk_fwd/pad", "u_pad_irq/pad"]
-reason = "the output pads drive the 10 pF board load, above their Liberty limit of 0.67 pF but inside their delay tables"
+reason = "the 30 mA output pads drive the 10 pF board load, above their Liberty max_capacitance (2.63 pF slow, 4.53 pF typical, 9.69 pF fast) but inside their delay and transition tables, which reach 30 pF; at 10 pF the slow corner gives a 2.44 ns rising and 2.54 ns falling output edge, and the serializer window holds because the forwarded clock leaves through the same pad cell into the same load (specification, Timing budgets, Link outputs)"
 
 [[timing.macro_pin]]
 name = ["u_core.u_bank*.u_sram.u_macro/A_DOUT*"]

@@ -1,19 +1,36 @@
 #!/bin/bash
-# The project's own checks on the sign-off runs and final databases ("bad": each fed a broken
-# input, which it must reject). Every step runs, and the script fails if any step failed.
+# The project's own checks on the sign-off runs and final databases: of the frozen chip and its
+# lane (no argument), of the late change's chip ("eco"), or each check fed a broken input, which it
+# must reject ("bad"). Every step runs, and the script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 chip_signoff=${CHIP_SIGNOFF:-build/signoff/vtx_chip}
 lane_signoff=${LANE_SIGNOFF:-build/signoff/vtx_lane}
+eco_signoff=${ECO_SIGNOFF:-build/signoff/vtx_chip_eco}
 chip=build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
+eco=build/vtx_chip_eco/results/ihp-sg13g2/vtx_chip/base
+eco_logs=build/vtx_chip_eco/logs/ihp-sg13g2/vtx_chip/base
+lane=build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-if [ "${1:-}" = bad ]; then
+if [ "${1:-}" = eco ]; then
+  # The lane is the frozen chip's, so its own steps are not repeated.
+  steps=(
+    "tests/timing/run.sh $eco_signoff $lane_signoff build/tests/timing_eco"
+    "tests/power/ir_sum.py --chip $eco_signoff --lane $lane_signoff"
+    "tests/power/current_density.py $eco_signoff --lef $lef"
+    "tests/pads/check_pad_list.py --odb $eco/6_final.odb"
+    "env DATABASE=$eco/6_final.odb openroad -exit -no_init tests/routing/wire_layers.tcl"
+    "tests/scan/flush.sh chip --netlist $eco/6_final.v --netlist $lane/6_final.v --database $lane/6_final.odb --stitch $eco_logs/3_3_place_gp.log --work build/own_checks/scan_chip_eco"
+    "tests/xstate/run.sh chip --netlist $eco/6_final.v --netlist $lane/6_final.v --work build/own_checks/xstate_chip_eco"
+  )
+elif [ "${1:-}" = bad ]; then
   steps=(
     "tests/timing/run_bad_inputs.sh $chip_signoff $lane_signoff build/tests/timing_bad"
     "tests/power/run_bad_inputs.sh $chip_signoff $lane_signoff build/tests/power"
     "tests/pads/run_bad_inputs.sh $chip/6_final.odb build/tests/pads"
     "tests/routing/run_bad_inputs.sh $chip/6_final.odb"
+    "env DATABASE=$chip/6_final.odb openroad -exit -no_init tests/eco/special_wiring_bad.tcl"
     "tests/scan/bad.sh"
     "tests/xstate/bad.sh"
   )

@@ -22,6 +22,9 @@ source [file join $here eco_procs.tcl]
 # The forwarded clock's outputs are kept out, as in the route repair.
 set_false_path -to [get_clocks clk_link_fwd]
 
+# The special wiring is counted at the start and compared at the end.
+set start_special [special_wiring]
+
 # START TIMING
 read_extraction 6_eco_start
 report_state "eco, start"
@@ -609,6 +612,17 @@ puts [format "  worst hold slack %.3f ns at the start, %.3f ns now" [expr {$star
 puts "  endpoints newly below zero slack [dict size $missing] [lrange [dict keys $missing] 0 9]"
 foreach line $::patch_report {
   puts "  patch: $line"
+}
+set special [special_wiring]
+set special_changed [special_changes $start_special $special]
+set special_total 0
+foreach count [dict values $special] {
+  incr special_total $count
+}
+puts "  special wires and vias $special_total in [dict size $special] net, layer and via kinds,\
+  [llength $special_changed] kinds changed"
+if {[llength $special_changed]} {
+  error "eco: special wiring changed: [lrange $special_changed 0 9]"
 }
 if {[dict get $figures moved] || [dict get $figures resized] || [dict get $figures removed]} {
   error "eco: start cells were moved, resized or removed"

@@ -526,3 +526,38 @@ proc new_violations {start hold} {
   }]
 }
 
+
+# Special wiring by layer: wire and via counts of every special net, so that the script can show
+# that the grid, the followpins and the rings are as they were.
+proc special_wiring {} {
+  set counts {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set key "[$net getName] via [$via getName]"
+        } else {
+          set key "[$net getName] wire [[$box getTechLayer] getName]"
+        }
+        dict incr counts $key
+      }
+    }
+  }
+  return $counts
+}
+
+# The kinds whose count differs between two special_wiring results, each with both counts.
+proc special_changes {before after} {
+  lmap key [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $key] ? [dict get $before $key] : 0}]
+    set new [expr {[dict exists $after $key] ? [dict get $after $key] : 0}]
+    expr {$old == $new ? [continue] : "$key $old to $new"}
+  }
+}
