@@ -1,5 +1,5 @@
 diff --git a/tb/vtx_chip_tb.sv b/tb/vtx_chip_tb.sv
-index 6d78782..99387fb 100644
+index 6d78782..10636c1 100644
 --- a/tb/vtx_chip_tb.sv
 +++ b/tb/vtx_chip_tb.sv
 @@ -231,6 +231,10 @@ module vtx_chip_tb;
@@ -324,7 +324,15 @@ index 6d78782..99387fb 100644
      end
    endtask
  
-@@ -2020,6 +2198,7 @@ module vtx_chip_tb;
+@@ -1979,6 +2157,7 @@ module vtx_chip_tb;
+ 
+   task automatic test_credit_hold();
+     logic [23:0] writes[$];
++    int          later_before;
+ 
+     watchdog_ns = 3000000.0;
+     anc_check_credit_errors = 1'b1;
+@@ -2020,6 +2199,7 @@ module vtx_chip_tb;
      link_down_event(1);
      writes = '{write_word(REG_RESET, 16'h0008)};
      send_packet(writes);
@@ -332,6 +340,37 @@ index 6d78782..99387fb 100644
      rx_release_late(1, 1000.0, 20000.0);
      #21000.0;
      mark_links();
+@@ -2043,6 +2223,30 @@ module vtx_chip_tb;
+     lines(6, 256, 3, 6);
+     drain(200000.0);
+ 
++    // RESTART of every link while the eight lines fill every bank, so that each bank's reissue
++    // count is raised once and every line goes out again with count 1.
++    hold_four(4'hF);
++    later_before = later_copies;
++    mark_links();
++    for (int link = 0; link < LINK_COUNT; link++) begin
++      link_down_event(link);
++    end
++    writes = '{write_word(REG_RESTART, 16'h000F)};
++    send_packet(writes);
++    for (int link = 0; link < LINK_COUNT; link++) begin
++      rx_release_late(link, 1000.0, 20000.0);
++    end
++    write_register(REG_TIMEOUT, 16'd4);
++    wait_up(4'hF, 200000.0, "RESTART of every link with every bank issued");
++    for (int link = 0; link < LINK_COUNT; link++) begin
++      rx_keep_over_lr(link, 1'b0);
++    end
++    drain(200000.0);
++    if (later_copies - later_before < 8) begin
++      fail($sformatf("%0d lines went out again after the RESTART of every link, 8 expected",
++                     later_copies - later_before));
++    end
++
+     // A receiver that cancels its owed credits on LR.
+     hold_four(4'b1000);
+     rx_keep_over_lr(3, 1'b0);
 diff --git a/tb/vtx_link_receiver.sv b/tb/vtx_link_receiver.sv
 index 8eed0c6..fa88c52 100644
 --- a/tb/vtx_link_receiver.sv
