@@ -271,16 +271,21 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        layers of the grid, so a change to the Metal1 followpins, the core
        ring or the SRAM joins would pass it.
      - low
-     - The ECO script touches no special net. Metal1 is not compared as a
+     - The ECO script touches no special net, and it counts the special
+       wires and vias of each net, layer and via kind before and after the
+       edit and stops if any count differs. Metal1 is not compared as a
        layer, because it also carries the ECO's signal routing.
-     - sign-off ``frozen`` check of the grid layers (not yet run)
+     - the ECO script's special wiring count, and the sign-off ``frozen``
+       check of the grid layers
    * - 25
      - Tie cells whose lane pins move to the new header flops were kept
        without a load.
      - low
-     - Tie cells left without a load are removed, the placement
-       comparison's second listed exception.
-     - not done yet: the ECO script still keeps such tie cells
+     - Not taken. The 32 tie cells stay, with no load and no wire, because
+       removing them would remove start cells, which the placement
+       comparison keeps. Each draws only its leakage.
+     - ECO script figures (no start cell removed) and the sign-off
+       ``frozen`` check
    * - 26
      - The interface specification showed header byte 11 as zero and left
        its rules to the main specification, so a testbench written from

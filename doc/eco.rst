@@ -144,7 +144,9 @@ flops and adds loads to these existing nets:
   net and the scan enable
 - one spare scan input and its tap
 
-Tie cells that are left without a load are removed.
+The 32 tie cells that held those pins low stay where they are, with no
+load and no wire. Removing them would remove start cells, which the frozen
+placement comparison keeps, and each draws only its leakage.
 
 Physical ECO
 ------------
@@ -154,9 +156,9 @@ flow variant, so the frozen results are never overwritten. It follows
 these rules:
 
 - The floorplan, pads, macros, power grid, clock trunk and lanes do not
-  change. No start cell is moved or resized, and none is removed except
-  filler cells and the tie cells left without a load. Every start cell is
-  locked before legalisation, and only new cells are legalised.
+  change. No start cell is moved, resized or removed, filler cells aside.
+  Every start cell is locked before legalisation, and only new cells are
+  legalised.
 - New cells are placed in free rows beside the logic they join, in the
   scheduler's area between the macro field and the lane cluster. Filler
   cells are taken out of the sites that new cells need and put back after
@@ -242,10 +244,10 @@ sign-off. The frozen chip's targets never read ``eco/``.
   ``pin_order`` and ``outline``, and lists the layers TopMetal1 and
   TopMetal2, which carry the grid straps. Metal1 is left out because the
   followpins share it with signal wires, so a comparison there would flag
-  the ECO's own routing. The placement comparison has two exceptions, the
-  filler cells and the tie cells that the ECO removes. We record cells
-  added, resized and moved and nets rerouted, and expect no start cell
-  resized or moved.
+  the ECO's own routing. The clock tree comparison excepts the new flops and the new clock leaf
+  buffers, with the reason in the configuration. We record cells added,
+  resized, moved and removed and nets rerouted, and expect no start cell
+  resized, moved or removed.
 - Sign-off. The ECO's configuration includes the chip's limits unchanged.
   The project's own checks run on the ECO database too: flat timing with
   ``clk_core`` insertion and skew, IR sum, current density, pad list,

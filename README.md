@@ -171,11 +171,13 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes on a clean clone): bench, coverage and mutants of both levels beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
+| `make ci` | the test command (about 10 minutes on a clean clone): bench, coverage and mutants of the frozen chip, the lane and the late change's patched copy, beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
-| `make signoff` | both levels to GDS, then the sign-off command on each and the own checks; prints one verdict line per level and fails unless every level gives SIGNOFF PASS and every own check passes (about two hours) |
-| `make own-checks`, `make own-checks-bad` | the own checks on the sign-off runs, and each of them fed broken inputs |
+| `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
+| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (about three and a half hours). `make signoff RELEASE=1` runs each level's sign-off with `--release` |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the own checks on the frozen chip's and on the ECO chip's sign-off runs, and each of them fed broken inputs |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
 A stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; CI starts with it empty.
@@ -188,9 +190,9 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `tb/` | the chip testbench |
 | `model/` | reference model and Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS configuration and Tcl hooks of each level, stage runner, flow and floorplan checks |
+| `flow/` | ORFS configuration and Tcl hooks of each level and of the ECO, stage runner, flow and floorplan checks, hand-off views |
 | `signoff/` | sign-off configuration and locked limits of each level |
-| `eco/` | the late change's RTL, model, Murphi and testbench patches, and its make targets |
-| `doc/` | specification, interface, design review |
+| `eco/` | the late change's RTL, model, Murphi and testbench patches, its design file and its make targets |
+| `doc/` | specification, interface, design review, pad list, late change ECO note, integration notes |
 | `runs/` | table of runs and records |
 | `tests/` | cases the project writes itself, and the bad inputs of the flow checks |
