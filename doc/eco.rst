@@ -262,4 +262,93 @@ sign-off. The frozen chip's targets never read ``eco/``.
 Result
 ======
 
-This section is filled in after the ECO run.
+The ECO was run on the frozen chip's final database by ``make chip-eco``
+and signed off at ``vtx_chip_eco``. The figures below are from eco_r1, on
+chip_r17's database. The release run (chip_r18 and eco_r2, from a clean
+checkout) rebuilt both and gave the same sign-off figures, within 0.1%,
+and the same frozen comparison; its mutant figures are given below.
+
+The script copied the patch's 291 gates and 44 flops into free rows, hung
+the new flops on existing ``clk_core`` leaves and on 7 new leaf buffers
+(``sg13g2_buf_16``, driven from four leaf nets of the south register trunk),
+and stitched them as scan chain 22 on the spare ``pix_rgb[22]`` input. The
+32 lane pins of header byte 11 moved from their tie cells to the new header
+flops. Timing repair added buffers on 8 existing nets that the router had
+pushed over a slew or capacitance limit. One more buffer splits the Q net
+of link 0's ``up`` register, which was at its fanout limit, and it also
+took the scan input of one existing flop. No antenna diode was needed.
+
+.. list-table:: cells and wires
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells added (script, filler cells aside)
+     - 408
+   * - cells added (sign-off ``frozen``)
+     - 395
+   * - start cells moved, resized, removed
+     - 0, 0, 0
+   * - nets rerouted (script, whose pins changed)
+     - 510
+   * - nets rerouted (sign-off, whose wiring changed)
+     - 905
+   * - special wires and vias
+     - 105,516, none changed
+   * - wire length
+     - 3.011 m to 3.081 m
+   * - cells over both levels
+     - 33,495 to 33,792
+
+.. list-table:: sign-off before and after (frozen chip_r17, ECO eco_r1)
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - setup, func, slow
+     - +0.214 ns
+     - +0.215 ns
+   * - hold, func, fast
+     - +0.100 ns
+     - +0.100 ns
+   * - hold, shift, fast
+     - +0.100 ns
+     - +0.087 ns
+   * - setup, shift, slow
+     - +7.287 ns
+     - +7.276 ns
+   * - clock slew, typical
+     - 120.8 ps
+     - 121.6 ps
+   * - IR drop (sign-off)
+     - 0.514%
+     - 0.524%
+   * - power
+     - 143.95 mW
+     - 144.44 mW
+   * - ``clk_core`` insertion and skew (own flat timing)
+     - 2.57 ns, 0.49 ns
+     - 2.57 ns, 0.49 ns over 6,416 registers
+
+The frozen comparison kept ports, outline, pins, pin order, placement, the
+clock tree (the new flops and leaf buffers excepted, 51 changes) and the
+TopMetal1, TopMetal2, TopVia1 and TopVia2 layers with no change. The
+sign-off run passed every check (31), and every own check on the ECO
+database passed: flat timing with insertion and skew, IR sum, current
+density, pad list, routed layers, the scan flush of every chain including
+chain 22 (44 flops) and the four-state run.
+
+Misses and limits:
+
+- Eco_r1's mutant analysis caught 28 of 30 and 19 of 20. Mutant 94 (the
+  saturation test of bank 5's count inverted) survived because no run
+  reissued a line from bank 5. ``+test=credit_hold`` now restarts every
+  link with every bank issued, and fails on a scratch copy of the patched RTL with that mutation.
+  In eco_r2 mutant 94 was caught: 28 of 30 and 20 of 20, the survivors
+  being 10 (``desc_base`` without reset) and 21 (the pixel clock
+  multiplexer's test select), the frozen chip's two, of which the frozen
+  chip's analysis sets 10 aside by rule.
+- The 32 tie cells stay without a load, as planned.
+- The new leaf buffers change the clock tree, which the configuration
+  lists as an exception with its reason.

@@ -308,11 +308,55 @@ the runs that decided something are beside this table.
    * - chip_r17
      - vtx_chip
      - 74c49db (string collapse in the repair stage), rebuild from chip_r16's flow database
-     - filled GDS, flow reports only; not signed off
-     - +0.281 func (flow, slow)
+     - filled GDS; SIGNOFF PASS with --record (a first run failed only the record check)
+     - +0.214 func
      - 0
-     - +0.109 (flow, fast)
+     - +0.100 (fast)
      - 0
-     - 0 router
-     -
-     - place_trials.rst
+     - 0
+     - 462,111
+     - place_trials.rst, eco_r1.rst
+   * - eco_r1
+     - vtx_chip_eco
+     - a4e2a31's ECO script on chip_r17's database
+     - filled GDS; SIGNOFF PASS with --record, own checks passed
+     - +0.215 func
+     - 0
+     - +0.087 (fast, shift)
+     - 0
+     - 0
+     - 468,155
+     - eco_r1.rst
+   * - lane_r18
+     - vtx_lane
+     - 60cc71d (release 1.0), clean checkout, empty build folder
+     - GDS and views; SIGNOFF PASS with --release
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - release_1.rst
+   * - chip_r18
+     - vtx_chip
+     - 60cc71d (release 1.0), same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed
+     - +0.214 func
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 462,111
+     - release_1.rst
+   * - eco_r2
+     - vtx_chip_eco
+     - 60cc71d (release 1.0), ECO on chip_r18's database, same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed
+     - +0.215 func
+     - 0
+     - +0.087 (fast, shift)
+     - 0
+     - 0
+     - 468,155
+     - release_1.rst

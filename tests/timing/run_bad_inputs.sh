@@ -93,6 +93,8 @@ expect unannotated 1 '^unannotated u_core\.u_lane0/' flat_timing.tcl LANE_RUN=$s
 expect no_spef 1 'func slow input error .*slow_1p08V_125C.spef.* FAIL$' flat_timing.tcl CHIP_RUN=$scratch/chip_run
 expect no_lane 1 'func slow input error .* FAIL$' flat_timing.tcl LANE_RUN=$scratch/absent
 expect lane_slow 1 'func slow u_core.u_lane0 tree [2-9]\.[0-9]+ limit 1.0 .* FAIL$' clock_insertion.tcl LANE_RUN=$scratch/lane_slow
-expect bank_slow 1 'func slow clk_core sram u_core.u_bank0.* to 0\.[4-9][0-9]* over .* FAIL$' clock_insertion.tcl CHIP_RUN=$scratch/bank_slow
+# The slowed clock net makes bank 0's latest output register lead its SRAM by more than 0.3 ns
+# (1.56 ns on chip_r18, 0.4 to 0.9 ns on earlier chips).
+expect bank_slow 1 'func slow clk_core sram u_core\.u_bank0\.\S+ insertion \S+ lead \S+ to ([1-9][0-9]*\.[0-9]+|0\.[4-9][0-9]*) over .* FAIL$' clock_insertion.tcl CHIP_RUN=$scratch/bank_slow
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -12,45 +12,90 @@ link side runs on the 100 MHz board reference.
 The chip has two levels: the lane partition `vtx_lane` (framer, CRC-32,
 link FIFO, gearbox), hardened once and placed four times, and the top
 `vtx_chip` with the pad ring of 91 pads, the eight SRAMs and the rest of
-the logic.
+the logic. After sign-off a late change put the link-up mask and the
+line's reissue count into header byte 11 of every frame. It was made as an
+ECO on the signed-off database, which gives the third level,
+`vtx_chip_eco`, with the same outline, pads, macros, grid and placement.
 
-![Routed chip, run chip_r16](runs/chip_r16_routed.png)
+![Routed chip, run chip_r18](runs/chip_r18_routed.png)
 
 ## Targets and results
 
-Every figure in this table comes from one `make signoff` run of commit
-d11fc2e on a clean checkout with an empty build folder (lane_r16 and
-chip_r16, record `runs/chip_r16.rst`). That run gave SIGNOFF PASS at
-`vtx_lane` and at `vtx_chip`, and every own check passed, so both levels
-are signed off at d11fc2e. Sign-off figures are the `signoff` command's,
-at the slow corner with max RC unless stated. Later commits change the
-routed-chip repair stage (see Status), and no sign-off run has been made
-of them yet.
+Release 1.0 is commit 60cc71d, tagged `v1.0`. Every figure in these tables
+comes from one `make signoff RELEASE=1` run of that commit on a clean
+checkout with an empty build folder (lane_r18, chip_r18 and eco_r2, record
+`runs/release_1.rst`), unless another run is named. The run gave SIGNOFF
+PASS with the release bars at `vtx_lane`, `vtx_chip` and `vtx_chip_eco`,
+every own check passed on both chips, and `make handoff` wrote every view.
+Sign-off figures are the `signoff` command's, at the slow corner with max
+RC unless stated. The run's flow was deterministic: chip_r18's and
+eco_r2's sign-off figures equal those recorded from chip_r17 and eco_r1 in
+`runs/signoff.csv`, and the record check passed at every level. Commits
+after 60cc71d change only this file, `doc/`, `runs/` and one bad-input
+case of the own checks, none of them an input of `make signoff`.
 
-| Target | Requirement | Measured (chip_r16, lane_r16) |
-|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.221 ns, hold +0.110 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) |
-| Clock `clk_link` | 100 MHz | setup +7.424 ns, hold +0.138 ns (fast) |
-| Clock `clk_pix` | 65 MHz | setup +2.300 ns, hold +0.104 ns (fast) |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.286 ns, hold +0.101 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at both levels |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures above; capture registers within 0.40 ns of each other (port skew, slow) |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.810 ns, hold +2.414 ns (slow) and +2.765 ns (fast) against `clk_link_fwd`; output edge 2.44 ns at 10 pF (slow) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.57 ns flat over both levels (2.70 ns with the 5% derate); each lane's own tree 0.85 ns (`tests/timing`) |
-| Core clock skew | at most 0.6 ns | 0.49 ns over 6,372 registers of both levels (0.52 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) |
-| Clock slew | 150 ps at the typical corner | 118.5 ps worst |
-| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run |
-| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) |
-| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% |
-| Electromigration | DC current density within the technology LEF | at most 0.68 of the limit (chip, Via4) and 0.38 (lane, Via1) |
-| Power | (workload activity) | 143.95 mW for the chip, 107.37 mW of it in the pads; 2.52 mW a lane |
-| DRC and LVS | clean | both clean at both levels; the chip with filler cells, seal ring and fill |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit |
-| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 |
+The placement comparison of the ECO chip against the frozen database
+(sign-off's `frozen` check) found no change in ports, outline, pins, pin
+order, placement or clock tree (the ECO's new flops and leaf buffers
+excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
+TopVia2: 395 cells added, none moved, resized or removed.
+
+| Target | Requirement | Frozen chip (chip_r18, lane_r18) | ECO chip (eco_r2) |
+|---|---|---|---|
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.214 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.215 ns, hold +0.100 ns (fast) |
+| Clock `clk_link` | 100 MHz | setup +7.417 ns, hold +0.136 ns (fast), flow's final report | setup +7.407 ns, hold +0.138 ns (fast), flow's final report |
+| Clock `clk_pix` | 65 MHz | setup +2.302 ns, hold +0.109 ns (fast), flow's final report | setup +2.302 ns, hold +0.109 ns (fast), flow's final report |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.287 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.276 ns, hold +0.087 ns (fast) |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.396 ns of each other (port skew, slow) | 0.396 ns |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.807 ns, hold +2.413 ns (slow) and +2.764 ns (fast) against `clk_link_fwd` | setup +1.808 ns, hold +2.412 ns (slow) and +2.764 ns (fast) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.571 ns flat over both levels (2.699 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.572 ns (2.701 ns with the derate); lanes 0.851 ns |
+| Core clock skew | at most 0.6 ns | 0.492 ns over 6,372 registers of both levels (0.516 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.493 ns over 6,416 registers (0.517 ns with the derate); every SRAM within its lead |
+| Clock slew | 150 ps at the typical corner | 120.8 ps worst | 121.6 ps worst |
+| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps |
+| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.531%, VSS 0.471%; sign-off 0.524% |
+| Electromigration | DC current density within the technology LEF | at most 0.678 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.687 (Via4) |
+| Power | (workload activity) | 143.95 mW for the chip, 107.37 mW of it in the pads; 2.52 mW a lane | 144.44 mW, 107.39 mW in the pads |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean |
+| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) |
+| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 |
+
+The `clk_link` and `clk_pix` rows come from the flow's final report, one
+corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
+sign-off gives one worst figure per mode and corner over all clocks.
+
+Sign-off slack in each mode and corner (ns, worst over all clocks and the
+outputs; the chip's figures read the lane by its timing views, the lane's
+own run reads it whole):
+
+| Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold |
+|---|---|---|---|---|---|---|---|
+| func | slow | +0.616 | +0.250 | +0.214 | +0.255 | +0.215 | +0.255 |
+| func | typ | +1.500 | +0.134 | +2.027 | +0.186 | +2.026 | +0.183 |
+| func | fast | +2.005 | +0.065 | +2.113 | +0.100 | +2.113 | +0.100 |
+| shift | slow | +3.612 | +0.250 | +7.287 | +0.255 | +7.276 | +0.255 |
+| shift | typ | +5.591 | +0.134 | +7.794 | +0.186 | +7.785 | +0.183 |
+| shift | fast | +6.710 | +0.065 | +8.095 | +0.100 | +8.087 | +0.087 |
+
+The own flat timing (`tests/timing`, both netlists with their SPEF, slow
+and fast) reads, for the frozen chip, setup +0.214 (func) and +3.612
+(shift, a lane path) at slow and hold +0.100 (func) and +0.090 (shift) at
+fast; for the ECO chip +0.215 and +3.612, and +0.100 and +0.087.
+
+IR drop, worst static drop per rail with the pads as sources. The summed
+figure adds the chip's worst drop at a lane to the lane's own worst drop
+(`tests/power/ir_sum.py`); the chip's own worst spot lies outside the lanes.
+
+| Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed |
+|---|---|---|---|---|---|
+| VDD | 0.046% | 0.514% | 0.524% | 0.524% | 0.531% |
+| VSS | 0.039% | 0.474% | 0.465% | 0.482% | 0.471% |
 
 ## RTL freeze and outline
 
@@ -58,9 +103,10 @@ The RTL is frozen at commit 4d13dd8, which masked the top's part-reset
 requests with `test_mode` after the scan flush of chip_r10 found them
 resetting synchronizers in their own chains. From there on an RTL change
 names, in its commit message, the report, review or failing test behind
-it. The pad ring sets the outline: a 3,200 um square die and a core from
-(360, 360) to (2,840, 2,840) um, as derived in the specification's
-floorplan section.
+it. The late change is not an edit of the frozen RTL: it is a set of
+patches in `eco/` that `make` applies to a copy. The pad ring sets the
+outline: a 3,200 um square die and a core from (360, 360) to (2,840,
+2,840) um, as derived in the specification's floorplan section.
 
 ## Status
 
@@ -70,66 +116,74 @@ Closed:
   scheduler (`model/murphi`, run by `make model`); each of the three
   counterexamples has a bench run.
 - RTL of every unit, whole-chip lint clean, frozen. `LINK_FIFO_DEPTH` is 8.
-- Testbench: eleven runs in about 20 s of simulation (40 s budget),
+- Testbench: eleven runs in 12.5 s of simulation for the frozen chip and
+  23.2 s for the late change's bench (40 s budget; chip_r18 and eco_r2),
   passing at RTL and, from every start state, on the netlists; mutants and
-  coverage meet their bars at both levels, and CI runs them.
+  coverage meet their bars at every level, and CI runs them for the frozen
+  chip, the lane and the late change.
 - Both levels to GDS by `make`, with the planned `clk_core` trunk, the
   lane's placed tree, bank read-register trees placed by script, scan
   stitched after placement and the routed-chip repair stage
-  (`flow/vtx_chip/route_repair.sh`: repair rounds on extracted parasitics,
-  then an ECO round on paths under 0.1 ns of slack, runs/chip_r14.rst).
-- Sign-off: one `make signoff` of d11fc2e from a clean checkout gave
-  SIGNOFF PASS at both levels, and all ten own-check steps passed (flat
-  timing in both modes with clock insertion and skew, IR sum, current
-  density at both levels, pad list, routed layers, scan flush of every
-  chain at both levels, four-state runs at both levels); runs/chip_r16.rst.
-  `make signoff` prints one verdict line per level and fails unless every
-  level passes and every own check passes. The mutant analysis finished
-  in that run (29 of 30).
+  (`flow/vtx_chip/route_repair.sh`). That stage cuts each string of
+  single-load repair buffers back to its first buffer after every setup
+  repair, so the longest such string on chip_r18 is 5 (20 on chip_r16).
 - The flow's final timing is reported one corner and mode a session
   (`reports/6_timing_CORNER_MODE.rpt`), within 0.07 ns of sign-off's.
-- Since d11fc2e: the repair stage cuts each string of single-load repair
-  buffers back to its first buffer after every setup repair. On a rebuild
-  (chip_r17, not signed off) the longest string on the final netlist fell
-  from 20 to 5 and the flow's final setup was +0.281 ns (runs/place_trials.rst).
-- Late change: plan, its review (design review rows 19 to 27), and the RTL,
-  model, Murphi and testbench patches (`doc/eco.rst`, `eco/`). The patched
-  bench passes every run on the patched RTL and fails every run on the
-  frozen RTL.
+- Late change: plan, its review (design review rows 19 to 27), the RTL,
+  model, Murphi and testbench patches, and the ECO script
+  (`flow/vtx_chip_eco`, `make chip-eco`), which edits a copy of the frozen
+  chip's final database: 44 flops and 291 gates in free rows, no start cell
+  moved, resized or removed, no special wire or via changed, incremental
+  route, repair on touched paths only, fill. The account is in
+  `doc/eco.rst`.
+- Sign-off of all three levels with the release bars from one
+  `make signoff RELEASE=1` run, and the own checks on both chips: flat
+  timing in both modes with clock insertion and skew, IR sum, current
+  density, pad list, routed layers, scan flush of every chain and
+  four-state runs (`runs/release_1.rst`). Each own check is also fed
+  broken inputs by `make own-checks-bad`: on the release build one of its
+  40 cases (bank 0's slowed clock) failed, because the case expected a
+  lead of 0.4 to 0.9 ns and the check, which did reject the input, gave
+  1.56 ns. The case now takes any lead over the limit; with that, all
+  seven steps passed on the release build.
+- Hand-off views by `make handoff` and the integration notes
+  (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
+  against both chip databases by the own checks.
 
 Open:
-- A sign-off run that contains the string collapse (commit 74c49db or
-  later). Until then chip_r16's netlist, the signed-off one, still has
-  the string of twenty buffers.
 - The logic in the SRAM pin channels: four placement trials did not reduce
-  the 65 detoured nets (runs/place_trials.rst); the cause lies in the
-  floorplan and is not fixed.
-- The late change's ECO: the script, its make targets and its sign-off
-  configuration are in the repository (`flow/vtx_chip_eco/`, `eco/eco.mk`,
-  `signoff/vtx_chip_eco.toml`) but not yet included in the Makefile. The
-  script was tried on an earlier rebuild of the frozen database (the same
-  flow as chip_r16) as far as the filled GDS: 44 flops and 291 gates
-  added, no start cell moved, resized or removed, and in a partial
-  sign-off run equivalence, the frozen comparison, slack (setup +0.223 ns,
-  hold +0.090 ns), electrical, routing and DRC passed. Known misses there:
-  the ECO bench's `crosscheck` run reads the frozen crosscheck file from
-  the project root instead of the patched copy, LVS lacked the lane's run,
-  and tie cells left without a load are kept. It has not been signed off. `make signoff` with three
-  levels, the hand-off views, the integration notes and release 1.0 are
-  not done.
+  the detoured nets (62 on chip_r18, runs/place_trials.rst). The cause
+  lies in the floorplan and is not fixed.
 
 Weaknesses found and left, none of them failing a check:
 - The clock stage puts bank read registers back into their rows but
   leaves the repeaters that placement gave their data nets. The ECO round
   moves them back only on paths under 0.1 ns of slack.
 - No signal layer crosses an SRAM upright, and the placer puts unrelated
-  logic in the pin channels of the centre column: 65 nets of chip_r16 run
+  logic in the pin channels of the centre column: 62 nets of chip_r18 run
   over 2.5 times their pin box and over 200 um long, every one of them with
-  a pin between banks 4 and 5 or banks 6 and 7. The repair rounds judge
-  changed nets by placement, so they do not see these detours.
+  a pin between banks 4 and 5 or banks 6 and 7 on chip_r16's analysis.
+  The repair rounds judge changed nets by placement, so they do not see
+  these detours.
 - Placement meets the fanout limit of 8 with ladders of buffers that each
   take seven loads and drive the next: the longest chain of buffers is 12
-  on chip_r17 and 20 on chip_r16.
+  on chip_r18.
+- The top's own logic is 15,635 cells against 11,000 planned, and the
+  chip is 33,495 cells over both levels against about 32,000.
+- The lane's timing views are written from the flow's SDC, which gives the
+  clock ports a driving cell. Such a model counts the driving cell into
+  every arc, so sign-off at the chip, which reads the lane's Liberty, can
+  read hold at the lane's edge a few tens of picoseconds better than it
+  is. The own flat timing, which reads both netlists, reads the same
+  worst hold as sign-off in the functional mode on both chips (+0.100 ns
+  frozen, +0.0995 ns ECO) and in shift mode on the ECO chip (+0.087 ns).
+  On the frozen chip in shift mode it reads +0.090 ns against sign-off's
+  +0.100 ns, on a path inside the top (`u_cfg.pulse_active[1]` to the
+  first stage of `u_reset_ctl.u_dp_sync`), not at a lane's edge. Why
+  sign-off reads that path 10 ps better was not looked into; both pass.
+- ECO: the 32 tie cells whose lane pins moved to the new header flops stay
+  without a load (design review row 25), and the ECO views carry the top
+  cell name `vtx_chip`, as the frozen views do.
 - Mutants that survive the bench, with the reason that no run catches
   them. None of them changes a chip pin in a way that the specification
   defines.
@@ -140,9 +194,8 @@ Weaknesses found and left, none of them failing a check:
     mutant.
   - Chip 10, `desc_base` without reset: the mutant check's analysis sets
     it aside, by rule and without a proof, as changing only RAM reads
-    that no output uses (chip_r16). In an earlier run on a loaded machine
-    that analysis did not finish, and the mutant counted as a survivor
-    (28 of 30).
+    that no output uses. In an earlier run on a loaded machine that
+    analysis did not finish, and the mutant counted as a survivor.
   - Lane 16 (`token_kind` without reset) and lane 24 (`wr_gray_sync`
     without reset): each value is written before it is used.
   - Lane 23, the framer's `rd_en` pulsing while it waits for link FIFO
@@ -158,9 +211,11 @@ Weaknesses found and left, none of them failing a check:
   - Lane 101 and 102, the framer's abort handshake: a longer or second
     `abort_ack`, which the scheduler ignores as the specification
     requires, and the framer is reset before any later abort.
-
-Figures in this README come from chip_r16 and lane_r16 (commit d11fc2e)
-unless another run is named.
+  - ECO chip (eco_r2): the same chip 10 and chip 21, for the same
+    reasons; here the analysis did not set mutant 10 aside, so it counts
+    as a survivor (28 of 30). Mutant 94 of eco_r1 (bank 5's saturation
+    test inverted) is caught by the `credit_hold` run since commit
+    e358bf6.
 
 ## Using the repository
 
@@ -175,7 +230,7 @@ model` also needs the Debian package `rumur`.
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
-| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (about three and a half hours). `make signoff RELEASE=1` runs each level's sign-off with `--release` |
+| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (133 minutes in the release run). `make signoff RELEASE=1` runs each level's sign-off with `--release` |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the own checks on the frozen chip's and on the ECO chip's sign-off runs, and each of them fed broken inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
