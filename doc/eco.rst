@@ -344,7 +344,8 @@ Misses and limits:
 - Eco_r1's mutant analysis caught 28 of 30 and 19 of 20. Mutant 94 (the
   saturation test of bank 5's count inverted) survived because no run
   reissued a line from bank 5. ``+test=credit_hold`` now restarts every
-  link with every bank issued, and fails on a scratch copy of the patched RTL with that mutation.
+  link with every bank issued, and fails on a scratch copy of the
+  patched RTL with that mutation.
   In eco_r2 mutant 94 was caught: 28 of 30 and 20 of 20, the survivors
   being 10 (``desc_base`` without reset) and 21 (the pixel clock
   multiplexer's test select), the frozen chip's two, of which the frozen
