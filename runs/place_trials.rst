@@ -148,3 +148,108 @@ ladders, at the cost shown above.
 Not done: only p4 was routed, and its route repair was stopped so that
 the sign-off run of chip_r16 had the machine. No trial was signed off.
 The fanout ladders stay in the flow.
+
+Floorplan trials on chip_r18's flow
+-----------------------------------
+
+The detoured nets of chip_r18 were traced on its routed database
+(``6_final.odb`` of the release run of 60cc71d) and three floorplan
+changes were tried from its synthesized netlist, in a separate build
+folder, up to global route. The trials' scripts were not kept in the
+flow.
+
+Of the 62 detoured nets, every one has a pin in a channel of the centre
+column, and they fall in two groups:
+
+.. list-table:: detoured nets of chip_r18 by where their pins lie
+   :header-rows: 1
+
+   * - Pins
+     - Nets
+     - Examples
+   * - channel of banks 4 and 5, and under bank 4 (between the lane
+       cluster and the column)
+     - 32
+     - bank 4's read data (``bank_dout[276]`` to ``[287]``, 1.25 to
+       1.32 mm over a pin box of 0.48 to 0.52 mm), placement buffers and
+       unnamed gates in the channel that drive the configuration and
+       scheduler logic under bank 4, the writer's ``wr_en[4]``
+   * - channel of banks 6 and 7, and above bank 7 or in the gap between
+       the pairs
+     - 30
+     - pixel FIFO entries (``pf_entry``) and ``entry_first`` from the
+       writer cells in the channel to the FIFO above bank 7; read data
+       of banks 6 and 7 through placement buffers that the legalizer put
+       in the gap between the pairs, which a route reaches only round a
+       row
+
+The centre column stands between the writer and pixel FIFO at the north
+edge and the crossbar under it, and every bank has nets to both. Bank 4
+faces its channel, away from the crossbar that reads it; bank 7 faces
+its channel, away from the writer that feeds it. A net from a channel to
+logic one row away leaves at a channel end and comes back round the row:
+about 1.2 mm of route for a pin box of 0.3 to 0.5 mm.
+
+.. list-table:: floorplan trials (up to global route)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - p5
+     - centre column re-ordered so that its outer rows face out: bank 4
+       R0 with its pins down to the crossbar, bank 7 MX with its pins up
+       to the writer, banks 5 (MX) and 6 (R0) facing one shared channel;
+       the gaps beside the two pin-less pairs hard-blocked; the lane
+       cluster's clearance 180 um instead of 120, so the column's top
+       stays where it was; clock taps regrouped (bank 4 alone, banks 5
+       and 6, bank 7 alone; a register region for the channel)
+     - the one channel of the column drew 737 unnamed gates and 195 pixel
+       FIFO cells besides the named cells of the wrappers of banks 5 and
+       6 (chip_r18's two channels in the column held 528 and 229 unnamed
+       gates and no pixel FIFO cell; a channel of the south-west column,
+       which holds only its two wrappers, about 150). Global route did
+       not converge: after 25
+       rounds 65 cells of its grid still overflowed (81 tracks), all at
+       the two ends of that channel (x 1,300 and 2,070 um, y 2,000 to
+       2,100 um). Stopped.
+   * - p6
+     - p5, with the registers of the writer, pixel FIFO and pixel capture
+       (1,466 cells) held by a region over the strip above the column,
+       the whole width of the core, released after global placement
+       (the legalizer admits no other group's cell into a region, so
+       the clock tree's buffers for those registers failed to legalize,
+       DPL-0036, until it was released)
+     - the channel held 371 unnamed gates, and 53 cells of bank 7's
+       wrapper: its read registers, whose loads are in the crossbar,
+       sat in the channel one row under its pins. The pixel FIFO spread
+       along the whole north strip, and the clock arrivals at the
+       registers spread 0.97 ns after the tree on placement parasitics
+       (0.44 ns for chip_r18 by the same measure), the north taps 0.5 ns
+       behind the rest. Global route overflowed again at both ends of
+       the channel (81 grid cells, 99 tracks, after 15 rounds). Stopped.
+   * - p7
+     - p6 with the region only as wide as the column and the spine on
+       either side (305,405 um2)
+     - global placement diverged (GPL-0305): the placer counted
+       530,275 um2 of fixed area into the region, as it did into the
+       wider one of p6, so its free area was negative
+
+Result: with four banks in one column between the write side and the
+read side, each bank has nets to both, and a row can face only one of
+them. p5 turned bank 4 and bank 7 to their readers and writers, but put
+the other side's nets of those banks, and the inner banks' nets to both
+sides, through the one channel, whose ends then overflowed. The
+detours come from the stacking of the centre column between the writer
+and the crossbar, not from the order of its rows. A floorplan that opens
+every bank's pin edge to a route towards both (for example the writer
+and the crossbar on the same side of the field, or a field of one row
+of banks per pin channel) was not tried: it changes the plan's layout of
+the field and the clock trunk, and needs a full run of the chip and the
+late change.
+
+Measures: cells in each channel from ``3_place.odb``; clock arrivals at
+the top's ``clk_core`` registers from ``4_cts.odb`` with placement
+parasitics at the slow corner, relative to the ``clk_core`` pad; global
+route from the flow's congestion reports. None of the trials was
+detailed-routed, so they give no detour count, wire length or setup.

@@ -104,7 +104,8 @@ Own checks
 Frozen chip (``tests/timing``, both netlists with their SPEF): ``clk_core``
 insertion 2.571 ns (2.699 ns with the 5% derate), skew 0.492 ns over 6,372
 registers, each lane's own tree 0.851 ns, every SRAM clock within its
-0.3 ns lead; flat hold +0.100 ns (func, fast) and +0.090 ns (shift, fast).
+0.3 ns lead; flat hold +0.100 ns (func, fast) and +0.090 ns (shift, fast,
+on a path inside lane 0 that sign-off times at ``vtx_lane``).
 IR sum 0.524% (VDD) and 0.465% (VSS); current density at most 0.678 of the
 limit (chip, Via4) and 0.381 (lane, Via1). Pad list, routed layers, the
 scan flush of every chain and the four-state runs passed at both levels.

@@ -85,8 +85,9 @@ own run reads it whole):
 
 The own flat timing (`tests/timing`, both netlists with their SPEF, slow
 and fast) reads, for the frozen chip, setup +0.214 (func) and +3.612
-(shift, a lane path) at slow and hold +0.100 (func) and +0.090 (shift) at
-fast; for the ECO chip +0.215 and +3.612, and +0.100 and +0.087.
+(shift, a lane path) at slow and hold +0.100 (func) and +0.090 (shift, a
+path inside lane 0) at fast; for the ECO chip +0.215 and +3.612, and
++0.100 and +0.087.
 
 IR drop, worst static drop per rail with the pads as sources. The summed
 figure adds the chip's worst drop at a lane to the lane's own worst drop
@@ -152,8 +153,13 @@ Closed:
 
 Open:
 - The logic in the SRAM pin channels: four placement trials did not reduce
-  the detoured nets (62 on chip_r18, runs/place_trials.rst). The cause
-  lies in the floorplan and is not fixed.
+  the detoured nets (62 on chip_r18, runs/place_trials.rst), and three
+  floorplan trials (the centre column's outer rows turned to face the
+  crossbar and the writer, with and without a region for the write side)
+  overflowed global route at the ends of the column's one remaining
+  channel. The cause is the centre column's four banks standing between
+  the writer and the crossbar, with no route across a row; it is not
+  fixed.
 
 Weaknesses found and left, none of them failing a check:
 - The clock stage puts bank read registers back into their rows but
@@ -176,11 +182,14 @@ Weaknesses found and left, none of them failing a check:
   read hold at the lane's edge a few tens of picoseconds better than it
   is. The own flat timing, which reads both netlists, reads the same
   worst hold as sign-off in the functional mode on both chips (+0.100 ns
-  frozen, +0.0995 ns ECO) and in shift mode on the ECO chip (+0.087 ns).
-  On the frozen chip in shift mode it reads +0.090 ns against sign-off's
-  +0.100 ns, on a path inside the top (`u_cfg.pulse_active[1]` to the
-  first stage of `u_reset_ctl.u_dp_sync`), not at a lane's edge. Why
-  sign-off reads that path 10 ps better was not looked into; both pass.
+  frozen, +0.0995 ns ECO, from `u_pix_capture.pack[7]` into the pixel
+  FIFO) and in shift mode on the ECO chip (+0.087 ns). On the frozen
+  chip in shift mode it reads +0.090 ns against sign-off's +0.100 ns; its
+  worst path there lies inside lane 0 (`u_framer/word_data[46]` to
+  `u_fifo/g_entry[4].word[44]`), which sign-off at the chip does not
+  time, since it reads the lane's view. The lane's own sign-off times
+  that path (+0.065 ns worst hold at `vtx_lane`, release run). No worst
+  path of the flat timing lies at a lane's edge.
 - ECO: the 32 tie cells whose lane pins moved to the new header flops stay
   without a load (design review row 25), and the ECO views carry the top
   cell name `vtx_chip`, as the frozen views do.
