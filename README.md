@@ -154,10 +154,11 @@ Closed:
 Open:
 - The logic in the SRAM pin channels: four placement trials did not reduce
   the detoured nets (62 on chip_r18, runs/place_trials.rst), and three
-  floorplan trials (the centre column's outer rows turned to face the
-  crossbar and the writer, with and without a region for the write side)
-  overflowed global route at the ends of the column's one remaining
-  channel. The cause is the centre column's four banks standing between
+  floorplan trials did not route: with the centre column's outer rows
+  turned to face the crossbar and the writer, global route overflowed at
+  the ends of the column's one remaining channel, with and without a
+  region for the write side, and a narrower region stopped global
+  placement. The cause is the centre column's four banks standing between
   the writer and the crossbar, with no route across a row; it is not
   fixed.
 
