@@ -162,8 +162,9 @@ ci-chip-early: lane-abstract-placed
 
 SIGNOFF_LEVELS := vtx_lane vtx_chip vtx_chip_eco
 SIGNOFF_JOBS   := 8
-# make signoff RELEASE=1 applies the release bars in every level's run.
-SIGNOFF_FLAGS  := $(if $(filter 1,$(RELEASE)),--release)
+# make signoff RELEASE=1 applies the release bars in every level's run, and RECORD=1 writes each
+# level's figures to runs/signoff.csv (after a change that moves them; the file is then committed).
+SIGNOFF_FLAGS  := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 
 # One level's sign-off, its output in build/signoff/LEVEL.log; its verdict is read afterwards.
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) \

@@ -83,16 +83,19 @@ dict for {index inst} $banks {
 }
 
 # PLACEMENT BLOCKAGES
-# Soft blockages keep global placement out of the gaps between back-to-back rows, the spine and
-# the corridors between the lanes, which are left to routing, while repair buffers can still be
-# legalized there. The corridor between the lane rows has no TopMetal1 strap, since the lanes cut
-# them, so cells there would hang on long Metal1 rails. Partial (density) blockages are not used,
+# Soft blockages keep global placement out of the spine and the corridors between the lanes,
+# which are left to routing, while repair buffers can still be legalized there. The corridor
+# between the lane rows has no TopMetal1 strap, since the lanes cut them, so cells there would
+# hang on long Metal1 rails. Partial (density) blockages are not used,
 # because the detailed placer treats them as hard and empties the SRAM channels that should hold
 # the bank wrappers.
+# The gap between the pairs of a column lies between two pin-less row edges, open only at its
+# ends, so it is hard-blocked: placement buffers that the legalizer put there under soft blockages
+# were reached only round a row (chip_r18: the read data of banks 6 and 7).
 foreach column {0 1} {
   set x0 [lindex $column_x $column]
   set y0 [expr {[lindex $column_y $column] + $pair_height}]
-  create_blockage -region [list $x0 $y0 [expr {$x0 + $sram_width}] [expr {$y0 + $pair_gap}]] -soft
+  create_blockage -region [list $x0 $y0 [expr {$x0 + $sram_width}] [expr {$y0 + $pair_gap}]]
 }
 set spine_x0 [expr {[lindex $column_x 0] + $sram_width}]
 create_blockage -region [list $spine_x0 $core_y0 [expr {$spine_x0 + $spine}] $core_y1] -soft

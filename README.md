@@ -240,7 +240,7 @@ model` also needs the Debian package `rumur`.
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
-| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (133 minutes in the release run). `make signoff RELEASE=1` runs each level's sign-off with `--release` |
+| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (133 minutes in the release run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the own checks on the frozen chip's and on the ECO chip's sign-off runs, and each of them fed broken inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
