@@ -32,7 +32,11 @@ RC unless stated. The run's flow was deterministic: chip_r18's and
 eco_r2's sign-off figures equal those recorded from chip_r17 and eco_r1 in
 `runs/signoff.csv`, and the record check passed at every level. Commits
 after 60cc71d change only this file, `doc/`, `runs/` and one bad-input
-case of the own checks, none of them an input of `make signoff`.
+case of the own checks, none of them an input of `make signoff`, except
+54cc45d: it hard-blocks the gap between the two pairs of each bank column
+in the floorplan (runs/place_trials.rst, trial p8) and adds `RECORD=1` to
+`make signoff`. The chip and the ECO chip of 54cc45d have not been signed
+off, so the figures here are release 1.0's.
 
 The placement comparison of the ECO chip against the frozen database
 (sign-off's `frozen` check) found no change in ports, outline, pins, pin
