@@ -253,3 +253,43 @@ the top's ``clk_core`` registers from ``4_cts.odb`` with placement
 parasitics at the slow corner, relative to the ``clk_core`` pad; global
 route from the flow's congestion reports. None of the trials was
 detailed-routed, so they give no detour count, wire length or setup.
+
+Trial p8: the gaps between the pairs hard-blocked
+--------------------------------------------------
+
+Thirteen of chip_r18's detoured nets (after detailed route, before the
+route repair: 57) have a pin in the 40 um gap between the two pairs of the
+centre column, a placement buffer that the legalizer put there on the read
+data of banks 6 and 7. The gap lies between two pin-less row edges and is
+open only at its ends, so the soft blockage over it became a hard one in
+both columns (``floorplan.tcl``), and the flow was otherwise unchanged.
+
+.. list-table:: p8 against chip_r18's flow, after detailed route and before
+   the route repair
+   :header-rows: 1
+
+   * - Figure
+     - chip_r18
+     - p8
+   * - global route wire (um), overflow
+     - 3,546,964, none
+     - 3,539,649, none
+   * - detoured nets
+     - 57
+     - 46
+   * - of them round bank 4 (channel of banks 4 and 5, and under bank 4)
+     - 26
+     - 28
+   * - of them round bank 7 (channel of banks 6 and 7, above bank 7, or
+       the gap)
+     - 28 (13 with a pin in the gap)
+     - 14 (none in the gap)
+   * - of them at both
+     - 3
+     - 4
+   * - signal and clock wire (m)
+     - 3.021
+     - 3.018
+
+The change went into the flow (54cc45d); its final figures after the route
+repair and its sign-off are those of chip_r19.

@@ -184,8 +184,11 @@ Weaknesses found and left, none of them failing a check:
 - The lane's timing views are written from the flow's SDC, which gives the
   clock ports a driving cell. Such a model counts the driving cell into
   every arc, so sign-off at the chip, which reads the lane's Liberty, can
-  read hold at the lane's edge a few tens of picoseconds better than it
-  is. The own flat timing, which reads both netlists, reads the same
+  read hold at the lane's edge better than it is. A trial that wrote the
+  fast view of lane_r18 from the same SDC without its driving cells gave
+  clock-to-output arcs 14 to 15 ps earlier on `clk_core` and 7.5 ps
+  earlier on `clk_link`, and input setup and hold constraints within
+  17 ps of the flow's view; the flow was not changed. The own flat timing, which reads both netlists, reads the same
   worst hold as sign-off in the functional mode on both chips (+0.100 ns
   frozen, +0.0995 ns ECO, from `u_pix_capture.pack[7]` into the pixel
   FIFO) and in shift mode on the ECO chip (+0.087 ns). On the frozen
