@@ -677,6 +677,8 @@ about 3 mm of wire from the ``clk_core`` pad.
   of the core, 2 x 784.5 um wide plus a 100 um spine between the columns.
   Rows are paired with their pin edges facing a shared horizontal channel
   (upper row R0, lower row MX), and the bank wrappers sit in those channels.
+  The 40 um gap between the pin-less edges of the two pairs of a column is
+  open only at its ends and holds no cell.
 - The spine carries the clock trunk and the crossbar.
 - The four lanes form a 2x2 cluster in the south-east quadrant, between the
   field and the link pads. Lanes route Metal1 to Metal5, so top nets go
