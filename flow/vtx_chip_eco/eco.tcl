@@ -493,7 +493,10 @@ set rerouted [reroute $changed $pins]
 # misses a bound that it met at the start (setup at zero, hold at the flow's margin), and so are
 # new nets over a slew or capacitance limit, with every start cell and net dont_touch. A start
 # net that the router pushed over a limit by moving its wires gets a buffer, since its driver
-# keeps its size. Each round routes its changes again.
+# keeps its size. A new net that a round's repair left over its limit (repair judges it by its
+# global route, the round by its extracted wires) gets a buffer in the next round (eco_r3's
+# u_core.desc_header[89], 609 fF at sign-off against 600). Each round routes its changes again.
+set left_over {}
 for {set round 1} {1} {incr round} {
   read_extraction 6_eco_$round
   report_state "eco, round $round"
@@ -516,10 +519,11 @@ for {set round 1} {1} {incr round} {
   thaw $frozen
   restore_sizes $placed
   dict for {name net} $electrical {
-    if {[dict exists $pins $name]} {
+    if {[dict exists $pins $name] || [dict exists $left_over $name]} {
       buffer_start_net $net
     }
   }
+  set left_over $electrical
   set round_changed [place_new $round_placed]
   if {![llength $round_changed]} {
     global_route -end_incremental
