@@ -267,6 +267,12 @@ and signed off at ``vtx_chip_eco``. The figures below are from eco_r1, on
 chip_r17's database. The release run (chip_r18 and eco_r2, from a clean
 checkout) rebuilt both and gave the same sign-off figures, within 0.1%,
 and the same frozen comparison; its mutant figures are given below.
+On the present floorplan (chip_r19, ``runs/chip_r19.rst``) the first ECO
+(eco_r3) left one new net over its capacitance limit, the Q net of the
+new flop ``desc_header[89]`` (609.3 fF against 600 fF), since the script's
+rounds buffered only start nets. From commit 3a5fa4f a new net that a
+round's repair leaves over its limit is buffered in the next round, and
+eco_r4 signed off: 396 cells added, none moved, resized or removed.
 
 The script copied the patch's 291 gates and 44 flops into free rows, hung
 the new flops on existing ``clk_core`` leaves and on 7 new leaf buffers

@@ -291,5 +291,7 @@ both columns (``floorplan.tcl``), and the flow was otherwise unchanged.
      - 3.021
      - 3.018
 
-The change went into the flow (54cc45d); its final figures after the route
-repair and its sign-off are those of chip_r19.
+The change went into the flow (54cc45d). After the route repair, chip_r19
+has 51 detoured nets against chip_r18's 62, 3.015 m of signal and clock
+wire against 3.024 m, and sign-off setup +0.117 ns against +0.214 ns; the
+worst path is bank 7's read on both (``chip_r19.rst``).

@@ -360,3 +360,69 @@ the runs that decided something are beside this table.
      - 0
      - 468,155
      - release_1.rst
+   * - place_trials p5 to p7
+     - vtx_chip
+     - 47b19b5's flow with trial floorplans, in a separate build folder
+     - global route (p5, p6), global placement (p7)
+     - not reached
+     -
+     - not run
+     - not converged (p5, p6)
+     - not run
+     -
+     - place_trials.rst
+   * - place_trials p8
+     - vtx_chip
+     - 47b19b5's flow with the pair gaps hard-blocked, in a separate build folder
+     - detailed route
+     - not judged
+     -
+     - not run
+     - 0
+     - not run
+     -
+     - place_trials.rst
+   * - lane_r19
+     - vtx_lane
+     - 54cc45d, clean checkout, empty build folder
+     - GDS and views; SIGNOFF PASS with --record (no release bars)
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - chip_r19.rst
+   * - chip_r19
+     - vtx_chip
+     - 54cc45d, same build
+     - filled GDS; SIGNOFF PASS with --record (no release bars), own checks passed
+     - +0.117 func
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 462,893
+     - chip_r19.rst
+   * - eco_r3
+     - vtx_chip_eco
+     - 54cc45d's ECO script on chip_r19's database, same build
+     - filled GDS; SIGNOFF FAIL (one pin over its capacitance limit)
+     - +0.111 func
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 468,920
+     - chip_r19.rst
+   * - eco_r4
+     - vtx_chip_eco
+     - 3a5fa4f's ECO script on chip_r19's database, same build
+     - filled GDS; SIGNOFF PASS with --record (no release bars), own checks passed (7 of 7)
+     - +0.117 func
+     - 0
+     - +0.094 (fast, shift)
+     - 0
+     - 0
+     - 468,935
+     - chip_r19.rst

@@ -1,32 +1,32 @@
 name,figure,value
 vtx_chip,bench_two_link_fps,81.58
-vtx_chip,cell_area_um2,462111
+vtx_chip,cell_area_um2,462893
 vtx_chip,core_area_um2,6.13944e+06
 vtx_chip,die_area_um2,1.024e+07
 vtx_chip,excepted_endpoints,550
 vtx_chip,exceptions,26
-vtx_chip,hold_slack_ns,0.100311
+vtx_chip,hold_slack_ns,0.099975
 vtx_chip,max_delays_ns,8.695
 vtx_chip,period_ns,8.695
-vtx_chip,power_mw,143.955
-vtx_chip,setup_slack_ns,0.213642
+vtx_chip,power_mw,144.088
+vtx_chip,setup_slack_ns,0.117153
 vtx_chip,synth_cells,17693
 vtx_chip,timed_endpoints,21415
-vtx_chip,wire_length_um,3.0106e+06
+vtx_chip,wire_length_um,3.00262e+06
 vtx_chip_eco,bench_two_link_fps,81.58
-vtx_chip_eco,cell_area_um2,468155
+vtx_chip_eco,cell_area_um2,468935
 vtx_chip_eco,core_area_um2,6.13944e+06
 vtx_chip_eco,die_area_um2,1.024e+07
 vtx_chip_eco,excepted_endpoints,550
 vtx_chip_eco,exceptions,26
-vtx_chip_eco,hold_slack_ns,0.087412
+vtx_chip_eco,hold_slack_ns,0.094296
 vtx_chip_eco,max_delays_ns,8.695
 vtx_chip_eco,period_ns,8.695
-vtx_chip_eco,power_mw,144.438
-vtx_chip_eco,setup_slack_ns,0.215264
+vtx_chip_eco,power_mw,144.625
+vtx_chip_eco,setup_slack_ns,0.117034
 vtx_chip_eco,synth_cells,17993
 vtx_chip_eco,timed_endpoints,21700
-vtx_chip_eco,wire_length_um,3.08076e+06
+vtx_chip_eco,wire_length_um,3.08862e+06
 vtx_lane,bench_two_link_fps,81.58
 vtx_lane,cell_area_um2,110720
 vtx_lane,core_area_um2,193212

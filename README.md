@@ -17,53 +17,58 @@ line's reissue count into header byte 11 of every frame. It was made as an
 ECO on the signed-off database, which gives the third level,
 `vtx_chip_eco`, with the same outline, pads, macros, grid and placement.
 
-![Routed chip, run chip_r18](runs/chip_r18_routed.png)
+![Routed chip, run chip_r19](runs/chip_r19_routed.png)
 
 ## Targets and results
 
-Release 1.0 is commit 60cc71d, tagged `v1.0`. Every figure in these tables
-comes from one `make signoff RELEASE=1` run of that commit on a clean
-checkout with an empty build folder (lane_r18, chip_r18 and eco_r2, record
-`runs/release_1.rst`), unless another run is named. The run gave SIGNOFF
-PASS with the release bars at `vtx_lane`, `vtx_chip` and `vtx_chip_eco`,
-every own check passed on both chips, and `make handoff` wrote every view.
+The figures in these tables come from the record runs of the present
+floorplan (lane_r19, chip_r19 and eco_r4, record `runs/chip_r19.rst`),
+unless another run is named. A `make signoff RELEASE=1 RECORD=1` run of
+54cc45d on a clean checkout with an empty build folder built the lane and
+both chips from the committed files; `signoff` refuses to write its record
+under the release bars, so each level was signed off in that build by
+`signoff run --record` without them. The lane and the frozen chip gave
+SIGNOFF PASS. The ECO chip of 54cc45d failed one capacitance limit
+(eco_r3); 3a5fa4f corrects the ECO script, and its ECO chip (eco_r4, the
+same build, the frozen chip's stages kept) gave SIGNOFF PASS. Every own
+check passed on the frozen chip, and all seven on the ECO chip. No
+`make signoff RELEASE=1` run of 3a5fa4f has been made: the release bars
+have not been applied to this floorplan, and that run is open.
+
+Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
+gaps between the bank pairs were blocked. One `make signoff RELEASE=1` run
+of that commit on a clean checkout gave SIGNOFF PASS with the release bars
+at all three levels and passed every own check (lane_r18, chip_r18,
+eco_r2, record `runs/release_1.rst`, where its figures are kept).
 Sign-off figures are the `signoff` command's, at the slow corner with max
-RC unless stated. The run's flow was deterministic: chip_r18's and
-eco_r2's sign-off figures equal those recorded from chip_r17 and eco_r1 in
-`runs/signoff.csv`, and the record check passed at every level. Commits
-after 60cc71d change only this file, `doc/`, `runs/` and one bad-input
-case of the own checks, none of them an input of `make signoff`, except
-54cc45d: it hard-blocks the gap between the two pairs of each bank column
-in the floorplan (runs/place_trials.rst, trial p8) and adds `RECORD=1` to
-`make signoff`. The chip and the ECO chip of 54cc45d have not been signed
-off, so the figures here are release 1.0's.
+RC unless stated.
 
 The placement comparison of the ECO chip against the frozen database
 (sign-off's `frozen` check) found no change in ports, outline, pins, pin
 order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
-TopVia2: 395 cells added, none moved, resized or removed.
+TopVia2: 396 cells added, none moved, resized or removed.
 
-| Target | Requirement | Frozen chip (chip_r18, lane_r18) | ECO chip (eco_r2) |
+| Target | Requirement | Frozen chip (chip_r19, lane_r19) | ECO chip (eco_r4) |
 |---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.214 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.215 ns, hold +0.100 ns (fast) |
-| Clock `clk_link` | 100 MHz | setup +7.417 ns, hold +0.136 ns (fast), flow's final report | setup +7.407 ns, hold +0.138 ns (fast), flow's final report |
-| Clock `clk_pix` | 65 MHz | setup +2.302 ns, hold +0.109 ns (fast), flow's final report | setup +2.302 ns, hold +0.109 ns (fast), flow's final report |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.287 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.276 ns, hold +0.087 ns (fast) |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) |
+| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report |
+| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) |
 | Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.396 ns of each other (port skew, slow) | 0.396 ns |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.807 ns, hold +2.413 ns (slow) and +2.764 ns (fast) against `clk_link_fwd` | setup +1.808 ns, hold +2.412 ns (slow) and +2.764 ns (fast) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.571 ns flat over both levels (2.699 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.572 ns (2.701 ns with the derate); lanes 0.851 ns |
-| Core clock skew | at most 0.6 ns | 0.492 ns over 6,372 registers of both levels (0.516 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.493 ns over 6,416 registers (0.517 ns with the derate); every SRAM within its lead |
-| Clock slew | 150 ps at the typical corner | 120.8 ps worst | 121.6 ps worst |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns |
+| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead |
+| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps |
 | Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used |
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.524%, VSS 0.465% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.531%, VSS 0.471%; sign-off 0.524% |
-| Electromigration | DC current density within the technology LEF | at most 0.678 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.687 (Via4) |
-| Power | (workload activity) | 143.95 mW for the chip, 107.37 mW of it in the pads; 2.52 mW a lane | 144.44 mW, 107.39 mW in the pads |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% |
+| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) |
+| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads |
 | DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean |
 | Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean |
 | Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) |
@@ -80,18 +85,17 @@ own run reads it whole):
 
 | Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold |
 |---|---|---|---|---|---|---|---|
-| func | slow | +0.616 | +0.250 | +0.214 | +0.255 | +0.215 | +0.255 |
-| func | typ | +1.500 | +0.134 | +2.027 | +0.186 | +2.026 | +0.183 |
-| func | fast | +2.005 | +0.065 | +2.113 | +0.100 | +2.113 | +0.100 |
-| shift | slow | +3.612 | +0.250 | +7.287 | +0.255 | +7.276 | +0.255 |
-| shift | typ | +5.591 | +0.134 | +7.794 | +0.186 | +7.785 | +0.183 |
-| shift | fast | +6.710 | +0.065 | +8.095 | +0.100 | +8.087 | +0.087 |
+| func | slow | +0.616 | +0.250 | +0.117 | +0.317 | +0.117 | +0.317 |
+| func | typ | +1.500 | +0.134 | +2.036 | +0.198 | +2.035 | +0.198 |
+| func | fast | +2.005 | +0.065 | +2.114 | +0.100 | +2.114 | +0.097 |
+| shift | slow | +3.612 | +0.250 | +7.265 | +0.317 | +7.265 | +0.317 |
+| shift | typ | +5.591 | +0.134 | +7.776 | +0.198 | +7.776 | +0.196 |
+| shift | fast | +6.710 | +0.065 | +8.080 | +0.100 | +8.079 | +0.094 |
 
 The own flat timing (`tests/timing`, both netlists with their SPEF, slow
-and fast) reads, for the frozen chip, setup +0.214 (func) and +3.612
+and fast) reads, for the frozen chip, setup +0.117 (func) and +3.612
 (shift, a lane path) at slow and hold +0.100 (func) and +0.090 (shift, a
-path inside lane 0) at fast; for the ECO chip +0.215 and +3.612, and
-+0.100 and +0.087.
+path inside lane 0) at fast; for the ECO chip +0.117 and +3.612, and +0.097 and +0.090.
 
 IR drop, worst static drop per rail with the pads as sources. The summed
 figure adds the chip's worst drop at a lane to the lane's own worst drop
@@ -99,8 +103,8 @@ figure adds the chip's worst drop at a lane to the lane's own worst drop
 
 | Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed |
 |---|---|---|---|---|---|
-| VDD | 0.046% | 0.514% | 0.524% | 0.524% | 0.531% |
-| VSS | 0.039% | 0.474% | 0.465% | 0.482% | 0.471% |
+| VDD | 0.046% | 0.514% | 0.526% | 0.521% | 0.533% |
+| VSS | 0.039% | 0.474% | 0.466% | 0.481% | 0.473% |
 
 ## RTL freeze and outline
 
@@ -131,7 +135,8 @@ Closed:
   stitched after placement and the routed-chip repair stage
   (`flow/vtx_chip/route_repair.sh`). That stage cuts each string of
   single-load repair buffers back to its first buffer after every setup
-  repair, so the longest such string on chip_r18 is 5 (20 on chip_r16).
+  repair, so the longest such string on chip_r19 is 3 (5 on chip_r18, 20
+  on chip_r16).
 - The flow's final timing is reported one corner and mode a session
   (`reports/6_timing_CORNER_MODE.rpt`), within 0.07 ns of sign-off's.
 - Late change: plan, its review (design review rows 19 to 27), the RTL,
@@ -155,30 +160,45 @@ Closed:
   (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
   against both chip databases by the own checks.
 
+- The present floorplan (54cc45d) hard-blocks the 40 um gap between the
+  two pairs of each bank column, where the legalizer had put repair
+  buffers that a route reached only round a row: 51 detoured nets on
+  chip_r19 against 62 on chip_r18, 3.015 m of wire against 3.024 m,
+  setup +0.117 ns against +0.214 ns (bank 7's read path, still the worst,
+  as before). Lane, frozen chip and ECO chip signed off in record runs of
+  3a5fa4f's flow (`runs/chip_r19.rst`).
+
 Open:
-- The logic in the SRAM pin channels: four placement trials did not reduce
-  the detoured nets (62 on chip_r18, runs/place_trials.rst), and three
-  floorplan trials did not route: with the centre column's outer rows
-  turned to face the crossbar and the writer, global route overflowed at
-  the ends of the column's one remaining channel, with and without a
-  region for the write side, and a narrower region stopped global
-  placement. The cause is the centre column's four banks standing between
-  the writer and the crossbar, with no route across a row; it is not
-  fixed.
+- The release run of the present floorplan: `make signoff RELEASE=1` of
+  3a5fa4f or later, on a clean checkout, has not been made, so the
+  release bars have not been applied to chip_r19 and eco_r4.
+- The rest of the detoured nets: four placement trials did not reduce
+  them, and three floorplan trials did not route (with the centre
+  column's outer rows turned to face the crossbar and the writer, global
+  route overflowed at the ends of the column's one remaining channel,
+  with and without a region for the write side, and a narrower region
+  stopped global placement; runs/place_trials.rst). The cause is the
+  centre column's four banks standing between the writer and the
+  crossbar, with no route across a row; 51 nets are still detoured.
 
 Weaknesses found and left, none of them failing a check:
 - The clock stage puts bank read registers back into their rows but
   leaves the repeaters that placement gave their data nets. The ECO round
   moves them back only on paths under 0.1 ns of slack.
 - No signal layer crosses an SRAM upright, and the placer puts unrelated
-  logic in the pin channels of the centre column: 62 nets of chip_r18 run
+  logic in the pin channels of the centre column: 51 nets of chip_r19 run
   over 2.5 times their pin box and over 200 um long, every one of them with
-  a pin between banks 4 and 5 or banks 6 and 7 on chip_r16's analysis.
+  a pin in a channel of the centre column (62 on chip_r18).
   The repair rounds judge changed nets by placement, so they do not see
   these detours.
+- The ECO chip's `clk_core` skew is 0.559 ns over 6,416 registers
+  (eco_r4, `tests/timing`), against 0.463 ns on its frozen chip_r19 and
+  0.493 ns on eco_r2, within the 0.6 ns limit; the earliest register is a
+  bank read register (2.018 ns) and the latest a top register (2.577 ns).
+  Why the ECO's tree widened the spread was not looked into.
 - Placement meets the fanout limit of 8 with ladders of buffers that each
-  take seven loads and drive the next: the longest chain of buffers is 12
-  on chip_r18.
+  take seven loads and drive the next: the longest chain of buffers is 11
+  on chip_r19 (12 on chip_r18).
 - The top's own logic is 15,635 cells against 11,000 planned, and the
   chip is 33,495 cells over both levels against about 32,000.
 - The lane's timing views are written from the flow's SDC, which gives the
@@ -228,7 +248,7 @@ Weaknesses found and left, none of them failing a check:
   - Lane 101 and 102, the framer's abort handshake: a longer or second
     `abort_ack`, which the scheduler ignores as the specification
     requires, and the framer is reset before any later abort.
-  - ECO chip (eco_r2): the same chip 10 and chip 21, for the same
+  - ECO chip (eco_r4, as eco_r2): the same chip 10 and chip 21, for the same
     reasons; here the analysis did not set mutant 10 aside, so it counts
     as a survivor (28 of 30). Mutant 94 of eco_r1 (bank 5's saturation
     test inverted) is caught by the `credit_hold` run since commit
