@@ -426,3 +426,36 @@ the runs that decided something are beside this table.
      - 0
      - 468,935
      - chip_r19.rst
+   * - lane_r20
+     - vtx_lane
+     - c52b9c7 (release 1.1), clean checkout, empty build folder
+     - GDS and views; SIGNOFF PASS with --release
+     - +0.616 func
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 110,720
+     - release_2.rst
+   * - chip_r20
+     - vtx_chip
+     - c52b9c7 (release 1.1), same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed (10 of 10)
+     - +0.117 func
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 462,893
+     - release_2.rst
+   * - eco_r5
+     - vtx_chip_eco
+     - c52b9c7 (release 1.1), ECO on chip_r20's database, same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed (7 of 7)
+     - +0.117 func
+     - 0
+     - +0.094 (fast, shift)
+     - 0
+     - 0
+     - 468,935
+     - release_2.rst

@@ -17,29 +17,25 @@ line's reissue count into header byte 11 of every frame. It was made as an
 ECO on the signed-off database, which gives the third level,
 `vtx_chip_eco`, with the same outline, pads, macros, grid and placement.
 
-![Routed chip, run chip_r19](runs/chip_r19_routed.png)
+![Routed chip, run chip_r19, whose netlist the release run chip_r20 rebuilt byte for byte](runs/chip_r19_routed.png)
 
 ## Targets and results
 
-The figures in these tables come from the record runs of the present
-floorplan (lane_r19, chip_r19 and eco_r4, record `runs/chip_r19.rst`),
-unless another run is named. A `make signoff RELEASE=1 RECORD=1` run of
-54cc45d on a clean checkout with an empty build folder built the lane and
-both chips from the committed files; `signoff` refuses to write its record
-under the release bars, so each level was signed off in that build by
-`signoff run --record` without them. The lane and the frozen chip gave
-SIGNOFF PASS. The ECO chip of 54cc45d failed one capacitance limit
-(eco_r3); 3a5fa4f corrects the ECO script, and its ECO chip (eco_r4, the
-same build, the frozen chip's stages kept) gave SIGNOFF PASS. Every own
-check passed on the frozen chip, and all seven on the ECO chip. No
-`make signoff RELEASE=1` run of 3a5fa4f has been made: the release bars
-have not been applied to this floorplan, and that run is open.
+Release 1.1 is commit c52b9c7, tagged `v1.1`. One `make signoff RELEASE=1`
+run of that commit, on a clean checkout with an empty build folder, an
+empty `HOME` and nothing else running, built the lane, the frozen chip and
+the ECO chip from the committed files, gave SIGNOFF PASS with the release
+bars at all three levels (lane_r20, chip_r20, eco_r5) and passed every own
+check on both chips (record `runs/release_2.rst`). Every figure in these
+tables comes from that run unless another run is named. Its netlists are
+byte-identical to those of the record runs lane_r19, chip_r19 and eco_r4
+(`runs/chip_r19.rst`), whose figures `runs/signoff.csv` holds, and its
+record check passed at every level.
 
 Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
-gaps between the bank pairs were blocked. One `make signoff RELEASE=1` run
-of that commit on a clean checkout gave SIGNOFF PASS with the release bars
-at all three levels and passed every own check (lane_r18, chip_r18,
-eco_r2, record `runs/release_1.rst`, where its figures are kept).
+gaps between the bank pairs were blocked (lane_r18, chip_r18, eco_r2,
+record `runs/release_1.rst`, where its figures are kept).
+
 Sign-off figures are the `signoff` command's, at the slow corner with max
 RC unless stated.
 
@@ -49,7 +45,7 @@ order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
 TopVia2: 396 cells added, none moved, resized or removed.
 
-| Target | Requirement | Frozen chip (chip_r19, lane_r19) | ECO chip (eco_r4) |
+| Target | Requirement | Frozen chip (chip_r20, lane_r20) | ECO chip (eco_r5) |
 |---|---|---|---|
 | Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) |
 | Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report |
@@ -150,12 +146,16 @@ Closed:
   `make signoff RELEASE=1` run, and the own checks on both chips: flat
   timing in both modes with clock insertion and skew, IR sum, current
   density, pad list, routed layers, scan flush of every chain and
-  four-state runs (`runs/release_1.rst`). Each own check is also fed
-  broken inputs by `make own-checks-bad`: on the release build one of its
+  four-state runs. Release 1.1 (`runs/release_2.rst`) did so on the
+  present floorplan, as release 1.0 (`runs/release_1.rst`) did on the one
+  before; in both, sign-off's mutant analysis finished on the frozen chip.
+- Each own check is also fed
+  broken inputs by `make own-checks-bad`: on release 1.0's build one of its
   40 cases (bank 0's slowed clock) failed, because the case expected a
   lead of 0.4 to 0.9 ns and the check, which did reject the input, gave
   1.56 ns. The case now takes any lead over the limit; with that, all
-  seven steps passed on the release build.
+  seven steps passed on that build, and on release 1.1's build (40 cases,
+  exit 0, `runs/release_2.rst`).
 - Hand-off views by `make handoff` and the integration notes
   (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
   against both chip databases by the own checks.
@@ -165,13 +165,14 @@ Closed:
   buffers that a route reached only round a row: 51 detoured nets on
   chip_r19 against 62 on chip_r18, 3.015 m of wire against 3.024 m,
   setup +0.117 ns against +0.214 ns (bank 7's read path, still the worst,
-  as before). Lane, frozen chip and ECO chip signed off in record runs of
-  3a5fa4f's flow (`runs/chip_r19.rst`).
+  as before). Signed off in record runs of 3a5fa4f's flow
+  (`runs/chip_r19.rst`) and with the release bars in release 1.1
+  (`runs/release_2.rst`).
+
+Nothing is pending at any level: the project has no `signoff/pending` or
+`tb/pending`, and no sign-off item is waived.
 
 Open:
-- The release run of the present floorplan: `make signoff RELEASE=1` of
-  3a5fa4f or later, on a clean checkout, has not been made, so the
-  release bars have not been applied to chip_r19 and eco_r4.
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
@@ -192,10 +193,14 @@ Weaknesses found and left, none of them failing a check:
   The repair rounds judge changed nets by placement, so they do not see
   these detours.
 - The ECO chip's `clk_core` skew is 0.559 ns over 6,416 registers
-  (eco_r4, `tests/timing`), against 0.463 ns on its frozen chip_r19 and
-  0.493 ns on eco_r2, within the 0.6 ns limit; the earliest register is a
-  bank read register (2.018 ns) and the latest a top register (2.577 ns).
-  Why the ECO's tree widened the spread was not looked into.
+  (eco_r5, `tests/timing`), against 0.463 ns on its frozen chip_r20, within
+  the 0.6 ns limit. The earliest register is a bank read register
+  (2.018 ns); the latest are the ECO's own `reissue_table` flops
+  (2.577 ns). The ECO script hangs its 44 flops on seven new leaf buffers,
+  each under a register-tree net at the depth of that net's other leaves
+  but placed beside its flops, at the end of a new branch of the net; their
+  flops arrive 0.05 to 0.13 ns after those of their sibling leaves
+  (`runs/release_2.rst`). The script was not changed.
 - Placement meets the fanout limit of 8 with ladders of buffers that each
   take seven loads and drive the next: the longest chain of buffers is 11
   on chip_r19 (12 on chip_r18).
@@ -248,7 +253,7 @@ Weaknesses found and left, none of them failing a check:
   - Lane 101 and 102, the framer's abort handshake: a longer or second
     `abort_ack`, which the scheduler ignores as the specification
     requires, and the framer is reset before any later abort.
-  - ECO chip (eco_r4, as eco_r2): the same chip 10 and chip 21, for the same
+  - ECO chip (eco_r5, as eco_r4 and eco_r2): the same chip 10 and chip 21, for the same
     reasons; here the analysis did not set mutant 10 aside, so it counts
     as a survivor (28 of 30). Mutant 94 of eco_r1 (bank 5's saturation
     test inverted) is caught by the `credit_hold` run since commit
