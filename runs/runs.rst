@@ -459,3 +459,14 @@ the runs that decided something are beside this table.
      - 0
      - 468,935
      - release_2.rst
+   * - chip_r21 (trial)
+     - vtx_chip
+     - c52b9c7 with lane views written without driving cells (not committed), copy of release 1.1's build
+     - filled GDS; SIGNOFF FAIL (parasitics on one net; levels and lvs from the trial's build); not taken
+     - +0.118 func
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - 463,568
+     - views_trial.rst

@@ -203,25 +203,29 @@ Weaknesses found and left, none of them failing a check:
   (`runs/release_2.rst`). The script was not changed.
 - Placement meets the fanout limit of 8 with ladders of buffers that each
   take seven loads and drive the next: the longest chain of buffers is 11
-  on chip_r19 (12 on chip_r18).
+  on chip_r20 (12 on chip_r18).
 - The top's own logic is 15,635 cells against 11,000 planned, and the
   chip is 33,495 cells over both levels against about 32,000.
 - The lane's timing views are written from the flow's SDC, which gives the
-  clock ports a driving cell. Such a model counts the driving cell into
-  every arc, so sign-off at the chip, which reads the lane's Liberty, can
-  read hold at the lane's edge better than it is. A trial that wrote the
-  fast view of lane_r18 from the same SDC without its driving cells gave
-  clock-to-output arcs 14 to 15 ps earlier on `clk_core` and 7.5 ps
-  earlier on `clk_link`, and input setup and hold constraints within
-  17 ps of the flow's view; the flow was not changed. The own flat timing, which reads both netlists, reads the same
-  worst hold as sign-off in the functional mode on both chips (+0.100 ns
-  frozen, +0.0995 ns ECO, from `u_pix_capture.pack[7]` into the pixel
-  FIFO) and in shift mode on the ECO chip (+0.087 ns). On the frozen
-  chip in shift mode it reads +0.090 ns against sign-off's +0.100 ns; its
-  worst path there lies inside lane 0 (`u_framer/word_data[46]` to
-  `u_fifo/g_entry[4].word[44]`), which sign-off at the chip does not
-  time, since it reads the lane's view. The lane's own sign-off times
-  that path (+0.065 ns worst hold at `vtx_lane`, release run). No worst
+  clock ports a driving cell, and such a model counts the driving cell into
+  every arc. Views written without driving cells (`runs/views_trial.rst`)
+  put lane_r20's clock-to-output arcs 14 to 15 ps earlier at the fast
+  corner and 44 to 50 ps at the slow one, and move its input constraints
+  by up to 32 ps. Read with them, release 1.1's chip gives the same worst
+  sign-off slack in every mode and corner, and at the lanes' edges hold
+  +0.131 ns (+0.138 ns with the release views) and setup +1.295 ns
+  (+1.326 ns). A chip built with such views (trial chip_r21) failed
+  sign-off's parasitics check on one net, whose cause was not traced, so
+  the flow was not changed. The own flat timing, which reads both netlists,
+  reads the same worst hold as sign-off in the functional mode on both
+  chips of release 1.1 (+0.100 ns frozen, +0.097 ns ECO, from
+  `u_sched.g_link[2].u_link.restart_seen` to the same link's `quiet`). In
+  shift mode it reads +0.090 ns on both against sign-off's +0.100 and
+  +0.094 ns; that path lies inside a lane (`u_framer/word_data[46]` to
+  `u_fifo/g_entry[4].word[44]`, named in lane 1; the four lanes are one
+  layout), which sign-off at the chip reads through the lane's view. The
+  lane's own sign-off times it (+0.065 ns worst hold at `vtx_lane`,
+  lane_r20). No worst
   path of the flat timing lies at a lane's edge.
 - ECO: the 32 tie cells whose lane pins moved to the new header flops stay
   without a load (design review row 25), and the ECO views carry the top
