@@ -7,13 +7,13 @@ SHELL := /bin/bash
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 STAGE       := flow/stage.sh
-LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) flow/clock_groups.tcl $(wildcard constraints/vtx_lane_*.sdc)
+LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) flow/clock_groups.tcl flow/spare_cells.tcl $(wildcard constraints/vtx_lane_*.sdc)
 
 # Each chip stage reruns when its own hooks change, and every stage when the settings or
 # constraints do.
 CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip_*.sdc))
 CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
-CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl supplies.tcl)
+CHIP_PLACE     := $(addprefix flow/vtx_chip/,global_place.tcl scan_stitch.tcl spare_groups.tcl supplies.tcl) flow/spare_cells.tcl
 CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl)) flow/clock_groups.tcl
 CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps
@@ -107,7 +107,7 @@ lane-abstract-placed: lane-place
 LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
 CHIP_REPORTS := build/vtx_chip/reports/ihp-sg13g2/vtx_chip/base
-CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early
+CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early ci-chip-checks
 FUNCTION_STEPS := ci-chip-function ci-lane-function ci-eco-function
 
 # The function checks of the three levels run beside the flow steps, each with its own log.
@@ -157,6 +157,11 @@ ci-lane-early: lane-place
 ci-chip-early: lane-abstract-placed
 	$(MAKE) --no-print-directory chip-synth
 	signoff run signoff/vtx_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/ci/chip_early
+
+# The chip is placed on the placed lane's views, for the floorplan and spare groups.
+ci-chip-checks: lane-abstract-placed
+	$(MAKE) --no-print-directory chip-place
+	LEVEL=vtx_chip DATABASE=$(CHIP_RESULTS)/3_place.odb openroad -exit -no_init flow/check_floorplan.tcl
 
 # SIGN-OFF
 

@@ -52,8 +52,9 @@ Rail       Pad cell               Pads   Bond positions   Sides
 =========  =====================  =====  ===============  ======================
 
 Static IR drop is held within 3% per rail over both levels. The sign-off run
-of the frozen chip gives 143.95 mW at the testbench's workload activity, of
-which 107.37 mW is in the pads.
+of the frozen chip of release 1.1 (chip_r20) gives 144.09 mW at the
+testbench's workload activity, of which 107.36 mW is in the pads. The README
+gives the figures of the latest release, each with its run.
 
 ``rst_n`` is asynchronous and active low. It asserts every reset at once,
 and each clock domain leaves reset on the second edge of its own clock after

@@ -280,8 +280,22 @@ Bit    Set when
 4      a link goes down from up
 5      a credit arrives on an up link with no frame owed
 6      a container gets no ancillary frame
-7      never (reads 0)
+7      a link goes up from quiet (``vtx_chip_metal`` only, see below)
 =====  ==============================================================
+
+In ``vtx_chip`` and ``vtx_chip_eco`` bit 7 reads 0. In ``vtx_chip_metal``,
+the chip of the metal-only change, it is set whenever a link goes up from
+quiet, which is the condition that sets the link's ``up`` register: the
+end of its quiet period without a take-down of that link in the same
+cycle. The first bring-up after a chip or datapath reset and every
+bring-up after a restart count. The event is registered like the link-down
+event of bit 4: if the quiet period ends in cycle t, the link is up from
+cycle t+1, bit 7 is set from cycle t+2 and ``irq`` can rise in cycle t+3.
+Bring-ups of several links in one cycle set the bit once.
+
+Because ``IRQ_MASK`` survives a datapath reset, a set mask bit 7 raises
+``irq`` about one timeout after that reset, when the quiet links go up.
+After a chip reset the mask is 0, so bit 7 is set without raising ``irq``.
 
 Status counters and snapshot
 ----------------------------
@@ -322,8 +336,8 @@ Word   Bits        Field
 
 Containers started counts the current container only after its snapshot,
 so container c's snapshot shows c modulo 65,536. Frames sent, lines
-reissued and link-up mask depend on timing, and a testbench should compare
-them by range rather than by value.
+reissued, link-up mask and, in ``vtx_chip_metal``, FLAGS bit 7 depend on
+timing, and a testbench should compare them by range rather than by value.
 
 Link output
 ===========
@@ -666,6 +680,15 @@ Where requests meet
      - every such line returns to ready once, the lane's own line included,
        and in ``vtx_chip_eco`` its count goes up by one whether or not its
        frames arrived
+   * - A take-down of a link in the cycle its quiet period ends
+     - the take-down wins, the link does not go up, and in
+       ``vtx_chip_metal`` FLAGS bit 7 is not set
+   * - A link's quiet period ends while a lane reset or restart of that
+       link waits to be taken behind credit edges of other links
+     - the link goes up, and in ``vtx_chip_metal`` sets FLAGS bit 7. It
+       carries no line, since its pulse blocks issue, and goes down when the
+       scheduler takes the reset, which counts a link-down event and sets
+       FLAGS bit 4
 
 Lane partition
 ==============

@@ -587,7 +587,8 @@ Test
 ====
 
 The design uses full scan. Scan flops replace every flop after floorplan,
-and chains are stitched by location after global placement. A chain never
+and chains are stitched by location after global placement. Spare flops
+are on no chain until a fix uses them (section Spare cells). A chain never
 mixes clock domains and holds at most 400 flops, so one pattern shifts in
 16 us at 25 MHz. There are 27 chains, which allows up to 10,800 flops.
 
@@ -753,6 +754,127 @@ sustained rate of two links (containers/s)     81.6            81.58
 The top's own logic came out 42% above the plan and the lane 1% below it,
 so the whole chip is 5% above the planned 32,000 cells. Core utilization follows from the cell area, since
 the pad ring fixes the core.
+
+Spare cells
+===========
+
+A fix after sign-off should need new metal and via layers only, so the
+base of both levels holds groups of unused cells. The flow inserts them
+after global placement, since the RTL is frozen, and places each group by
+query of the placed registers of the unit that a fix is most likely to
+touch. A group stands at the unit's register nearest to the middle of the
+unit's registers, and the legalizer then spreads its cells over the free
+sites within about 40 um.
+
+Mix
+---
+
+The mix follows the kinds of fix that we expect:
+
+- a register bit that synthesis removed or that the RTL lacks: a scan flop
+  with reset (``sg13g2_sdfrbp_1``, with Q and Q_N), and a two-input
+  multiplexer to hold it where its register stands behind a clock gate;
+- a changed condition: NAND2, NOR2 and inverters, and AND-OR
+  (``sg13g2_a21o_1``) and OR-AND-invert (``sg13g2_o21ai_1``) gates, each of
+  which replaces two simple gates;
+- a parity, compare or CRC term: XOR2;
+- a weak or long net: a buffer (``sg13g2_buf_2``);
+- a hold miss on a changed path: a delay cell (``sg13g2_dlygate4sd3_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 8 6 32
+
+   * - Level
+     - Group, beside
+     - Clock
+     - Cells
+     - Flops
+     - Mix beyond the flops (mux2, nand2, nor2, inv, a21o, o21ai, xor2, buf, delay)
+   * - top
+     - ``scheduler``, the scheduler
+     - ``clk_core``
+     - 24
+     - 3
+     - 3, 4, 4, 3, 2, 2, 1, 1, 1
+   * - top
+     - ``status``, status and snapshot
+     - ``clk_core``
+     - 31
+     - 4
+     - 3, 3, 8, 5, 3, 1, 1, 1, 2
+   * - top
+     - ``configuration``, the configuration registers
+     - ``clk_core``
+     - 17
+     - 3
+     - 2, 2, 2, 2, 2, 1, 0, 1, 2
+   * - top
+     - ``writer``, ``pixel`` and ``link``: the writer, the pixel capture
+       and the link output registers
+     - ``clk_core``, ``clk_pix``, ``clk_link``
+     - 24 each
+     - 2
+     - 3, 3, 3, 4, 2, 2, 1, 2, 2
+   * - top
+     - ``crossbar``, and ``bank01``, ``bank23``, ``bank45`` and ``bank67``
+       among the read registers of each bank channel
+     - ``clk_core``
+     - 12 each
+     - 1
+     - 1, 2, 2, 2, 1, 1, 0, 1, 1
+   * - lane
+     - ``framer``, ``crc`` and ``fifo`` (the link FIFO's read side and the
+       gearbox)
+     - ``clk_core``, ``clk_core``, ``clk_link``
+     - 18 each
+     - 2
+     - 2, 2, 2, 3, 1, 1, 2, 1, 2
+
+The status and configuration groups together hold the cells of the
+metal-only change (section Metal-only change of the Lingen-VTX late change
+ECO) with two flops to spare. The CRC group has a second XOR2 because a
+fix there is most likely a change of the polynomial terms.
+
+The top holds 204 spare cells, about 0.9% of its 21,700 other cells, and
+each lane 54, about 1.0% of its 5,600. Spares are not counted in the size
+figure, which is taken from synthesis.
+
+Places
+------
+
+- At the top the unit groups stand outside the bank channels, the 40 um
+  gaps between bank pairs, the spine and the corridors between the lanes.
+  The bank channel groups stand in the middle of their channel, among the
+  read registers of its two banks, where a fix of a read path (bank 7's
+  is the chip's worst) finds them within a few tens of microns.
+- The scheduler's group stands at least 150 um from the descriptor header
+  registers. The late change adds its flops beside them and hangs them on
+  the free slots of their clock leaves, so spare flops there would take
+  those slots and push the late change's flops onto new leaves under
+  farther parents.
+
+Connections
+-----------
+
+Every spare input is tied, at most eight to each ``sg13g2_tielo``, and the
+reset pins to an ``sg13g2_tiehi``. Every output is unloaded. The
+combinational spares and the ties are marked dont_touch, so repair leaves
+them alone. The flops are not, because the tree builder stops on a
+dont_touch sink. Each spare flop's clock pin is on the ungated clock net of
+its group's domain before the tree is built, so the tree balances it like
+any register, and a fix that uses it adds no clock sink.
+
+Spare flops are on no scan chain, since a chain would load their outputs
+and give a fix a chain to keep. A fix that uses a spare flop links it into
+the nearest chain of its domain by metal, moving its scan enable to
+``scan_en`` and its scan input to the earlier flop of the chain, so that
+full scan holds.
+
+A fix moves the inputs of the spares that it uses, reset pins included,
+from their ties to the nets of the logic, and moves the pins of the logic
+that it changes to the spares' outputs. The tie cells stay, and no cell is
+added, removed, moved or resized.
 
 Late change
 ===========

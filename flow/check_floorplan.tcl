@@ -93,6 +93,267 @@ proc overlap {a b} {
     && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
+# SPARE GROUPS
+# Each group: cells without its ties, flops, clock port and the registers it stands beside. The
+# groups are placed after global placement, so a floorplan database has none to check.
+set spare_targets [dict create \
+  vtx_lane {
+    framer {18 2 clk_core {u_framer/*}}
+    crc    {18 2 clk_core {u_framer/crc*}}
+    fifo   {18 2 clk_link {u_fifo/rd_* u_gearbox/*}}
+  } \
+  vtx_chip {
+    scheduler     {24 3 clk_core {u_core.u_sched.*}}
+    status        {31 4 clk_core {u_core.u_status.*}}
+    configuration {17 3 clk_core {u_core.u_cfg.*}}
+    writer        {24 2 clk_core {u_core.u_writer.*}}
+    pixel         {24 2 clk_pix  {u_core.u_pix_capture.*}}
+    link          {24 2 clk_link {u_core.u_link_out.*}}
+    crossbar      {12 1 clk_core {u_core.u_xbar.*}}
+    bank01        {12 1 clk_core {u_core.u_bank0.dout* u_core.u_bank1.dout*}}
+    bank23        {12 1 clk_core {u_core.u_bank2.dout* u_core.u_bank3.dout*}}
+    bank45        {12 1 clk_core {u_core.u_bank4.dout* u_core.u_bank5.dout*}}
+    bank67        {12 1 clk_core {u_core.u_bank6.dout* u_core.u_bank7.dout*}}
+  }]
+set spare_reach [limit SPARE_REACH 45]
+set spare_distance [limit SPARE_DISTANCE 120]
+
+proc spare_centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Clock port behind a net, through buffers, pads, the functional input of the test clock
+# multiplexers and clock gates, and whether a gate was passed
+proc spare_clock_root {net} {
+  set gated 0
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gated]
+    }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+          set gated 1
+        }
+        foreach pin {A0 CLK pad A} {
+          set input [$inst findITerm $pin]
+          if {$input ne "NULL"} break
+        }
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "" $gated]
+}
+
+proc check_spares {} {
+  set targets [dict get $::spare_targets $::level]
+  set groups {}
+  set ties {}
+  set placed 0
+  set others 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {^spare_(\w+?)_tie(lo|hi)_\d+$} [$inst getName] -> group]} {
+      dict lappend ties $group $inst
+    } elseif {[regexp {^spare_(\w+?)_\d+$} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    } else {
+      incr others
+    }
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      incr placed
+    }
+  }
+  if {!$placed} {
+    puts "NOTE spare groups: the database holds no placed cell, so they are checked on a placed one"
+    return
+  }
+  set unknown {}
+  foreach group [dict keys $groups] {
+    if {![dict exists $targets $group]} {
+      lappend unknown $group
+    }
+  }
+  report [expr {![llength $unknown]}] "spare groups" \
+    "[dict size $groups] groups (target [dict size $targets]), unexpected [lrange $unknown 0 9]"
+  set total 0
+  dict for {group target} $targets {
+    lassign $target cell_target flop_target clock_target patterns
+    if {![dict exists $groups $group]} {
+      report 0 "spare group $group" "missing"
+      continue
+    }
+    set cells [dict get $groups $group]
+    set tie_cells [expr {[dict exists $ties $group] ? [dict get $ties $group] : {}}]
+    incr total [llength $cells]
+    set problems {}
+
+    # TIES
+    set tie_nets {}
+    foreach tie $tie_cells {
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          set kind [expr {[string match *tiehi* [[$tie getMaster] getName]] ? "hi" : "lo"}]
+          dict set tie_nets [$net getName] $kind
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          if {$loads > 8} {
+            lappend problems "[$tie getName] drives $loads inputs"
+          }
+        }
+      }
+    }
+
+    # PINS
+    set flops 0
+    foreach inst $cells {
+      set is_flop [string match sg13g2_*df* [[$inst getMaster] getName]]
+      incr flops $is_flop
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend problems "[$inst getName]/$pin is loaded"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} {
+            lappend problems "[$inst getName]/$pin is open"
+          } elseif {$is_flop && $pin eq "CLK"} {
+            lassign [spare_clock_root $net] root gated
+            if {$root ne $clock_target || $gated} {
+              lappend problems "[$inst getName]/CLK is on [$net getName] (root '$root', gated $gated)"
+            }
+          } else {
+            set want [expr {$pin eq "RESET_B" ? "hi" : "lo"}]
+            if {![dict exists $tie_nets [$net getName]] || [dict get $tie_nets [$net getName]] ne $want} {
+              lappend problems "[$inst getName]/$pin is on [$net getName], not a tie$want of its group"
+            }
+          }
+        }
+      }
+    }
+
+    # PLACE
+    lassign [spare_centre $cells] x y
+    set spread 0.0
+    foreach inst [concat $cells $tie_cells] {
+      lassign [spare_centre [list $inst]] px py
+      set spread [expr {max($spread, hypot($px - $x, $py - $y))}]
+    }
+    if {$spread > $::spare_reach} {
+      lappend problems "a cell stands [format %.0f $spread] um from the group's middle (at most $::spare_reach)"
+    }
+    set nearest ""
+    foreach inst [$::block getInsts] {
+      if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [spare_centre [list $inst]] px py
+          set span [expr {hypot($px - $x, $py - $y)}]
+          if {$nearest eq "" || $span < $nearest} {
+            set nearest $span
+          }
+          break
+        }
+      }
+    }
+    if {$nearest eq "" || $nearest > $::spare_distance} {
+      lappend problems "nearest register of $patterns at '$nearest' um (at most $::spare_distance)"
+    }
+    if {$::level eq "vtx_chip"} {
+      set box_problem [spare_chip_place $group $x $y]
+      if {$box_problem ne ""} {
+        lappend problems $box_problem
+      }
+    }
+    report [expr {[llength $cells] == $cell_target && $flops == $flop_target && ![llength $problems]}] \
+      "spare group $group" \
+      "[llength $cells] cells (target $cell_target), $flops flops (target $flop_target), [llength $tie_cells] ties, on $clock_target, middle at ([format %.1f $x], [format %.1f $y]) um[expr {[llength $problems] ? ", [join [lrange $problems 0 4] {; }]" : ""}]"
+  }
+  set share [expr {100.0 * $total / max($others, 1)}]
+  report [expr {$share >= 0.8 && $share <= 1.5}] "spare share" \
+    "$total spare cells, [format %.2f $share]% of the level's $others other cells (target about 1%, 0.8 to 1.5)"
+}
+
+# Bank channel groups stand in their channel, and the others outside every channel, gap, the
+# spine and the corridors between the lanes. The scheduler's group keeps clear of the
+# descriptor header registers, beside which the late change adds its flops.
+proc spare_chip_place {group x y} {
+  set box {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    set inst [$::block findInst u_core.u_bank$index.u_sram.u_macro]
+    if {$inst eq "NULL"} {
+      return "no SRAM u_core.u_bank$index"
+    }
+    set b [$inst getBBox]
+    dict set box bank$index [list [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]]
+  }
+  foreach index {0 1 2 3} {
+    set inst [$::block findInst u_core.u_lane$index]
+    if {$inst eq "NULL"} {
+      return "no lane u_core.u_lane$index"
+    }
+    set b [$inst getBBox]
+    dict set box lane$index [list [microns [$b xMin]] [microns [$b yMin]] [microns [$b xMax]] [microns [$b yMax]]]
+  }
+  set zones {}
+  foreach {lower upper} {0 1 2 3 4 5 6 7 1 2 5 6} {
+    set name [expr {$upper - $lower == 1 ? "bank$lower$upper" : "gap$lower$upper"}]
+    dict set zones $name [list [lindex [dict get $box bank$lower] 0] [lindex [dict get $box bank$lower] 3] \
+      [lindex [dict get $box bank$upper] 2] [lindex [dict get $box bank$upper] 1]]
+  }
+  dict set zones spine [list [lindex [dict get $box bank0] 2] [microns [$::core yMin]] \
+    [lindex [dict get $box bank4] 0] [microns [$::core yMax]]]
+  dict set zones lane_column [list [lindex [dict get $box lane0] 2] [lindex [dict get $box lane0] 1] \
+    [lindex [dict get $box lane1] 0] [lindex [dict get $box lane3] 3]]
+  dict set zones lane_row [list [lindex [dict get $box lane0] 0] [lindex [dict get $box lane0] 3] \
+    [lindex [dict get $box lane1] 2] [lindex [dict get $box lane3] 1]]
+  set inside {}
+  dict for {name zone} $zones {
+    lassign $zone x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend inside $name
+    }
+  }
+  if {[string match bank* $group]} {
+    if {$inside ne [list $group]} {
+      return "middle in '$inside', not in its own channel"
+    }
+  } elseif {[llength $inside]} {
+    return "middle in $inside"
+  }
+  if {$group eq "scheduler"} {
+    foreach inst [$::block getInsts] {
+      if {[string match u_core.u_sched.u_desc.desc_header* [$inst getName]]} {
+        lassign [spare_centre [list $inst]] px py
+        if {hypot($px - $x, $py - $y) < 140.0} {
+          return "within 140 um of [$inst getName]"
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # DIE
 set die_setting [setting DIE_AREA]
 set aspect [expr {$die_width / $die_height}]
@@ -240,8 +501,12 @@ if {$level eq "vtx_lane"} {
     }
   }
   set flops {}
+  # Spare flops are on no chain; the spare groups' own check holds them.
   foreach cell [all_registers -edge_triggered -cells] {
-    dict set flops [sta::sta_to_db_inst $cell] 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match spare_* [$inst getName]]} {
+      dict set flops $inst 1
+    }
   }
 
   proc is_buffer {inst} {
@@ -494,6 +759,7 @@ if {$level eq "vtx_lane"} {
   set outside [expr {[dict size $flops] - [dict size $chained]}]
   report [expr {$outside == 0}] "scan coverage" \
     "$outside of [dict size $flops] flops on no chain, [dict size $first_stages] synchronizer first stages found"
+  check_spares
   finish
 }
 
@@ -751,4 +1017,5 @@ foreach lane $lanes {
 report [expr {[llength $lanes] == 4 && ![llength $astray]}] "lanes south-east" \
   "[llength $lanes] lanes (target 4), [llength $astray] outside the south-east quadrant of the core [lrange $astray 0 9]"
 
+check_spares
 finish

@@ -33,6 +33,7 @@ elif [ "${1:-}" = bad ]; then
     "env DATABASE=$chip/6_final.odb openroad -exit -no_init tests/eco/special_wiring_bad.tcl"
     "tests/scan/bad.sh"
     "tests/xstate/bad.sh"
+    "tests/flow/run_bad_inputs.sh"
   )
 else
   steps=(

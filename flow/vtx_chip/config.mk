@@ -72,7 +72,7 @@ export PLACE_DENSITY = 0.45
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 500}
 # The pads are placed with the ring, so the flow skips the placement ahead of pin placement, and
 # chains are stitched after the main global placement instead.
-export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
 export SCAN_MAX_LENGTH = 400

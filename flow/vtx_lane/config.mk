@@ -35,7 +35,7 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(LANE_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/supplies.tcl
 export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_link

@@ -72,6 +72,21 @@ switch $::env(CASE) {
     $end disconnect
     $end connect $after
   }
+  spare_moved {
+    set inst [$block findInst spare_framer_0]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 100 * $dbu}] $y
+  }
+  spare_open {
+    set inst [$block findInst spare_crc_2]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B}} {
+        $iterm disconnect
+        break
+      }
+    }
+  }
   supply_open {
     # The flow's own connection rules go on first, so that the one open pin stands alone.
     global_connect

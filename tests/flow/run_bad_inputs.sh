@@ -43,7 +43,7 @@ expect() {
 }
 
 # FLOORPLAN CHECK
-for name in pin_south core_shrunk supply_layer chain_cut plain_flop sync_end; do
+for name in pin_south core_shrunk supply_layer chain_cut plain_flop sync_end spare_moved spare_open; do
   build $name placed
 done
 expect pin_south check_floorplan '^FAIL pins south' DATABASE=$scratch/pin_south.odb
@@ -52,6 +52,8 @@ expect supply_layer check_floorplan '^FAIL supply pin VDD' DATABASE=$scratch/sup
 expect chain_cut check_floorplan '^FAIL scan chain [0-9]: chain stops' DATABASE=$scratch/chain_cut.odb
 expect plain_flop check_floorplan '^FAIL scan flops' DATABASE=$scratch/plain_flop.odb
 expect sync_end check_floorplan '^FAIL scan chain 0:.*synchronizer first stage' DATABASE=$scratch/sync_end.odb
+expect spare_moved check_floorplan '^FAIL spare group framer:.*from the group' DATABASE=$scratch/spare_moved.odb
+expect spare_open check_floorplan '^FAIL spare group crc:.*is open' DATABASE=$scratch/spare_open.odb
 
 sed 's/^\(export MAX_ROUTING_LAYER *=\).*/\1 TopMetal1/' flow/vtx_lane/config.mk > "$scratch/layer.mk"
 expect layer_setting check_floorplan '^FAIL routing layers' DATABASE=$scratch/placed.odb CONFIG=$scratch/layer.mk
