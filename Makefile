@@ -13,7 +13,7 @@ LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) flow/clock_groups.tcl $(wildc
 # constraints do.
 CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip_*.sdc))
 CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
-CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl supplies.tcl)
+CHIP_PLACE     := $(addprefix flow/vtx_chip/,scan_stitch.tcl fanout_trees.tcl supplies.tcl)
 CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl)) flow/clock_groups.tcl
 CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps

@@ -73,6 +73,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 500}
 # The pads are placed with the ring, so the flow skips the placement ahead of pin placement, and
 # chains are stitched after the main global placement instead.
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
+# Repair would meet the fanout limit on nets of a few hundred loads with ladders of buffers up to
+# 11 deep, so those nets get balanced trees first.
+export PRE_RESIZE_TCL = $(CHIP_FLOW)/fanout_trees.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/supplies.tcl
 export SCAN_MAX_LENGTH = 400
