@@ -13,7 +13,8 @@ LANE_FLOW   := $(sort $(wildcard flow/vtx_lane/*)) flow/clock_groups.tcl flow/sp
 # constraints do.
 CHIP_SETUP     := flow/vtx_chip/config.mk $(sort $(wildcard constraints/vtx_chip_*.sdc))
 CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_replace.tcl floorplan.tcl pdn.tcl tracks.tcl fastroute.tcl)
-CHIP_PLACE     := $(addprefix flow/vtx_chip/,global_place.tcl scan_stitch.tcl spare_groups.tcl supplies.tcl) flow/spare_cells.tcl
+CHIP_PLACE     := $(addprefix flow/vtx_chip/,global_place.tcl scan_stitch.tcl spare_groups.tcl fanout_trees.tcl supplies.tcl) \
+                  flow/spare_cells.tcl
 CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl)) flow/clock_groups.tcl
 CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps
