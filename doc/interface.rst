@@ -294,7 +294,8 @@ cycle t+1, bit 7 is set from cycle t+2 and ``irq`` can rise in cycle t+3.
 Bring-ups of several links in one cycle set the bit once.
 
 Because ``IRQ_MASK`` survives a datapath reset, a set mask bit 7 raises
-``irq`` about one timeout after that reset, when the quiet links go up.
+``irq`` about one timeout after that reset, when the quiet links go up,
+provided that ``link_credit`` stays low meanwhile.
 After a chip reset the mask is 0, so bit 7 is set without raising ``irq``.
 
 Status counters and snapshot
@@ -684,7 +685,9 @@ Where requests meet
      - the take-down wins, the link does not go up, and in
        ``vtx_chip_metal`` FLAGS bit 7 is not set
    * - A link's quiet period ends while a lane reset or restart of that
-       link waits to be taken behind credit edges of other links
+       link is pending, its pulse begun but not yet taken by the scheduler
+       (in the pulse's first cycle, or behind credit edges or take-downs
+       of other links)
      - the link goes up, and in ``vtx_chip_metal`` sets FLAGS bit 7. It
        carries no line, since its pulse blocks issue, and goes down when the
        scheduler takes the reset, which counts a link-down event and sets
