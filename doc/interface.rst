@@ -366,7 +366,9 @@ Stream rules
 - A frame starts only at a four-byte boundary of the byte phase, which
   runs from the chip reset, and only after at least six IDLE sets since the
   previous EOF. Only IDLE sets count toward the six, and an LR set starts
-  the count again.
+  the count again. Once the six have gone out, a frame starts at the first
+  four-byte boundary after its SOF entry reaches the head of the link FIFO,
+  however long the link has been idle.
 - Between frames the link sends IDLE, or LR while it is quiet. While its
   lane is in reset it sends IDLE.
 - A frame that cannot be finished ends with EOFa, followed by idles. On a

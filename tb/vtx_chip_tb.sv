@@ -1171,6 +1171,60 @@ module vtx_chip_tb;
     drain(300000.0);
   endtask
 
+  // FRAME START AFTER A LONG GAP
+  // Once a link has sent six IDLE sets, a frame starts at the first four-byte boundary after its SOF reaches the
+  // gearbox. Short lines go one at a time to idle links, each timed to the next of eight ordered sets after the
+  // last EOF on the link that takes it. The delay from the line to its SOF may vary only by the four-byte
+  // boundary (one set) and the crossings into clk_core and clk_link, so it must stay within two sets.
+  localparam int GAP_STEPS = 8;
+
+  task automatic frame_start_after_gap();
+    int      counts[LINK_COUNT];
+    int      link;
+    int      taken;
+    realtime set_ns;
+    realtime phase;
+    realtime sent;
+    realtime delay;
+    realtime earliest;
+    realtime latest;
+
+    set_ns = 4.0 * link_period;
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(8, 1);
+    next_video_link(counts, 20000.0, "the first line of the gap sweep", link);
+    earliest = 1.0e9;
+    latest   = 0.0;
+    for (int step = 0; step < GAP_STEPS; step++) begin
+      // Each link has sent both frames of its last line by then, so the lines rotate over the links.
+      #9000.0;
+      link = (link + 1) % LINK_COUNT;
+      do begin
+        @(negedge clk_pix);
+        phase = $realtime - rx_last_eof[link];
+        phase = phase - 8.0 * set_ns * $floor(phase / (8.0 * set_ns));
+      end while (phase < step * set_ns || phase >= step * set_ns + pix_period);
+      counts = rx_video_count;
+      source.line(8, 1);
+      sent = $realtime;
+      while (rx_video_count[link] == counts[link] && $realtime - sent < 20000.0) begin
+        #10.0;
+      end
+      if (rx_video_count[link] == counts[link]) begin
+        fail($sformatf("line %0d of the gap sweep not on link %0d within 20 us", step, link));
+        return;
+      end
+      delay    = rx_last_sof[link] - sent;
+      earliest = (delay < earliest) ? delay : earliest;
+      latest   = (delay > latest) ? delay : latest;
+    end
+    note($sformatf("SOF %0.1f to %0.1f ns after a line, over %0d gaps", earliest, latest, GAP_STEPS));
+    if (latest - earliest > 2.0 * set_ns) begin
+      fail($sformatf("SOF %0.1f to %0.1f ns after a line, depending on the gap since the last EOF", earliest, latest));
+    end
+  endtask
+
   // SHORT AND LONG LINES
   task automatic test_short_long();
     int pixels[14] = '{1024, 9, 1024, 1, 100, 512, 513, 1021, 1022, 1023, 1025, 1100, 1500, 1024};
@@ -1191,6 +1245,8 @@ module vtx_chip_tb;
       source.line(pixels[i], gaps[i]);
     end
     drain(400000.0);
+    frame_start_after_gap();
+    drain(200000.0);
 
     // Lines 768 and later are dropped; line 767 ends with EOFt.
     frame_start();

@@ -218,6 +218,7 @@ module vtx_link_receiver #(
     kind      = (kind_byte == 8'hD5) ? 0 : (kind_byte == 8'h75) ? 1 : 2;
     in_frame  = 1'b0;
     fill_sets = 0;
+    rx_last_eof[LINK] = $realtime;
     frame_ended(kind != 2 && length == (frame_init ? ANC_BODY : VIDEO_BODY));
     if (kind == 2) begin
       rx_abort_count[LINK]++;

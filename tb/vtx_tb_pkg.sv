@@ -192,6 +192,7 @@ package vtx_tb_pkg;
   int      rx_outstanding[LINK_COUNT] = '{default: 0};
   realtime rx_lr_start[LINK_COUNT] = '{default: 0};
   realtime rx_last_sof[LINK_COUNT] = '{default: 0};
+  realtime rx_last_eof[LINK_COUNT] = '{default: 0};
   realtime rx_last_abort[LINK_COUNT] = '{default: 0};
   int      pixel_resets = 0;                 // resets that cut a line being driven
   realtime credit_at_lr_until[LINK_COUNT] = '{default: 0.0};  // send a credit at each LR start before then
