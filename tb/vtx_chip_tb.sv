@@ -83,8 +83,14 @@ module vtx_chip_tb;
     .irq          (irq)
   );
 
+  // The source follows clk_core while the pixel domain shifts on it.
+  bit   pixels_on_core = 1'b0;
+  logic source_clock;
+
+  assign source_clock = pixels_on_core ? clk_core : clk_pix;
+
   vtx_pixel_source source (
-    .clk_pix   (clk_pix),
+    .clk_pix   (source_clock),
     .pix_rgb   (pix_rgb),
     .pix_de    (pix_de),
     .pix_hsync (pix_hsync),
@@ -2183,6 +2189,85 @@ module vtx_chip_tb;
     end
   endtask
 
+  // SCAN SHIFT
+  // clk_pix and clk_link stand still, and clk_core clocks every domain at the 25 MHz shift rate.
+  localparam realtime SHIFT_PERIOD_NS = 40.0;
+  localparam int      FLUSH_CLOCKS    = 420;   // more than the 400 flops of the longest chain
+
+  bit shift_clock_on = 1'b0;
+
+  initial begin
+    forever begin
+      wait (shift_clock_on);
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 1'b1;
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  task automatic test_shift();
+    logic [23:0] writes[$];
+    logic [23:0] good[$];
+    logic [23:0] bad[$];
+    logic [26:0] carried;
+    int          chains;
+
+    watchdog_ns = 200000.0;
+    stop_clocks();
+    test_mode      = 1'b1;
+    scan_en        = 1'b1;
+    pixels_on_core = 1'b1;
+    shift_clock_on = 1'b1;
+
+    // A stitched netlist shifts every flop here, while its lanes run from their RTL and take the top's flops as
+    // descriptors. Zeros are therefore shifted under rst_n first, which clears the flops without a reset too,
+    // so that the pulse below is the only one that reaches a lane.
+    source.scan_in(27'd0, FLUSH_CLOCKS);
+    rst_n = 1'b1;
+
+    // One clock of ones walks down every chain that starts on pix_rgb. The RTL's scan taps show zero
+    // throughout, and pix_de stays low, so the capture takes nothing.
+    carried = 27'd0;
+    for (int clock = 0; clock < FLUSH_CLOCKS; clock++) begin
+      source.scan_in((clock == 0) ? 27'h0FF_FFFF : 27'd0, 1);
+      carried |= link_data[26:0];
+    end
+    if (link_data[26:0] !== 27'd0) begin
+      fail($sformatf("scan outputs %07h after the walking one has passed", link_data[26:0]));
+    end
+    chains = $countones(carried);
+
+    if (chains > 0) begin
+      note($sformatf("%0d scan outputs carried the walking one, so the netlist is stitched and no packet is sent",
+                     chains));
+      rst_n = 1'b0;
+      source.scan_in(27'd0, 2);
+    end else begin
+      // Scan enable holds every clock gate open, so each pixel FIFO entry reloads the capture's output at
+      // every edge, and the core reads an entry as it stands a few edges after its write. Packets sent back
+      // to back, each twice, still reach the parser whole from the second copy on.
+      if (irq !== 1'b0) begin
+        fail("irq high before any packet in shift");
+      end
+      writes = '{write_word(REG_IRQ_MASK, 16'h0008)};
+      build_packet(good, writes, GOOD);
+      writes = '{write_word(REG_USER, 16'h0077)};
+      build_packet(bad, writes, BAD_CHECK);
+      source.vsync(1'b1);
+      source.config_run(good);
+      source.config_run(good);
+      source.config_run(bad);
+      source.config_run(bad);
+      source.vsync(1'b0);
+      expect_irq(1'b1, 100 * SHIFT_PERIOD_NS, "packets on the pixel pins with clk_pix stopped in shift");
+      if (irq === 1'b1) begin
+        note("the pixel domain took the packets on clk_core in shift");
+      end
+    end
+    shift_clock_on = 1'b0;
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2205,6 +2290,7 @@ module vtx_chip_tb;
       "resets_lanes":  test_resets_lanes();
       "credit_hold":   test_credit_hold();
       "scenarios":     test_scenarios();
+      "shift":         test_shift();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -71,6 +71,15 @@ module vtx_pixel_source (
     pix_rgb <= 24'd0;
   endtask
 
+  // SCAN INPUTS
+  // The pins that the chains start on, chain i on bit i, as the pixel bus carries them in test mode.
+  task automatic scan_in(logic [26:0] pins, int clocks);
+    repeat (clocks) begin
+      @(negedge clk_pix);
+      {pix_vsync, pix_hsync, pix_de, pix_rgb} <= pins;
+    end
+  endtask
+
   // IGNORED RUN
   // A run the capture must not take, so nothing is recorded. Its pattern matches no line of the run.
   task automatic ignored_run(int pixels, int gap = 1);
