@@ -83,8 +83,14 @@ module vtx_chip_tb;
     .irq          (irq)
   );
 
+  // The source follows clk_core while the pixel domain shifts on it.
+  bit   pixels_on_core = 1'b0;
+  logic source_clock;
+
+  assign source_clock = pixels_on_core ? clk_core : clk_pix;
+
   vtx_pixel_source source (
-    .clk_pix   (clk_pix),
+    .clk_pix   (source_clock),
     .pix_rgb   (pix_rgb),
     .pix_de    (pix_de),
     .pix_hsync (pix_hsync),
@@ -1171,6 +1177,60 @@ module vtx_chip_tb;
     drain(300000.0);
   endtask
 
+  // FRAME START AFTER A LONG GAP
+  // Once a link has sent six IDLE sets, a frame starts at the first four-byte boundary after its SOF reaches the
+  // gearbox. Short lines go one at a time to idle links, each timed to the next of eight ordered sets after the
+  // last EOF on the link that takes it. The delay from the line to its SOF may vary only by the four-byte
+  // boundary (one set) and the crossings into clk_core and clk_link, so it must stay within two sets.
+  localparam int GAP_STEPS = 8;
+
+  task automatic frame_start_after_gap();
+    int      counts[LINK_COUNT];
+    int      link;
+    int      taken;
+    realtime set_ns;
+    realtime phase;
+    realtime sent;
+    realtime delay;
+    realtime earliest;
+    realtime latest;
+
+    set_ns = 4.0 * link_period;
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(8, 1);
+    next_video_link(counts, 20000.0, "the first line of the gap sweep", link);
+    earliest = 1.0e9;
+    latest   = 0.0;
+    for (int step = 0; step < GAP_STEPS; step++) begin
+      // Each link has sent both frames of its last line by then, so the lines rotate over the links.
+      #9000.0;
+      link = (link + 1) % LINK_COUNT;
+      do begin
+        @(negedge clk_pix);
+        phase = $realtime - rx_last_eof[link];
+        phase = phase - 8.0 * set_ns * $floor(phase / (8.0 * set_ns));
+      end while (phase < step * set_ns || phase >= step * set_ns + pix_period);
+      counts = rx_video_count;
+      source.line(8, 1);
+      sent = $realtime;
+      while (rx_video_count[link] == counts[link] && $realtime - sent < 20000.0) begin
+        #10.0;
+      end
+      if (rx_video_count[link] == counts[link]) begin
+        fail($sformatf("line %0d of the gap sweep not on link %0d within 20 us", step, link));
+        return;
+      end
+      delay    = rx_last_sof[link] - sent;
+      earliest = (delay < earliest) ? delay : earliest;
+      latest   = (delay > latest) ? delay : latest;
+    end
+    note($sformatf("SOF %0.1f to %0.1f ns after a line, over %0d gaps", earliest, latest, GAP_STEPS));
+    if (latest - earliest > 2.0 * set_ns) begin
+      fail($sformatf("SOF %0.1f to %0.1f ns after a line, depending on the gap since the last EOF", earliest, latest));
+    end
+  endtask
+
   // SHORT AND LONG LINES
   task automatic test_short_long();
     int pixels[14] = '{1024, 9, 1024, 1, 100, 512, 513, 1021, 1022, 1023, 1025, 1100, 1500, 1024};
@@ -1191,6 +1251,8 @@ module vtx_chip_tb;
       source.line(pixels[i], gaps[i]);
     end
     drain(400000.0);
+    frame_start_after_gap();
+    drain(200000.0);
 
     // Lines 768 and later are dropped; line 767 ends with EOFt.
     frame_start();
@@ -2127,6 +2189,85 @@ module vtx_chip_tb;
     end
   endtask
 
+  // SCAN SHIFT
+  // clk_pix and clk_link stand still, and clk_core clocks every domain at the 25 MHz shift rate.
+  localparam realtime SHIFT_PERIOD_NS = 40.0;
+  localparam int      FLUSH_CLOCKS    = 420;   // more than the 400 flops of the longest chain
+
+  bit shift_clock_on = 1'b0;
+
+  initial begin
+    forever begin
+      wait (shift_clock_on);
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 1'b1;
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  task automatic test_shift();
+    logic [23:0] writes[$];
+    logic [23:0] good[$];
+    logic [23:0] bad[$];
+    logic [26:0] carried;
+    int          chains;
+
+    watchdog_ns = 200000.0;
+    stop_clocks();
+    test_mode      = 1'b1;
+    scan_en        = 1'b1;
+    pixels_on_core = 1'b1;
+    shift_clock_on = 1'b1;
+
+    // A stitched netlist shifts every flop here, while its lanes run from their RTL and take the top's flops as
+    // descriptors. Zeros are therefore shifted under rst_n first, which clears the flops without a reset too,
+    // so that the pulse below is the only one that reaches a lane.
+    source.scan_in(27'd0, FLUSH_CLOCKS);
+    rst_n = 1'b1;
+
+    // One clock of ones walks down every chain that starts on pix_rgb. The RTL's scan taps show zero
+    // throughout, and pix_de stays low, so the capture takes nothing.
+    carried = 27'd0;
+    for (int clock = 0; clock < FLUSH_CLOCKS; clock++) begin
+      source.scan_in((clock == 0) ? 27'h0FF_FFFF : 27'd0, 1);
+      carried |= link_data[26:0];
+    end
+    if (link_data[26:0] !== 27'd0) begin
+      fail($sformatf("scan outputs %07h after the walking one has passed", link_data[26:0]));
+    end
+    chains = $countones(carried);
+
+    if (chains > 0) begin
+      note($sformatf("%0d scan outputs carried the walking one, so the netlist is stitched and no packet is sent",
+                     chains));
+      rst_n = 1'b0;
+      source.scan_in(27'd0, 2);
+    end else begin
+      // Scan enable holds every clock gate open, so each pixel FIFO entry reloads the capture's output at
+      // every edge, and the core reads an entry as it stands a few edges after its write. Packets sent back
+      // to back, each twice, still reach the parser whole from the second copy on.
+      if (irq !== 1'b0) begin
+        fail("irq high before any packet in shift");
+      end
+      writes = '{write_word(REG_IRQ_MASK, 16'h0008)};
+      build_packet(good, writes, GOOD);
+      writes = '{write_word(REG_USER, 16'h0077)};
+      build_packet(bad, writes, BAD_CHECK);
+      source.vsync(1'b1);
+      source.config_run(good);
+      source.config_run(good);
+      source.config_run(bad);
+      source.config_run(bad);
+      source.vsync(1'b0);
+      expect_irq(1'b1, 100 * SHIFT_PERIOD_NS, "packets on the pixel pins with clk_pix stopped in shift");
+      if (irq === 1'b1) begin
+        note("the pixel domain took the packets on clk_core in shift");
+      end
+    end
+    shift_clock_on = 1'b0;
+  endtask
+
   // RUN SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2149,6 +2290,7 @@ module vtx_chip_tb;
       "resets_lanes":  test_resets_lanes();
       "credit_hold":   test_credit_hold();
       "scenarios":     test_scenarios();
+      "shift":         test_shift();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
