@@ -109,13 +109,15 @@ LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
 CHIP_REPORTS := build/vtx_chip/reports/ihp-sg13g2/vtx_chip/base
 CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early ci-chip-checks
-FUNCTION_STEPS := ci-chip-function ci-lane-function ci-eco-function
+FUNCTION_STEPS := ci-chip-function ci-lane-function ci-eco-function ci-metal-function
 
 # The function checks of the three levels run beside the flow steps, each with its own log.
 .PHONY: ci $(CI_STEPS) $(FUNCTION_STEPS)
 ci:
 	@passed=0; failed=0
 	mkdir -p build/ci
+	# Both patched copies first, since two function steps read the late change's copy.
+	$(MAKE) --no-print-directory metal-src > build/ci/sources.log 2>&1 || { cat build/ci/sources.log; exit 1; }
 	pids=""
 	for step in $(FUNCTION_STEPS); do
 	  $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 &
@@ -145,6 +147,10 @@ ci-lane-function:
 # The late change's bench, coverage and mutants on the patched copy of the sources.
 ci-eco-function: eco-src
 	signoff run signoff/vtx_chip_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
+# The metal-only change's bench, coverage and mutants on its patched copy.
+ci-metal-function: metal-src
+	signoff run signoff/vtx_chip_metal.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/metal_function
 
 ci-lane-flow: lane-place
 

@@ -77,7 +77,8 @@
       "+test=resets_core",
       "+test=resets_lanes",
       "+test=credit_hold",
-      "+test=scenarios +scenario=simultaneous_credits,credit_burst"
+      "+test=scenarios +scenario=simultaneous_credits,credit_burst",
+      "+test=link_up"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,164 +1,6 @@
---- a/tb/vtx_tb_pkg.sv
-+++ b/tb/vtx_tb_pkg.sv
-@@ -106,6 +106,7 @@
-     int          last_count;         // reissue count of the latest copy, -1 before the first
-     realtime     last_count_sof;
-     int          expected_count;     // exact count of the next copy, -1 when not known
-+    bit          up_flag_checked;    // the snapshot's FLAGS bit 7 is judged by range
-   endclass
- 
-   line_entry entries[$];
-@@ -145,6 +146,7 @@
-     entry.last_count        = -1;
-     entry.last_count_sof    = 0.0;
-     entry.expected_count    = -1;
-+    entry.up_flag_checked   = 1'b0;
-     for (int frame = 0; frame < 2; frame++) begin
-       entry.copies[frame]       = 0;
-       entry.copy_time[frame]    = 0.0;
-@@ -365,6 +367,68 @@
-   logic [7:0]  model_flags = 8'd0;
-   logic [3:0]  model_up_mask = 4'd0;
- 
-+  // FLAGS BIT 7
-+  // Each bring-up sets bit 7 at a time known to a window, and a reset or IRQ_CLEAR clears it within another. A
-+  // snapshot must show the bit when a sure bring-up lies before it with no clear that could follow, and may show it
-+  // only when some bring-up lies before it with no clear that surely follows.
-+  localparam realtime SNAPSHOT_LATE_NS = 1000.0;   // line 0's first word reaches the writer within this of its start
-+  localparam realtime UP_LATE_NS       = 200.0;    // a bring-up the receiver may have seen ahead of it
-+
-+  realtime up_flag_from[$];
-+  realtime up_flag_until[$];
-+  bit      up_flag_sure[$];
-+  realtime up_clear_from[$];
-+  realtime up_clear_until[$];
-+  bit      up_flag_unsure[LINK_COUNT] = '{default: 0};   // a lane reset of a quiet link also ends its LR
-+  bit      up_flag_checked_all = 1'b0;
-+  int      up_flag_snapshots = 0;
-+  int      up_flag_exact = 0;
-+
-+  function automatic void up_flag_set(realtime first, realtime last, bit sure);
-+    up_flag_from.push_back(first);
-+    up_flag_until.push_back(last);
-+    up_flag_sure.push_back(sure);
-+  endfunction
-+
-+  function automatic void up_flag_clear(realtime first, realtime last);
-+    up_clear_from.push_back(first);
-+    up_clear_until.push_back(last);
-+  endfunction
-+
-+  function automatic void up_flag_range(realtime first, realtime last, output bit least, output bit most);
-+    least = 1'b0;
-+    most  = 1'b0;
-+    foreach (up_flag_from[i]) begin
-+      bit cleared_maybe;
-+      bit cleared_surely;
-+      cleared_maybe  = 1'b0;
-+      cleared_surely = 1'b0;
-+      foreach (up_clear_from[j]) begin
-+        cleared_maybe  |= (up_clear_until[j] >= up_flag_from[i] && up_clear_from[j] <= last);
-+        cleared_surely |= (up_clear_from[j] > up_flag_until[i] && up_clear_until[j] < first);
-+      end
-+      most  |= (up_flag_from[i] <= last && !cleared_surely);
-+      least |= (up_flag_sure[i] && up_flag_until[i] < first && !cleared_maybe);
-+    end
-+  endfunction
-+
-+  function automatic void check_up_flag(string name, line_entry entry);
-+    bit least;
-+    bit most;
-+    bit seen;
-+    up_flag_range(entry.started_at, entry.started_at + SNAPSHOT_LATE_NS, least, most);
-+    seen = entry.anc_seen[3][7];
-+    up_flag_snapshots++;
-+    up_flag_exact += (least == most);
-+    if (seen < least) begin
-+      fail($sformatf("%s: FLAGS %02h lacks bit 7, but a link came up since the last clear", name, entry.anc_seen[3][7:0]));
-+    end
-+    if (seen > most) begin
-+      fail($sformatf("%s: FLAGS %02h has bit 7, but no link came up since the last clear", name,
-+                     entry.anc_seen[3][7:0]));
-+    end
-+  endfunction
-+
-   // FRAMES SENT
-   // Frames that ended on the links since the last chip or datapath reset, which bound the frames-sent count.
-   realtime count_since = 0.0;
-@@ -419,6 +483,7 @@
-       entry.anc_mask[word]     = 64'd0;
-     end
-     entry.anc_mask[3] = 64'hFFFF_FF00_0000_F000;   // zero fields of word 3
-+    entry.up_flag_checked = anc_model_valid || up_flag_checked_all;
-     if (anc_model_valid) begin
-       entry.anc_expected[0] = {model_long[15:0], model_short[15:0], model_lines_dropped[15:0], model_lines_written[15:0]};
-       entry.anc_expected[1] = {model_reissued[15:0], model_bad_config[15:0], model_good_config[15:0], model_overflow[15:0]};
-@@ -427,7 +492,7 @@
-       entry.anc_mask[0]     = 64'hFFFF_FFFF_FFFF_FFFF;
-       entry.anc_mask[1]     = 64'hFFFF_FFFF_FFFF_FFFF;
-       entry.anc_mask[2]     = 64'h0000_0000_FFFF_FFFF;
--      entry.anc_mask[3]     = 64'hFFFF_FF00_0000_FFFF;
-+      entry.anc_mask[3]     = 64'hFFFF_FF00_0000_FF7F;
-     end else if (anc_check_credit_errors) begin
-       entry.anc_expected[2] = {32'd0, model_credit_errors[15:0], 16'd0};
-       entry.anc_mask[2]     = 64'h0000_0000_FFFF_0000;
-@@ -815,6 +880,9 @@
-       if (entry.written_at > count_since) begin
-         check_frames_sent(name, entry.anc_seen[2][47:32], entry.written_at);
-       end
-+      if (entry.up_flag_checked) begin
-+        check_up_flag(name, entry);
-+      end
-       last_anc_container = container;
-       last_anc_seq       = entry.seq;
-       if (!value_in_force(timeout_times, timeout_values, entry.written_at - 1000.0, int'(entry.anc_seen[3][31:16]))) begin
---- a/tb/vtx_link_receiver.sv
-+++ b/tb/vtx_link_receiver.sv
-@@ -18,6 +18,7 @@
-   bit      withhold          = 1'b0;
-   bit      keep_over_lr      = 1'b0;   // ignore LR and keep owed credits, as an older receiver would
-   bit      exact             = 1'b0;   // pulse each credit at its due time rather than at the next poll
-+  bit      level_driven      = 1'b0;
-   realtime owed_due[$];
-   bit      owed_stale[$];              // owed for a frame sent before the last reset or LR
-   int      outstanding       = 0;
-@@ -79,6 +80,12 @@
-     owed_stale.push_front(1'b1);
-   endfunction
- 
-+  // A level the testbench drives itself, which stops the credit pulses while it stands.
-+  function automatic void drive_level(bit level);
-+    level_driven = level;
-+    credit       = level;
-+  endfunction
-+
-   function automatic int owed();
-     return owed_due.size();
-   endfunction
-@@ -125,7 +132,7 @@
-         step = (owed_due[0] - $realtime < 0.001) ? 0.001 : owed_due[0] - $realtime;
-       end
-       #(step);
--      if (!withhold && owed_due.size() > 0 && owed_due[0] <= $realtime) begin
-+      if (!withhold && !level_driven && owed_due.size() > 0 && owed_due[0] <= $realtime) begin
-         if (!owed_stale[0]) begin
-           outstanding--;
-           rx_outstanding[LINK] = outstanding;
-@@ -172,6 +179,11 @@
-       if ($realtime - rx_lr_start[LINK] > 2000.0) begin
-         rx_up_count[LINK]++;
-         rx_up_at[LINK] = $realtime;
-+        if (up_flag_unsure[LINK]) begin
-+          up_flag_set($realtime - UP_EARLY_NS, $realtime + UP_LATE_NS, 1'b0);
-+        end else begin
-+          up_flag_set($realtime - UP_EARLY_NS, $realtime, 1'b1);
-+        end
-         link_seen_up(LINK);
-         link_came_up(LINK);
-         if (verbose) begin
 --- a/tb/vtx_chip_tb.sv
 +++ b/tb/vtx_chip_tb.sv
-@@ -188,6 +188,15 @@
+@@ -194,6 +194,15 @@
      endcase
    endfunction
  
@@ -174,7 +16,7 @@
    function automatic void rx_resync_all();
      rx0.resync = 1'b1;
      rx1.resync = 1'b1;
-@@ -235,6 +244,7 @@
+@@ -241,6 +250,7 @@
               aborted_headers, mask_bits_known);
      $display("reissue counts: %0d first copies, %0d exact; %0d later copies, %0d exact", first_copies, first_exact,
               later_copies, later_exact);
@@ -182,7 +24,7 @@
      $display("run %s ended at %0.1f us", test_name, $realtime / 1000.0);
      if (errors == 0) begin
        $display("BENCH PASS");
-@@ -412,7 +422,12 @@
+@@ -418,7 +428,12 @@
          REG_TIMEOUT:   set_timeout(int'(writes[i][15:0]));
          REG_USER:      set_user(int'(writes[i][7:0]));
          REG_IRQ_MASK:  irq_mask_model = writes[i][7:0];
@@ -196,7 +38,7 @@
          default:       ;
        endcase
      end
-@@ -527,6 +542,7 @@
+@@ -533,6 +548,7 @@
  
    task automatic chip_reset_begin();
      rst_n = 1'b0;
@@ -204,7 +46,7 @@
      pixel_resets++;
      lose_all();
      all_links_down_event();
-@@ -559,6 +575,7 @@
+@@ -565,6 +581,7 @@
    // Datapath reset from a packet: every line not yet delivered is lost and the counters restart.
    // The reset is noted within a few pixel clocks of its pulse, so every link is in reset or quiet a microsecond later.
    function automatic void datapath_reset_model();
@@ -212,7 +54,7 @@
      lose_all();
      all_links_down_event();
      for (int link = 0; link < LINK_COUNT; link++) begin
-@@ -1346,6 +1363,7 @@
+@@ -1408,6 +1425,7 @@
      logic [3:0]  edge_links;
  
      watchdog_ns = 2500000.0;
@@ -220,7 +62,7 @@
      start(16'd4, 8'h41);
      frame_start();
  
-@@ -1543,6 +1561,12 @@
+@@ -1605,6 +1623,12 @@
      expect_irq(1'b1, 3000.0, "IRQ_MASK over the credit-error flag");
      write_register(REG_IRQ_CLEAR, 16'h0020);
      expect_irq(1'b0, 3000.0, "IRQ_CLEAR of the credit-error flag");
@@ -233,7 +75,7 @@
    endtask
  
    // TWO TIMEOUTS IN A ROW
-@@ -2016,6 +2040,7 @@
+@@ -2078,6 +2102,7 @@
  
      watchdog_ns = 2000000.0;
      anc_check_credit_errors = 1'b1;
@@ -241,7 +83,7 @@
      start(16'd4, 8'h61, 8'h0C);
      irq_must_stay_low = 1'b1;
      frame_start();
-@@ -2097,6 +2122,11 @@
+@@ -2159,6 +2184,11 @@
        fail($sformatf("status counts %0d link-down events, %0d expected", last_anc_words[2][15:0],
                       4 + 2 * SWEEP_STEPS + SATURATION_RESTARTS));
      end
@@ -253,8 +95,8 @@
    endtask
  
    // CREDITS HELD OVER RESETS
-@@ -2331,6 +2361,606 @@
-     end
+@@ -2472,6 +2502,606 @@
+     shift_clock_on = 1'b0;
    endtask
  
 +  // CLOCK GRID
@@ -860,11 +702,169 @@
    // RUN SELECTION
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2353,6 +2983,7 @@
-       "resets_lanes":  test_resets_lanes();
+@@ -2495,6 +3125,7 @@
        "credit_hold":   test_credit_hold();
        "scenarios":     test_scenarios();
+       "shift":         test_shift();
 +      "link_up":       test_link_up();
        default:         fail($sformatf("unknown run %s", test_name));
      endcase
      finish_run();
+--- a/tb/vtx_link_receiver.sv
++++ b/tb/vtx_link_receiver.sv
+@@ -18,6 +18,7 @@
+   bit      withhold          = 1'b0;
+   bit      keep_over_lr      = 1'b0;   // ignore LR and keep owed credits, as an older receiver would
+   bit      exact             = 1'b0;   // pulse each credit at its due time rather than at the next poll
++  bit      level_driven      = 1'b0;
+   realtime owed_due[$];
+   bit      owed_stale[$];              // owed for a frame sent before the last reset or LR
+   int      outstanding       = 0;
+@@ -79,6 +80,12 @@
+     owed_stale.push_front(1'b1);
+   endfunction
+ 
++  // A level the testbench drives itself, which stops the credit pulses while it stands.
++  function automatic void drive_level(bit level);
++    level_driven = level;
++    credit       = level;
++  endfunction
++
+   function automatic int owed();
+     return owed_due.size();
+   endfunction
+@@ -125,7 +132,7 @@
+         step = (owed_due[0] - $realtime < 0.001) ? 0.001 : owed_due[0] - $realtime;
+       end
+       #(step);
+-      if (!withhold && owed_due.size() > 0 && owed_due[0] <= $realtime) begin
++      if (!withhold && !level_driven && owed_due.size() > 0 && owed_due[0] <= $realtime) begin
+         if (!owed_stale[0]) begin
+           outstanding--;
+           rx_outstanding[LINK] = outstanding;
+@@ -172,6 +179,11 @@
+       if ($realtime - rx_lr_start[LINK] > 2000.0) begin
+         rx_up_count[LINK]++;
+         rx_up_at[LINK] = $realtime;
++        if (up_flag_unsure[LINK]) begin
++          up_flag_set($realtime - UP_EARLY_NS, $realtime + UP_LATE_NS, 1'b0);
++        end else begin
++          up_flag_set($realtime - UP_EARLY_NS, $realtime, 1'b1);
++        end
+         link_seen_up(LINK);
+         link_came_up(LINK);
+         if (verbose) begin
+--- a/tb/vtx_tb_pkg.sv
++++ b/tb/vtx_tb_pkg.sv
+@@ -106,6 +106,7 @@
+     int          last_count;         // reissue count of the latest copy, -1 before the first
+     realtime     last_count_sof;
+     int          expected_count;     // exact count of the next copy, -1 when not known
++    bit          up_flag_checked;    // the snapshot's FLAGS bit 7 is judged by range
+   endclass
+ 
+   line_entry entries[$];
+@@ -145,6 +146,7 @@
+     entry.last_count        = -1;
+     entry.last_count_sof    = 0.0;
+     entry.expected_count    = -1;
++    entry.up_flag_checked   = 1'b0;
+     for (int frame = 0; frame < 2; frame++) begin
+       entry.copies[frame]       = 0;
+       entry.copy_time[frame]    = 0.0;
+@@ -366,6 +368,68 @@
+   logic [7:0]  model_flags = 8'd0;
+   logic [3:0]  model_up_mask = 4'd0;
+ 
++  // FLAGS BIT 7
++  // Each bring-up sets bit 7 at a time known to a window, and a reset or IRQ_CLEAR clears it within another. A
++  // snapshot must show the bit when a sure bring-up lies before it with no clear that could follow, and may show it
++  // only when some bring-up lies before it with no clear that surely follows.
++  localparam realtime SNAPSHOT_LATE_NS = 1000.0;   // line 0's first word reaches the writer within this of its start
++  localparam realtime UP_LATE_NS       = 200.0;    // a bring-up the receiver may have seen ahead of it
++
++  realtime up_flag_from[$];
++  realtime up_flag_until[$];
++  bit      up_flag_sure[$];
++  realtime up_clear_from[$];
++  realtime up_clear_until[$];
++  bit      up_flag_unsure[LINK_COUNT] = '{default: 0};   // a lane reset of a quiet link also ends its LR
++  bit      up_flag_checked_all = 1'b0;
++  int      up_flag_snapshots = 0;
++  int      up_flag_exact = 0;
++
++  function automatic void up_flag_set(realtime first, realtime last, bit sure);
++    up_flag_from.push_back(first);
++    up_flag_until.push_back(last);
++    up_flag_sure.push_back(sure);
++  endfunction
++
++  function automatic void up_flag_clear(realtime first, realtime last);
++    up_clear_from.push_back(first);
++    up_clear_until.push_back(last);
++  endfunction
++
++  function automatic void up_flag_range(realtime first, realtime last, output bit least, output bit most);
++    least = 1'b0;
++    most  = 1'b0;
++    foreach (up_flag_from[i]) begin
++      bit cleared_maybe;
++      bit cleared_surely;
++      cleared_maybe  = 1'b0;
++      cleared_surely = 1'b0;
++      foreach (up_clear_from[j]) begin
++        cleared_maybe  |= (up_clear_until[j] >= up_flag_from[i] && up_clear_from[j] <= last);
++        cleared_surely |= (up_clear_from[j] > up_flag_until[i] && up_clear_until[j] < first);
++      end
++      most  |= (up_flag_from[i] <= last && !cleared_surely);
++      least |= (up_flag_sure[i] && up_flag_until[i] < first && !cleared_maybe);
++    end
++  endfunction
++
++  function automatic void check_up_flag(string name, line_entry entry);
++    bit least;
++    bit most;
++    bit seen;
++    up_flag_range(entry.started_at, entry.started_at + SNAPSHOT_LATE_NS, least, most);
++    seen = entry.anc_seen[3][7];
++    up_flag_snapshots++;
++    up_flag_exact += (least == most);
++    if (seen < least) begin
++      fail($sformatf("%s: FLAGS %02h lacks bit 7, but a link came up since the last clear", name, entry.anc_seen[3][7:0]));
++    end
++    if (seen > most) begin
++      fail($sformatf("%s: FLAGS %02h has bit 7, but no link came up since the last clear", name,
++                     entry.anc_seen[3][7:0]));
++    end
++  endfunction
++
+   // FRAMES SENT
+   // Frames that ended on the links since the last chip or datapath reset, which bound the frames-sent count.
+   realtime count_since = 0.0;
+@@ -420,6 +484,7 @@
+       entry.anc_mask[word]     = 64'd0;
+     end
+     entry.anc_mask[3] = 64'hFFFF_FF00_0000_F000;   // zero fields of word 3
++    entry.up_flag_checked = anc_model_valid || up_flag_checked_all;
+     if (anc_model_valid) begin
+       entry.anc_expected[0] = {model_long[15:0], model_short[15:0], model_lines_dropped[15:0], model_lines_written[15:0]};
+       entry.anc_expected[1] = {model_reissued[15:0], model_bad_config[15:0], model_good_config[15:0], model_overflow[15:0]};
+@@ -428,7 +493,7 @@
+       entry.anc_mask[0]     = 64'hFFFF_FFFF_FFFF_FFFF;
+       entry.anc_mask[1]     = 64'hFFFF_FFFF_FFFF_FFFF;
+       entry.anc_mask[2]     = 64'h0000_0000_FFFF_FFFF;
+-      entry.anc_mask[3]     = 64'hFFFF_FF00_0000_FFFF;
++      entry.anc_mask[3]     = 64'hFFFF_FF00_0000_FF7F;
+     end else if (anc_check_credit_errors) begin
+       entry.anc_expected[2] = {32'd0, model_credit_errors[15:0], 16'd0};
+       entry.anc_mask[2]     = 64'h0000_0000_FFFF_0000;
+@@ -816,6 +881,9 @@
+       if (entry.written_at > count_since) begin
+         check_frames_sent(name, entry.anc_seen[2][47:32], entry.written_at);
+       end
++      if (entry.up_flag_checked) begin
++        check_up_flag(name, entry);
++      end
+       last_anc_container = container;
+       last_anc_seq       = entry.seq;
+       if (!value_in_force(timeout_times, timeout_values, entry.written_at - 1000.0, int'(entry.anc_seen[3][31:16]))) begin
