@@ -54,6 +54,7 @@ set ::net_count 0
 set ::control_pins {}
 set ::tap_pins {}
 set ::tap_nets {}
+set ::clock_leaves {}
 set gate_nets {}
 foreach gate $::patch_gates {
   lassign $gate index master output inputs net_name
@@ -232,20 +233,50 @@ place_new $placed
 # TAPS
 # A clock pin takes the nearest leaf net of its clock with fewer than eight loads, the kit's
 # fanout limit, which holds on clock nets too. With no such leaf within 100 um it gets a new leaf
-# buffer of its neighbours' cell, under a parent with a free slot.
+# buffer of its neighbours' cell, under a parent with a free slot and beside that parent's pins.
 foreach entry $::tap_pins {
   lassign $entry inst pin
   [$inst findITerm $pin] disconnect
 }
 set loads {}
 set groups {}
+set clock_pins {}
 foreach entry $::tap_pins {
   lassign $entry inst pin index
   set iterm [$inst findITerm $pin]
   if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
     dict lappend groups $index $iterm
-    continue
+  } else {
+    lappend clock_pins $entry
   }
+}
+
+# Clock pins are taken along a path of nearest neighbours, from the one farthest from their middle,
+# so that the flops of one new leaf lie together. Taken in patch order, three leaves of eco_r6
+# each spread their eight flops over the same 130 um, on leaf nets of up to 1,224 um.
+set order {}
+if {[llength $clock_pins]} {
+  set middle [centroid [lmap entry $clock_pins {centre [lindex $entry 0]}]]
+  set next [lindex $clock_pins 0]
+  foreach entry $clock_pins {
+    if {[distance [centre [lindex $entry 0]] $middle] > [distance [centre [lindex $next 0]] $middle]} {
+      set next $entry
+    }
+  }
+  while {[llength $clock_pins]} {
+    lappend order $next
+    set clock_pins [lsearch -all -inline -not -exact $clock_pins $next]
+    set position [centre [lindex $next 0]]
+    foreach entry $clock_pins {
+      if {$next in $order || [distance [centre [lindex $entry 0]] $position] < [distance [centre [lindex $next 0]] $position]} {
+        set next $entry
+      }
+    }
+  }
+}
+foreach entry $order {
+  lassign $entry inst pin index
+  set iterm [$inst findITerm $pin]
   set position [centre $inst]
   set best [nearest_free $index $position loads]
   if {![llength $best] || [lindex $best 0] > 100 * $micron} {
@@ -614,6 +645,21 @@ puts [format "  worst setup slack %.3f ns at the start, %.3f ns now" [expr {$sta
 puts [format "  worst hold slack %.3f ns at the start, %.3f ns now" [expr {$start_hold * 1e9}] \
   [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts "  endpoints newly below zero slack [dict size $missing] [lrange [dict keys $missing] 0 9]"
+foreach leaf $::clock_leaves {
+  set parent [[$leaf findITerm A] getNet]
+  set siblings {}
+  foreach iterm [$parent getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $::clock_leaves && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend siblings {*}[leaf_arrivals [$output getNet]]
+    }
+  }
+  set spans [lmap arrivals [list [leaf_arrivals [[$leaf findITerm X] getNet]] [lsort -real $siblings]] {
+    expr {[llength $arrivals] ? [format "%.3f to %.3f ns" [lindex $arrivals 0] [lindex $arrivals end]] : "none"}
+  }]
+  puts "  clock leaf [$leaf getName] under [$parent getName]: its flops at [lindex $spans 0],\
+    the frozen leaves' flops at [lindex $spans 1]"
+}
 foreach line $::patch_report {
   puts "  patch: $line"
 }

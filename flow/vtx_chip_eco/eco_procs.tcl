@@ -284,6 +284,9 @@ proc nearest_pin {net here} {
   return $best
 }
 
+# The new leaf stands beside the parent's pin nearest its flops, so that the long wire to them is
+# on the leaf's own net. Placed beside its flops (eco_r5), it put up to 840 um of wire on a parent
+# shared with frozen leaves, whose flops then came up to 0.14 ns late, and its own flops later still.
 proc new_leaf {leaves here} {
   set best {}
   foreach net $leaves {
@@ -295,7 +298,7 @@ proc new_leaf {leaves here} {
     if {$parent eq "NULL" || [load_count $parent] >= 8} {
       continue
     }
-    set gap [distance [centre [$driver getInst]] $here]
+    set gap [net_distance $parent $here]
     if {![llength $best] || $gap < [lindex $best 0]} {
       set best [list $gap $driver $parent]
     }
@@ -304,15 +307,31 @@ proc new_leaf {leaves here} {
     error "eco: no clock parent has a free slot for a new leaf"
   }
   lassign $best gap driver parent
+  set tap [nearest_pin $parent $here]
   set buffer [new_instance [[[$driver getInst] getMaster] getName] eco_clock_leaf_[llength $::new_cells]]
   set net [new_net ""]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $net
-  $buffer setLocation {*}$here
+  $buffer setLocation {*}$tap
   $buffer setPlacementStatus PLACED
-  puts "eco: new clock leaf [$buffer getName] under [$parent getName]"
+  lappend ::clock_leaves $buffer
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "eco: new clock leaf %s under %s, %.0f um from its first flop" [$buffer getName] [$parent getName] \
+    [expr {double([distance $tap $here]) / $micron}]]
   return $net
+}
+
+# Arrivals at the clock pins of a leaf net, in ns and in order
+proc leaf_arrivals {net} {
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
 }
 
 # TOUCHED NETS
