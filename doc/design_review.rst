@@ -10,8 +10,12 @@ counterexamples from the scheduler's protocol models (the specification,
 section Protocol model), fixed before the scheduler's RTL was written.
 Rows 19 to 27 come from the same kind of review of the late change's ECO
 plan (the specification, section Late change), fixed before its RTL patch
-was written. Testbench runs are named by their ``+test`` argument, and
-runs of the ECO bench (``eco/tb.patch``) are marked as such.
+was written. Rows 28 to 36 come from the review of the plan for spare cells
+and the metal-only change (the Lingen-VTX late change ECO, section
+Metal-only change), rows 33 to 36 from a reviewer who had only the
+requirements, the specification and that plan. Testbench runs are named by
+their ``+test`` argument, and runs of the ECO bench (``eco/tb.patch``) and
+of the metal-only bench (``eco/metal/tb.patch``) are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +308,79 @@ runs of the ECO bench (``eco/tb.patch``) are marked as such.
        every copy carries a higher count or the limit, and both frames of
        a copy the same count.
      - ``make model`` on the patched copy (779,996 states, no error)
+   * - 28
+     - The change needs registers that the netlist lacks. Spare flops that
+       keep their reset pins tied would come up at random in a gate-level
+       run, so a run from all ones sees ``irq`` high after reset although
+       the mask resets to 0, a datapath reset leaves FLAGS bit 7 set, and
+       equivalence fails on the reset.
+     - high
+     - A used spare's inputs, its reset pin included, move from their ties
+       to the logic's nets, each reset to the reset net of its RTL
+       register. A spare multiplexer holds the snapshot bit, whose register
+       stands behind a clock gate.
+     - sign-off ``equiv`` and ``gatesim`` at ``vtx_chip_metal``; metal bench
+       ``+test=link_up`` (chip and datapath resets)
+   * - 29
+     - The link-up event was taken as the end of the quiet period alone. A
+       take-down in that cycle keeps the link from going up, but the flag
+       would still be set.
+     - medium
+     - The event is the condition that sets ``up``, written as the rise of
+       the register, which leaves out a take-down in the same cycle.
+     - metal bench ``+test=link_up`` (lane resets swept across the end of the quiet period)
+   * - 30
+     - Spare groups placed by unit only would leave bank 7's read registers,
+       on the chip's worst path, far from any spare.
+     - medium
+     - One group stands among the read registers of each bank channel.
+     - CI floorplan check, ``spare group bank67`` and its neighbours
+   * - 31
+     - The router moves nets that did not change: in the late change 905
+       nets gained wiring for 510 that changed. A metal-only change that
+       moved other nets could not be compared with its start.
+     - medium
+     - The metal-only flow holds every net whose pins do not change as
+       special wiring while it routes the changed ones.
+     - sign-off ``frozen`` goal ``nets_rerouted`` at ``vtx_chip_metal``
+   * - 32
+     - Spare flops on clock leaves near the scheduler would take the free
+       slots that the late change hangs its flops on, push them onto new
+       leaves under farther parents and raise its skew (0.559 ns of 0.6).
+     - medium
+     - The scheduler's group stands at least 150 um from the descriptor
+       header registers, and the late change's new leaves stand where
+       their arrival matches their siblings'.
+     - own clock skew at ``vtx_chip_eco`` and ``vtx_chip_metal``
+   * - 33
+     - The plan fed the link events straight into FLAGS bit 7, one cycle
+       earlier than every other flag. A snapshot in the first-word cycle
+       then shows the bit, and an ``IRQ_CLEAR`` written in the event's
+       cycle clears it one cycle later, so the clear wins.
+     - high
+     - ``ev_link_up`` is registered in the scheduler like every ``ev_*``
+       output, on a fifth spare flop.
+     - metal bench ``+test=link_up`` (``IRQ_CLEAR`` swept across the event), snapshots by range in ``+test=ancillary``
+   * - 34
+     - The used spare flops were left off the scan chains, so in capture
+       they hold unknown values that reach ``irq`` and the snapshot read,
+       and the old ``irq`` cone can no longer be tested.
+     - medium
+     - The used spare flops are linked into a ``clk_core`` chain by metal,
+       their scan enables on ``scan_en``.
+     - own scan flush at ``vtx_chip_metal``
+   * - 35
+     - The plan changed RTL, model and bench but not the interface
+       specification, which still read FLAGS bit 7 as never set.
+     - medium
+     - The interface specification gives bit 7 for ``vtx_chip_metal``: its
+       event, timing, reset behaviour, snapshot field and meeting cases.
+     - metal bench, every run that checks FLAGS
+   * - 36
+     - A quiet period can end while a restart of the same link waits behind
+       credit edges of other links. The link goes up and sets bit 7, then
+       goes down with a link-down event, and the plan gave no outcome.
+     - low
+     - The interface specification, section Where requests meet, gives the
+       outcome, which the frozen scheduler already has.
+     - metal bench ``+test=link_up`` (a restart held behind credit edges)
