@@ -225,3 +225,4 @@ handoff: lane-abstract chip-eco
 	flow/handoff/handoff.sh
 
 include eco/eco.mk
+include eco/metal.mk

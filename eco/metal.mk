@@ -1,0 +1,32 @@
+# METAL CHANGE
+# Spare cells of the late-change chip are connected in metal alone, from the edits in METAL_EDITS,
+# in a work area of its own whose variant is `metal`. METAL_BASE may name a stand-in folder with
+# the same final files.
+
+METAL_FLOW     := flow/vtx_chip_metal
+METAL_STAMPS   := build/vtx_chip_metal/stamps
+METAL_RESULTS  := build/vtx_chip_metal/results/ihp-sg13g2/vtx_chip/metal
+METAL_BASE     ?= $(ECO_RESULTS)
+METAL_EDITS    ?= eco/metal.edits
+METAL_SETTINGS := METAL_BASE=$(abspath $(METAL_BASE)) METAL_EDITS=$(abspath $(METAL_EDITS))
+# The final report reads the SRAM's Liberty copies, which the work area makes for itself.
+METAL_VIEWS    := $(CURDIR)/build/vtx_chip_metal/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: chip-metal
+chip-metal: chip-eco
+	$(STAGE) vtx_chip_metal edit "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/edit.tcl RUN_LOG_NAME_STEM=6_metal_edit $(METAL_SETTINGS)" \
+	  $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.sdc $(METAL_EDITS) $(METAL_FLOW)/config.mk $(METAL_FLOW)/edit.tcl
+	$(STAGE) vtx_chip_metal route "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/route.py RUN_LOG_NAME_STEM=6_metal_route $(METAL_SETTINGS)" \
+	  $(METAL_STAMPS)/edit $(METAL_FLOW)/route.py $(METAL_FLOW)/wires.py flow/vtx_chip/fastroute.tcl
+	$(STAGE) vtx_chip_metal splice "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/splice.py RUN_LOG_NAME_STEM=6_metal_splice $(METAL_SETTINGS)" \
+	  $(METAL_STAMPS)/route $(METAL_FLOW)/splice.py
+	$(STAGE) vtx_chip_metal finish "$(METAL_VIEWS) do-6_report do-gds $(METAL_SETTINGS)" $(METAL_STAMPS)/splice
+	for corner in slow fast; do
+	  for mode in func shift; do
+	    $(STAGE) vtx_chip_metal report_$${corner}_$$mode "run RUN_SCRIPT=$(CURDIR)/$(CHIP_REPORT) CORNERS=$$corner REPORT_MODE=$$mode" \
+	      $(METAL_STAMPS)/finish $(CHIP_REPORT)
+	  done
+	done
+	flow/fill.sh $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final_filled.gds
+	klayout -b -r $(METAL_FLOW)/base_layers.py -rd before=$(METAL_BASE)/6_final_filled.gds \
+	  -rd after=$(METAL_RESULTS)/6_final_filled.gds
