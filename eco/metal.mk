@@ -30,3 +30,23 @@ chip-metal: chip-eco
 	flow/fill.sh $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final_filled.gds
 	klayout -b -r $(METAL_FLOW)/base_layers.py -rd before=$(METAL_BASE)/6_final_filled.gds \
 	  -rd after=$(METAL_RESULTS)/6_final_filled.gds
+
+# STAND-IN BASE
+# Trials run on variant spares of the late-change work area, which adds six spare cells with
+# tied inputs in free sites of the scheduler and routes their tie nets.
+SPARES_RESULTS := build/vtx_chip_eco/results/ihp-sg13g2/vtx_chip/spares
+
+.PHONY: metal-spares metal-trial metal-bad
+metal-spares: chip-eco
+	$(STAGE) vtx_chip_eco spares "run RUN_SCRIPT=$(CURDIR)/tests/metal/spares.tcl RUN_LOG_NAME_STEM=6_spares FLOW_VARIANT=spares \
+	  SPARES_START=$(CURDIR)/$(ECO_RESULTS)/6_final.odb SPARES_START_SDC=$(CURDIR)/$(ECO_RESULTS)/6_final.sdc" \
+	  $(ECO_RESULTS)/6_final.odb tests/metal/spares.tcl
+	$(STAGE) vtx_chip_eco spares_finish "do-6_report do-gds FLOW_VARIANT=spares" $(ECO_STAMPS)/spares
+	flow/fill.sh $(SPARES_RESULTS)/6_final.gds $(SPARES_RESULTS)/6_final_filled.gds
+
+metal-trial: metal-spares
+	$(MAKE) --no-print-directory chip-metal METAL_BASE=$(SPARES_RESULTS) METAL_EDITS=tests/metal/trial.edits
+
+# Each bad edit file must be rejected with the message that it expects.
+metal-bad: metal-spares
+	tests/metal/bad_edits.sh $(SPARES_RESULTS)

@@ -84,6 +84,7 @@ log("detailed route done")
 # ANTENNAS
 # No diode can be added, so a violation is mended by jumpers to a higher layer alone.
 antenna_report = "%s/6_metal_antenna.rpt" % environment["REPORTS_DIR"]
+cells = len(block.getInsts())
 rounds = 0
 while int(tcl("check_antennas")) and rounds < int(environment["MAX_REPAIR_ANTENNAS_ITER_DRT"]):
     tcl("repair_antennas -jumper_only")
@@ -91,6 +92,8 @@ while int(tcl("check_antennas")) and rounds < int(environment["MAX_REPAIR_ANTENN
     rounds += 1
 violations = int(tcl("check_antennas -report_file %s" % antenna_report))
 log("antenna violations %d after %d jumper rounds" % (violations, rounds))
+if len(block.getInsts()) != cells:
+    fail("antenna repair added %d cells" % (len(block.getInsts()) - cells))
 
 # The route ECO's margin on block inputs: a cumulative ratio within 10% of the limit asks for a
 # diode, which a metal change cannot give.

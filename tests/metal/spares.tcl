@@ -1,5 +1,5 @@
 # Stand-in base for trials of the metal flow: a few spare gates with tied inputs in the free sites
-# nearest to SPARES_NEAR, in a copy of the late-change chip's final database.
+# nearest to one table flop of the scheduler, in a copy of the late-change chip's final database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(SPARES_START)
@@ -8,7 +8,7 @@ set db [ord::get_db]
 
 # SITES
 # Three abutting fill_8 cells give the 24 sites of the spares.
-set near [$block findInst $::env(SPARES_NEAR)]
+set near [$block findInst {u_core.u_sched.container_table\[141\]$_DFFE_PN0P_}]
 lassign [$near getLocation] near_x near_y
 set rows {}
 foreach inst [$block getInsts] {
