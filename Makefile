@@ -238,3 +238,4 @@ handoff: lane-abstract chip-eco
 
 include eco/eco.mk
 include eco/metal_src.mk
+include eco/metal.mk

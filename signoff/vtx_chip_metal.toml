@@ -148,7 +148,7 @@ name = ["u_core.u_bank*.u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty gives the A_DOUT capacitance limit as 6.4e-14 under a picofarad unit, so the SDC restates it as 0.064 pF, the end of the pin's load table"
 
 # METAL-ONLY TARGETS
-# Nets rerouted: those whose pins the change moves, counted by the change's edit step.
+# nets_rerouted is the count of nets whose pins the edits change, from the edit step's log.
 
 [[goal]]
 figure = "cells_added"
@@ -168,4 +168,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+min = 0
 max = 0
