@@ -172,7 +172,7 @@ ci-chip-checks: lane-abstract-placed
 
 # SIGN-OFF
 
-SIGNOFF_LEVELS := vtx_lane vtx_chip vtx_chip_eco
+SIGNOFF_LEVELS := vtx_lane vtx_chip vtx_chip_eco vtx_chip_metal
 SIGNOFF_JOBS   := 8
 # make signoff RELEASE=1 applies the release bars in every level's run, and RECORD=1 writes each
 # level's figures to runs/signoff.csv (after a change that moves them; the file is then committed).
@@ -183,9 +183,9 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS
   > build/signoff/$(1).log 2>&1 || true
 
 # Every level and every own check runs whatever the earlier ones gave. The lane signs off beside
-# the chip's flow, and the frozen chip beside the late change's flow, which starts from the frozen
-# chip's database. The top's levels check and power read the lane's run, so the lane comes first.
-.PHONY: signoff own-checks own-checks-eco own-checks-bad handoff
+# the chip's flow, the frozen chip beside the late change's flow, which starts from the frozen
+# chip's database, and the late change beside the metal-only flow, which starts from its database. The top's levels check and power read the lane's run, so the lane comes first.
+.PHONY: signoff own-checks own-checks-eco own-checks-metal own-checks-bad handoff
 signoff: lane-abstract
 	mkdir -p build/signoff
 	rm -f build/signoff/*.log
@@ -197,11 +197,17 @@ signoff: lane-abstract
 	chip=$$!
 	$(MAKE) --no-print-directory chip-eco || true
 	wait $$chip
-	$(call signoff_level,vtx_chip_eco)
+	$(call signoff_level,vtx_chip_eco) &
+	eco=$$!
+	$(MAKE) --no-print-directory chip-metal || true
+	wait $$eco
+	$(call signoff_level,vtx_chip_metal)
 	tests/own_checks.sh > build/signoff/own_checks.log 2>&1 &
 	frozen=$$!
 	tests/own_checks.sh eco > build/signoff/own_checks_eco.log 2>&1 &
 	eco=$$!
+	tests/own_checks.sh metal > build/signoff/own_checks_metal.log 2>&1 &
+	metal=$$!
 	: > build/signoff/verdicts.txt
 	failed=0
 	for level in $(SIGNOFF_LEVELS); do
@@ -210,7 +216,7 @@ signoff: lane-abstract
 	  echo "$$level: $${verdict:-no verdict}" >> build/signoff/verdicts.txt
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac
 	done
-	for checks in frozen:own_checks eco:own_checks_eco; do
+	for checks in frozen:own_checks eco:own_checks_eco metal:own_checks_metal; do
 	  which=$${checks%%:*}
 	  log=build/signoff/$${checks#*:}.log
 	  if wait $${!which}; then result=passed; else result=failed; failed=1; fi
@@ -228,12 +234,16 @@ own-checks:
 own-checks-eco:
 	tests/own_checks.sh eco
 
+# The same checks on the metal-only chip.
+own-checks-metal:
+	tests/own_checks.sh metal
+
 # Each own check fed a broken input, which it must reject.
 own-checks-bad:
 	tests/own_checks.sh bad
 
-# Hand-off views of the three signed-off databases, in build/handoff/LEVEL.
-handoff: lane-abstract chip-eco
+# Hand-off views of the four signed-off databases, in build/handoff/LEVEL.
+handoff: lane-abstract chip-metal
 	flow/handoff/handoff.sh
 
 include eco/eco.mk

@@ -359,3 +359,180 @@ Misses and limits:
 - The 32 tie cells stay without a load, as planned.
 - The new leaf buffers change the clock tree, which the configuration
   lists as an exception with its reason.
+
+Metal-only change
+=================
+
+The host is to learn that a restarted link carries traffic again without
+waiting for the next ancillary frame. The change is made on the late-change
+chip, ``vtx_chip_eco``, the chip as delivered, and gives the level
+``vtx_chip_metal``. It uses spare cells of the base and changes only metal
+and via layers. ``vtx_chip`` and ``vtx_chip_eco`` keep FLAGS bit 7 at 0.
+
+Behaviour
+---------
+
+- FLAGS bit 7 (link up) is set whenever a link goes up from quiet. The
+  event is the condition that sets the link's ``up`` register: the end of
+  the quiet period (``quiet_done``: quiet, no credit level, count at its
+  limit) without a take-down of that link in the same cycle. It includes
+  the first bring-up after a chip or datapath reset, and the bring-up
+  after a restart. Like every ``ev_*`` output of the scheduler, the event is
+  registered one cycle after the table change: the quiet period ends in
+  cycle t, ``up`` rises at the edge that ends cycle t, ``ev_link_up`` is
+  high in cycle t+1, bit 7 is set at the edge that ends it, and ``irq``
+  follows one cycle later. Bit 7 therefore meets ``IRQ_CLEAR`` and the
+  snapshot exactly as bit 4 does for a link that goes down.
+- Events of several links in one cycle set the one bit.
+- ``IRQ_MASK`` bit 7 enables bit 7 on ``irq``. ``IRQ_CLEAR`` bit 7 clears
+  it, and an event in the clearing cycle keeps it set, as for bits 0 to 6.
+- The snapshot's FLAGS byte (word 3, bits 7:0) shows bit 7 as it stands at
+  the snapshot, as for bits 0 to 6.
+- FLAGS, bit 7 included, is cleared by the chip and datapath resets.
+  ``IRQ_MASK`` is reset only by the chip reset, so it survives a datapath
+  reset. After a datapath reset every link is quiet, goes up one quiet
+  period (one timeout) later and sets bit 7, so with mask bit 7 set ``irq``
+  rises one timeout after the reset. After a chip reset the mask is 0, so
+  bit 7 is set after the first quiet period but ``irq`` stays low.
+- ``IRQ_CLEAR`` keeps its rule that a write during the datapath reset meets
+  FLAGS in reset and has no effect.
+
+RTL change
+----------
+
+The change is a patch applied on top of the late change's patches, to a
+copy of the sources.
+
+- ``vtx_sched_link``: new output ``went_up``, the cycle's set condition of
+  ``up``. It is written as the rise of the register, ``!up`` and the
+  register's next value being 1, which in every reachable state equals
+  ``quiet_done & !take_down`` (a quiet link is never up, and ``reset_end``
+  needs ``in_reset``, which excludes quiet). Written so, it is a function of
+  the ``up`` flop's D and Q nets only, which the spare gates can reach, and
+  the equivalence check, which compares next-state functions from matching
+  states, can prove the spare logic against it.
+- ``vtx_sched``: new registered output ``ev_link_up``, the OR of the four
+  ``went_up``, beside ``ev_link_down`` and with its reset.
+- ``vtx_core``: the new net from ``u_sched`` to ``u_status``.
+- ``vtx_status``: FLAGS and its snapshot copy become eight bits wide, with
+  ``ev_link_up`` as event 7, ``irq`` takes all eight bits of
+  ``cfg_irq_mask``, and word 3 bit 7 reads the snapshot's bit 7.
+- ``vtx_cfg`` is unchanged. It already stores bit 7 of ``IRQ_MASK`` and
+  ``IRQ_CLEAR``, but synthesis removed both bits, since nothing read them.
+
+The model (``model/vtx_model.py``) gets the same rules, and the testbench
+checks FLAGS bit 7, ``irq`` and the snapshot byte.
+
+Netlist change on spare cells
+-----------------------------
+
+The signed-off netlist has none of the five registers that this needs:
+``cfg_irq_mask[7]``, ``irq_clear[7]``, ``ev_link_up``, ``flags[7]`` and
+``snap_flags[7]``.
+Each becomes a spare flop (``sg13g2_sdfrbp_1``, a scan flop with Q and
+Q_N) of the configuration or status group, whose inputs, reset included, move from
+their tie cells to nets of the logic. The tie cells stay. Spare flops are
+on ungated ``clk_core`` leaves, and the snapshot's gated clock net cannot
+gain a sink, so the snapshot bit is a spare flop behind a spare
+multiplexer that reloads it on ``snap_take`` and holds it otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Function
+     - Spare cells and connections
+   * - link n goes up, n = 0..3
+     - ``inv`` of the ``up`` flop's D net, ``nor2`` of that and the flop's
+       Q: ``!up & up_next``
+   * - ``ev_link_up``
+     - flop, D from two ``nor2`` and one ``nand2`` over the four link
+       events, reset on the scheduler's reset
+   * - ``irq_clear[7]``
+     - flop, D from a ``nor2`` of the inverted value bit 7 and the
+       inverted ``IRQ_CLEAR`` strobe, reset on the configuration reset
+   * - ``cfg_irq_mask[7]``
+     - flop, D from a ``nand2`` (inverted ``IRQ_MASK`` strobe, Q) and an
+       ``o21ai`` (inverted value bit 7, inverted strobe, the ``nand2``), as
+       bits 0 to 6 load and hold, reset on the configuration reset
+   * - ``flags[7]``
+     - flop, D from ``a21o``: (Q AND ``irq_clear[7]`` Q_N) OR
+       ``ev_link_up`` Q, reset on the datapath reset
+   * - ``irq``
+     - the ``irq`` flop's D moves to an ``a21o``: (``flags[7]`` AND
+       ``cfg_irq_mask[7]``) OR the old D net
+   * - ``snap_flags[7]``
+     - flop, D from ``mux2`` (hold Q, or ``flags[7]`` when ``snap_take``),
+       reset on the datapath reset
+   * - snapshot read, word 3 bit 7
+     - ``nand2`` of ``read_word[1:0]``, ``nor2`` of that and
+       ``read_zero`` (word 3 selected), and a ``mux2`` ahead of the
+       ``snap_dout[7]`` flop's D: the old D net, or ``snap_flags[7]`` when
+       word 3 is selected (the old net is 0 then)
+
+The netlist carries value bit 7 and both write strobes only inverted. The
+strobes are the nets that bits 0 to 6 of the same registers use, and value
+bit 7 is the net that loads bit 7 of ``USER`` and ``TIMEOUT``. In all: five
+flops, two ``mux2``, two ``a21o``, one ``o21ai``, eight ``nor2``, three
+``nand2`` and four ``inv``. The configuration group gives the two
+configuration bits and the status group the rest, which leaves a spare
+flop in each.
+
+The script ``flow/vtx_chip_metal/change.tcl`` writes these moves for the
+signed-off database. It names each signal by a register pin and joins the
+copy of it, behind the repair buffers, that stands nearest and has a load
+to spare, so that no net goes over the fanout limit of 8.
+
+Unused spare flops are on no scan chain, since their outputs stay unloaded
+in the base. The five used flops join a ``clk_core`` chain by metal, so
+that full scan holds and no untested X reaches ``irq`` or ``snap_dout[7]``
+in capture: each one's scan enable moves from its tie to ``scan_en``, and
+they are linked in series between two neighbouring flops of a chain that
+passes the status and configuration groups (the first one's scan input
+from the earlier flop's Q, the later flop's scan input from the last
+one's Q). That chain grows by five flops. Their resets follow the nets
+that they join, which in test mode follow ``rst_n``. A spare delay cell
+goes into a new scan link whose hold misses in shift mode.
+
+Layout and sign-off
+-------------------
+
+``flow/vtx_chip_metal`` reads the signed-off ``vtx_chip_eco`` database and
+changes only pin connections. It adds, removes, moves or resizes no cell,
+and changes no filler, tie or diode cell. It routes only the nets whose pins
+change and holds every other net as special wiring, so the router moves no
+other net. Antennas on the new routes are fixed by layer changes, since no
+diode can be added. Setup and hold on the touched paths are met with spare
+cells only (a spare buffer or delay cell where needed). Metal fill is done
+again, the base layers' fill is kept.
+
+``signoff/vtx_chip_metal.toml`` takes the synthesis of the RTL with both
+patches as ``files.synth``. Its ``[frozen]`` table starts from the
+``vtx_chip_eco`` database and keeps ports, outline, pins, pin order,
+placement, base layers and clock tree, and TopMetal1, TopMetal2, TopVia1
+and TopVia2. Its goals hold cells added, removed, moved and resized at 0
+and nets rerouted at the number of nets whose pins change.
+
+Interface specification
+-----------------------
+
+The interface specification gets the bit for ``vtx_chip_metal`` only: the
+FLAGS row and its timing, the reset rows (``irq`` about one timeout after a
+datapath reset with mask bit 7 set), the snapshot's word 3 bit 7 among the
+fields compared by range, and two rows of "Where requests meet": a
+take-down in the cycle that the quiet period ends (no bit 7), and a
+quiet period that ends while a ``RESTART`` or lane reset of that link waits
+behind credit edges (the link goes up, sets bit 7, then goes down when the
+reset is taken, which counts a link-down event and sets bit 4).
+
+Tests
+-----
+
+The bench of the late change, with a patch of its own, checks FLAGS bit 7,
+``irq`` and the snapshot byte in the runs that move them: link down and
+restart, a take-down that meets the end of the quiet period, a quiet period
+that ends while a restart waits behind credit edges, the chip and datapath
+resets, mask and clear (a clear written in the event cycle), and a
+snapshot taken as bit 7 sets. The scan flush runs through the chain that
+holds the used spares. It runs on the patched RTL and on the
+netlist, beside the frozen and late-change benches in CI.

@@ -7,13 +7,23 @@ METAL_FLOW     := flow/vtx_chip_metal
 METAL_STAMPS   := build/vtx_chip_metal/stamps
 METAL_RESULTS  := build/vtx_chip_metal/results/ihp-sg13g2/vtx_chip/metal
 METAL_BASE     ?= $(ECO_RESULTS)
-METAL_EDITS    ?= eco/metal.edits
+METAL_CHANGE   := build/vtx_chip_metal/objects/ihp-sg13g2/vtx_chip/metal/metal.edits
+METAL_EDITS    ?= $(METAL_CHANGE)
 METAL_SETTINGS := METAL_BASE=$(abspath $(METAL_BASE)) METAL_EDITS=$(abspath $(METAL_EDITS))
 # The final report reads the SRAM's Liberty copies, which the work area makes for itself.
 METAL_VIEWS    := $(CURDIR)/build/vtx_chip_metal/views/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: chip-metal
-chip-metal: chip-eco
+.PHONY: metal-synth chip-metal
+metal-synth: metal-src
+	$(STAGE) vtx_chip_metal synth "do-yosys-canonicalize do-yosys do-1_synth" \
+	  $$(ls $(METAL_SOURCES)/rtl/*.sv) $(METAL_FLOW)/config.mk $(CHIP_SETUP) $(LANE_VIEWS)
+
+# The change step writes the pin moves and the amended stitch report for the start database, unless
+# a trial names its own edits.
+chip-metal: metal-synth chip-eco
+	$(if $(filter $(METAL_CHANGE),$(METAL_EDITS)),$(STAGE) vtx_chip_metal change \
+	  "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/change.tcl RUN_LOG_NAME_STEM=6_metal_change $(METAL_SETTINGS)" \
+	  $(METAL_STAMPS)/synth $(METAL_BASE)/6_final.odb $(METAL_FLOW)/change.tcl $(METAL_FLOW)/config.mk)
 	$(STAGE) vtx_chip_metal edit "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/edit.tcl RUN_LOG_NAME_STEM=6_metal_edit $(METAL_SETTINGS)" \
 	  $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.sdc $(METAL_EDITS) $(METAL_FLOW)/config.mk $(METAL_FLOW)/edit.tcl
 	$(STAGE) vtx_chip_metal route "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/route.py RUN_LOG_NAME_STEM=6_metal_route $(METAL_SETTINGS)" \

@@ -7,7 +7,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rules=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 lane=$root/build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 levels=("$@")
-[ ${#levels[@]} -gt 0 ] || levels=(vtx_lane vtx_chip vtx_chip_eco)
+[ ${#levels[@]} -gt 0 ] || levels=(vtx_lane vtx_chip vtx_chip_eco vtx_chip_metal)
 
 corner_files() {
   case $1 in
@@ -40,6 +40,12 @@ for level in "${levels[@]}"; do
       ;;
     vtx_chip_eco)
       results=$root/build/vtx_chip_eco/results/ihp-sg13g2/vtx_chip/base
+      gds=$results/6_final_filled.gds
+      modes="func=$root/constraints/vtx_chip_func.sdc shift=$root/constraints/vtx_chip_shift.sdc"
+      model=1
+      ;;
+    vtx_chip_metal)
+      results=$root/build/vtx_chip_metal/results/ihp-sg13g2/vtx_chip/metal
       gds=$results/6_final_filled.gds
       modes="func=$root/constraints/vtx_chip_func.sdc shift=$root/constraints/vtx_chip_shift.sdc"
       model=1

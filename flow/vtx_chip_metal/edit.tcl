@@ -111,8 +111,20 @@ if {![llength $edits]} {
 }
 
 # CONNECTIONS
-# A spare output without a net gets one named after its cell and pin.
+# A spare output without a net gets one named after its cell and pin. Spares, their ties and the
+# tie nets are dont_touch, which stops any connection, so the mark is lifted for the move and put
+# back after it.
 set changed {}
+set marked {}
+foreach edit $edits {
+  lassign $edit iterm source where
+  foreach object [list [$iterm getInst] [$source getInst] [$iterm getNet] [$source getNet]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+}
 foreach edit $edits {
   lassign $edit iterm source where
   set old [$iterm getNet]
@@ -140,6 +152,10 @@ foreach edit $edits {
   }
   puts "metal: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from\
     [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
+}
+
+foreach object $marked {
+  $object setDoNotTouch 1
 }
 
 # LANE INPUTS

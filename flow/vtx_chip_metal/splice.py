@@ -120,11 +120,15 @@ if design.evalTclString("design_is_routed") != "1":
     fail("nets left unrouted")
 
 # RESULTS
-# The scan flush reads the chains from the stitch report, which the change leaves as it is.
+# The scan flush reads the chains from the stitch report, which the change step amends where it
+# links spare flops into a chain.
 design.evalTclString("write_db %s/6_1_fill.odb" % environment["RESULTS_DIR"])
 shutil.copyfile(environment["METAL_START_SDC"], "%s/6_1_fill.sdc" % environment["RESULTS_DIR"])
 shutil.copyfile(environment["METAL_START_SDC"], "%s/6_final.sdc" % environment["RESULTS_DIR"])
 os.makedirs(environment["LOG_DIR"], exist_ok=True)
-shutil.copyfile("%s/3_3_place_gp.log" % environment["METAL_START_LOGS"],
-                "%s/3_3_place_gp.log" % environment["LOG_DIR"])
+stitch = environment["METAL_STITCH"]
+if not os.path.exists(stitch):
+    stitch = "%s/3_3_place_gp.log" % environment["METAL_START_LOGS"]
+    log("edits from a trial file: the stitch report is the start's")
+shutil.copyfile(stitch, "%s/3_3_place_gp.log" % environment["LOG_DIR"])
 log("wrote %s/6_1_fill.odb" % environment["RESULTS_DIR"])

@@ -1,0 +1,363 @@
+# METAL-ONLY CHANGE
+# Writes the pin moves of the FLAGS bit 7 change (the Lingen-VTX late change ECO, section
+# Metal-only change) for the late-change chip's database, in the form that edit.tcl reads. Each
+# signal is named by a register pin of the logic, and each move takes the copy of that signal,
+# behind the repair buffers, that is nearest to the pin and has a load to spare, so the change
+# keeps the fanout limit of 8.
+read_db $::env(METAL_START_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::moves {}
+set ::added {}
+
+proc cell {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "change: '$pattern' matches [llength $found] cells"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {pattern pin} {
+  set net [[[cell $pattern] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "change: $pattern/$pin has no net"
+  }
+  return $net
+}
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  if {[dict exists $::added [$net getName]]} {
+    incr count [dict get $::added [$net getName]]
+  }
+  return $count
+}
+
+proc is_plain_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
+# The net, from the root of its buffer tree, and its copies behind plain buffers of the logic
+proc copies {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [is_plain_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set next [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$next getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_plain_buffer $inst]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && $out ni $found} {
+          lappend found $out
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Moves INST/PIN to the nearest copy of NET with a free load.
+proc join_signal {inst pin net} {
+  lassign [place_of $inst] x y
+  set best ""
+  foreach copy [copies $net] {
+    set driver [driver_of $copy]
+    if {$driver eq "NULL" || [load_count $copy] >= 8} {
+      continue
+    }
+    lassign [place_of [$driver getInst]] dx dy
+    set span [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $span < $best_span} {
+      set best $driver
+      set best_span $span
+    }
+  }
+  if {$best eq ""} {
+    error "change: no copy of [$net getName] has a load to spare for [$inst getName]/$pin"
+  }
+  dict incr ::added [[$best getNet] getName]
+  lappend ::moves [list [$inst getName] $pin [[$best getInst] getName] [[$best getMTerm] getName]]
+}
+
+# Moves INST/PIN to the output of a spare or to an existing driver pin.
+proc join_pin {inst pin driver driver_pin} {
+  lappend ::moves [list [$inst getName] $pin [$driver getName] $driver_pin]
+}
+
+# Spares are taken in name order from their group.
+set ::taken {}
+proc spare {group master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^spare_${group}_(\\d+)\$" [$inst getName] -> index]
+        && [[$inst getMaster] getName] eq $master && [$inst getName] ni $::taken} {
+      lappend names [list $index $inst]
+    }
+  }
+  if {![llength $names]} {
+    error "change: group $group has no $master left"
+  }
+  set inst [lindex [lsort -integer -index 0 $names] 0 1]
+  lappend ::taken [$inst getName]
+  return $inst
+}
+
+# SIGNALS
+set strobe_clear_n [pin_net {u_core.u_cfg.irq_clear[0]$*} D]
+set strobe_clear_n [[[driver_of $strobe_clear_n] getInst] findITerm B]
+set strobe_clear_n [$strobe_clear_n getNet]
+set mask_logic [[driver_of [pin_net {u_core.u_cfg.cfg_irq_mask[0]$*} D]] getInst]
+set strobe_mask_n [[$mask_logic findITerm A2] getNet]
+set user_logic [[driver_of [pin_net {u_core.u_cfg.cfg_user[7]$*} D]] getInst]
+set value_n [[$user_logic findITerm A1] getNet]
+foreach {name net} [list "IRQ_CLEAR strobe" $strobe_clear_n "IRQ_MASK strobe" $strobe_mask_n "value bit 7" $value_n] {
+  puts "change: $name (inverted) on [$net getName]"
+}
+set reset_cfg [pin_net {u_core.u_cfg.cfg_irq_mask[6]$*} RESET_B]
+set reset_dp [pin_net {u_core.u_status.flags[6]$*} RESET_B]
+set reset_sched [pin_net {u_core.u_sched.ev_link_down$*} RESET_B]
+set scan_enable [pin_net {u_core.u_status.flags[6]$*} SCE]
+
+# CONFIGURATION BITS
+# irq_clear[7]: value AND strobe, both inverted in the netlist
+set clear [spare configuration sg13g2_sdfrbp_1]
+set clear_gate [spare configuration sg13g2_nor2_1]
+join_signal $clear_gate A $value_n
+join_signal $clear_gate B $strobe_clear_n
+join_pin $clear D $clear_gate Y
+
+# cfg_irq_mask[7]: the same hold and load as bits 0 to 6
+set mask [spare configuration sg13g2_sdfrbp_1]
+set mask_hold [spare configuration sg13g2_nand2_1]
+set mask_load [spare configuration sg13g2_o21ai_1]
+join_signal $mask_hold A $strobe_mask_n
+join_pin $mask_hold B $mask Q
+join_signal $mask_load A1 $value_n
+join_signal $mask_load A2 $strobe_mask_n
+join_pin $mask_load B1 $mask_hold Y
+join_pin $mask D $mask_load Y
+
+# LINK-UP EVENT
+# Each link goes up where the up register's D is 1 and its Q is 0.
+set events {}
+foreach link {0 1 2 3} {
+  set up "u_core.u_sched.g_link\\\[$link\\\].u_link.up\$*"
+  set inverter [spare status sg13g2_inv_1]
+  set event [spare status sg13g2_nor2_1]
+  join_signal $inverter A [pin_net $up D]
+  join_signal $event A [pin_net $up Q]
+  join_pin $event B $inverter Y
+  lappend events $event
+}
+set low [spare status sg13g2_nor2_1]
+set high [spare status sg13g2_nor2_1]
+set any [spare status sg13g2_nand2_1]
+join_pin $low A [lindex $events 0] Y
+join_pin $low B [lindex $events 1] Y
+join_pin $high A [lindex $events 2] Y
+join_pin $high B [lindex $events 3] Y
+join_pin $any A $low Y
+join_pin $any B $high Y
+set link_up [spare status sg13g2_sdfrbp_1]
+join_pin $link_up D $any Y
+
+# FLAGS BIT 7 AND IRQ
+set flag [spare status sg13g2_sdfrbp_1]
+set flag_next [spare status sg13g2_a21o_1]
+join_pin $flag_next A1 $flag Q
+join_pin $flag_next A2 $clear Q_N
+join_pin $flag_next B1 $link_up Q
+join_pin $flag D $flag_next Y
+
+set irq [cell {u_core.u_status.irq$*}]
+set irq_next [spare status sg13g2_a21o_1]
+join_pin $irq_next A1 $flag Q
+join_pin $irq_next A2 $mask Q
+set old [driver_of [[$irq findITerm D] getNet]]
+join_pin $irq_next B1 [$old getInst] [[$old getMTerm] getName]
+join_pin $irq D $irq_next X
+
+# SNAPSHOT
+# The snapshot's gated clock can gain no sink, so a multiplexer holds the spare flop between
+# snapshots.
+set snap [spare status sg13g2_sdfrbp_1]
+set snap_hold [spare status sg13g2_mux2_1]
+join_pin $snap_hold A0 $snap Q
+join_pin $snap_hold A1 $flag Q
+join_signal $snap_hold S [pin_net {u_core.u_sched.snap_take$*} Q]
+join_pin $snap D $snap_hold X
+
+set dout [cell {u_core.u_status.snap_dout\[7\]$*}]
+set word_nand [spare status sg13g2_nand2_1]
+set word_three [spare status sg13g2_nor2_1]
+set word_mux [spare status sg13g2_mux2_1]
+join_signal $word_nand A [pin_net {u_core.u_status.read_word[0]$*} Q]
+join_signal $word_nand B [pin_net {u_core.u_status.read_word[1]$*} Q]
+join_pin $word_three A $word_nand Y
+join_signal $word_three B [pin_net {u_core.u_status.read_zero$*} Q]
+set old [driver_of [[$dout findITerm D] getNet]]
+join_pin $word_mux A0 [$old getInst] [[$old getMTerm] getName]
+join_pin $word_mux A1 $snap Q
+join_pin $word_mux S $word_three Y
+join_pin $dout D $word_mux X
+
+# RESETS
+join_signal $clear RESET_B $reset_cfg
+join_signal $mask RESET_B $reset_cfg
+join_signal $link_up RESET_B $reset_sched
+join_signal $flag RESET_B $reset_dp
+join_signal $snap RESET_B $reset_dp
+
+# SCAN
+# The five flops go in series between two neighbours of a clk_core chain beside the status
+# group: the first scan input from the earlier flop's Q, the later flop's scan input from the
+# last one's Q.
+set chain [list $mask $clear $link_up $flag $snap]
+foreach flop $chain {
+  join_signal $flop SCE $scan_enable
+}
+lassign [place_of $flag] x y
+set best ""
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+      || ![string match u_core.u_status.* [$inst getName]]} {
+    continue
+  }
+  set q [[$inst findITerm Q] getNet]
+  foreach iterm [$q getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SCD"} {
+      continue
+    }
+    set later [$iterm getInst]
+    if {![string match sg13g2_sdfrbp* [[$later getMaster] getName]]} {
+      continue
+    }
+    lassign [place_of $inst] ax ay
+    lassign [place_of $later] bx by
+    set span [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $span < $best_span} {
+      set best [list $inst $later]
+      set best_span $span
+    }
+  }
+}
+if {$best eq ""} {
+  error "change: no chain link between two status registers"
+}
+lassign $best earlier later
+puts "change: chain link [$earlier getName] to [$later getName]"
+join_pin [lindex $chain 0] SCD $earlier Q
+for {set index 1} {$index < [llength $chain]} {incr index} {
+  join_pin [lindex $chain $index] SCD [lindex $chain [expr {$index - 1}]] Q
+}
+join_pin $later SCD [lindex $chain end] Q
+
+# STITCH REPORT
+# The chain that takes the five flops is found from the later flop through scan inputs, buffers and
+# delay cells to its scan tap, and its line in the stitch report grows by five.
+proc output_net {inst} {
+  foreach pin {Q X} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "change: [$inst getName] has no Q or X"
+}
+
+# Whether a buffer or delay cell leads, through at most DEPTH more of them, to a scan input or tap
+proc reaches_scan {inst depth} {
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[output_net $inst] getITerms] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || [string match u_core.u_scan_tap* [$load getName]]} {
+      return 1
+    }
+    if {$depth > 0 && $pin eq "A" && [reaches_scan $load [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc chain_of {inst} {
+  for {set step 0} {$step < 2000} {incr step} {
+    set next ""
+    foreach iterm [[output_net $inst] getITerms] {
+      set load [$iterm getInst]
+      if {[regexp {^u_core\.u_scan_tap(\d+)\.} [$load getName] -> chain]} {
+        return $chain
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "A" && [reaches_scan $load 4])} {
+        set next $load
+      }
+    }
+    if {$next eq ""} {
+      error "change: the chain stops after [$inst getName]"
+    }
+    set inst $next
+  }
+  error "change: no scan tap within 2000 steps of the chain"
+}
+
+set chain_number [chain_of $later]
+set file [open $::env(METAL_START_LOGS)/3_3_place_gp.log]
+set report [split [read $file] \n]
+close $file
+set amended 0
+set file [open $::env(METAL_STITCH) w]
+foreach line $report {
+  if {[regexp "^(.*FLW-0917\\\] scan chain $chain_number on \\S+: )(\\d+)( flops.*)\$" $line -> head length tail]} {
+    set line "$head[expr {$length + [llength $chain]}]$tail"
+    incr amended
+  }
+  puts $file $line
+}
+close $file
+if {$amended != 1} {
+  error "change: the stitch report gives chain $chain_number $amended times"
+}
+puts "change: chain $chain_number grows by [llength $chain] flops"
+
+# EDITS FILE
+set file [open $::env(METAL_EDITS) w]
+puts $file "# Written by flow/vtx_chip_metal/change.tcl from [file tail $::env(METAL_START_ODB)]"
+foreach move $::moves {
+  puts $file "connect [join $move { }]"
+}
+close $file
+puts "change: [llength $::moves] pin moves, spares [lsort $::taken]"
