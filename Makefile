@@ -54,11 +54,14 @@ lane-finish: lane-route
 	$(STAGE) vtx_lane finish "do-finish do-gds" $(LANE_STAMPS)/route
 
 # One corner a session: with several loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top.
+# clock-to-output and hides hold misses at the top. The views are written from
+# 6_views, the final lane without the driving cells of its constraints.
 lane-abstract: lane-finish
-	$(STAGE) vtx_lane abstract_fast "do-generate_abstract CORNERS=fast" $(LANE_STAMPS)/finish
-	$(STAGE) vtx_lane abstract_typ "do-generate_abstract CORNERS=typ" $(LANE_STAMPS)/abstract_fast
-	$(STAGE) vtx_lane abstract_slow "do-generate_abstract CORNERS=slow" $(LANE_STAMPS)/abstract_typ
+	flow/lane_views.sh $(LANE_RESULTS)
+	$(STAGE) vtx_lane abstract_fast "do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast" \
+	  $(LANE_STAMPS)/finish $(LANE_RESULTS)/6_views.sdc
+	$(STAGE) vtx_lane abstract_typ "do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=typ" $(LANE_STAMPS)/abstract_fast
+	$(STAGE) vtx_lane abstract_slow "do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow" $(LANE_STAMPS)/abstract_typ
 
 # CHIP STAGES
 
