@@ -260,4 +260,57 @@ if {[dict size $near] > 0} {
   read_extraction 5_2_route_eco_antenna
   report_state "eco, antenna diodes"
 }
+
+# OPEN EXTRACTIONS
+# Where the router joined four Metal2 segments on a Via1 over an antenna diode's pin, the
+# extractor left the trunk's end unjoined, so that on chip_r21 bank 4's A_DIN[45] and seven other
+# pins of net14189 had no path to their driver in any SPEF, although the router counted the net
+# whole. The full route of the repair round rebuilt the same junction. Such a net is routed again
+# alone, which gave it other junctions, and the stage fails if one is left.
+proc open_nets {} {
+  set block [ord::get_db_block]
+  tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp -line {^Found \d+ partially unannotated drivers} $text]} {
+    error "route eco: cannot read report_parasitic_annotation"
+  }
+  set nets {}
+  set partial 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {$partial && [regexp {^ (\S+)$} $line match name]} {
+      set name [string map {\\ {}} $name]
+      set split [string last / $name]
+      if {$split < 0} {
+        set net [[$block findBTerm $name] getNet]
+      } else {
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+set open [open_nets]
+if {[dict size $open] > 0} {
+  set placed [record_placement]
+  set pins [net_pins]
+  global_route -start_incremental
+  dict for {name net} $open {
+    puts "route eco: $name has pins that its extraction does not reach, routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set changed [place_changes $placed]
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  route
+  read_extraction 5_2_route_eco_open
+  report_state "eco, open extractions routed again"
+  set open [open_nets]
+  if {[dict size $open] > 0} {
+    error "route eco: extraction still misses pins of [dict keys $open]"
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
