@@ -247,8 +247,10 @@ chip was built and signed off with. The chip's LEF is an abstract of the
 routed database with every occupied layer blocked whole. The chip's Liberty
 is a timing model written from the functional SDC without its
 ``set_driving_cell`` lines, because the model would otherwise count the
-driving cell into every arc. There is no shift-mode Liberty, so scan timing
-at the chip level needs the netlist, the SPEF and ``LEVEL_shift.sdc``.
+driving cell into every arc. The lane's Liberty is written the same way,
+from the lane's final constraints. There is no shift-mode Liberty, so scan
+timing at the chip level needs the netlist, the SPEF and
+``LEVEL_shift.sdc``.
 
 The SDC files are written back by the timing tool after reading the
 project's constraints, with every procedure call and variable resolved into

@@ -130,3 +130,16 @@ run to sign-off on chip_r21.
 Outcome: the views error is measured and small against the release's
 margins; the flow change is not taken until a chip built with it signs
 off.
+
+Later findings
+--------------
+
+Both open points were traced on chip_r21's build, and the flow change was
+taken with a fix of the route ECO (record "Lane views without driving
+cells: chip_r22"). The parasitics miss on ``net14189`` was an extraction
+that left eight of the net's 13 pins without a path to the driver, bank
+4's ``A_DIN[45]`` among them, at a junction of the router over an antenna
+diode's pin. The zero capacitances of the diode pins named above were not
+the fault. The power and IR figures moved because the four lanes counted
+as 0 mW: sign-off counts a lane with the power of a passing lane run on
+the same GDS, and none matched this build's rewritten lane GDS.
