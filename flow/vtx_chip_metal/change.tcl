@@ -10,15 +10,18 @@ set dbu [$block getDbUnitsPerMicron]
 set ::moves {}
 set ::added {}
 
-proc cell {pattern} {
+# A register by its RTL name: the cell whose name, without escapes, is that name and a $ suffix
+proc cell {name} {
   set found {}
+  set length [string length $name]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {$plain eq $name || [string range $plain 0 $length] eq "$name\$"} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "change: '$pattern' matches [llength $found] cells"
+    error "change: '$name' matches [llength $found] cells"
   }
   return [lindex $found 0]
 }
@@ -86,7 +89,9 @@ proc copies {net} {
   return $found
 }
 
-# Moves INST/PIN to the nearest copy of NET with a free load.
+# Moves INST/PIN to the nearest copy of NET with a free load. Where every copy is full, a spare
+# buffer of a nearby group makes one more: it takes the copy's load nearest to it, and the pin
+# joins its output.
 proc join_signal {inst pin net} {
   lassign [place_of $inst] x y
   set best ""
@@ -103,10 +108,49 @@ proc join_signal {inst pin net} {
     }
   }
   if {$best eq ""} {
-    error "change: no copy of [$net getName] has a load to spare for [$inst getName]/$pin"
+    set best [spare_copy $net]
+  } else {
+    dict incr ::added [[$best getNet] getName]
   }
-  dict incr ::added [[$best getNet] getName]
   lappend ::moves [list [$inst getName] $pin [[$best getInst] getName] [[$best getMTerm] getName]]
+}
+
+proc spare_copy {net} {
+  set root [lindex [copies $net] 0]
+  set buffer ""
+  foreach group {scheduler status crossbar writer} {
+    if {![catch {spare $group sg13g2_buf_2} buffer]} {
+      break
+    }
+    set buffer ""
+  }
+  if {$buffer eq ""} {
+    error "change: no copy of [$net getName] has a load to spare, and no spare buffer is left"
+  }
+  lassign [place_of $buffer] x y
+  set moved ""
+  foreach iterm [$root getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$load getMaster] getName]]
+        || [is_plain_buffer $load] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+      continue
+    }
+    lassign [place_of $load] lx ly
+    set span [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$moved eq "" || $span < $moved_span} {
+      set moved $iterm
+      set moved_span $span
+    }
+  }
+  if {$moved eq ""} {
+    error "change: [$root getName] has no load that a spare buffer could take"
+  }
+  set driver [driver_of $root]
+  lappend ::moves [list [$buffer getName] A [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  lappend ::moves [list [[$moved getInst] getName] [[$moved getMTerm] getName] [$buffer getName] X]
+  dict incr ::added [$root getName] 0
+  puts "change: [$buffer getName] copies [$root getName] and takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
+  return [$buffer findITerm X]
 }
 
 # Moves INST/PIN to the output of a spare or to an existing driver pin.
@@ -133,20 +177,20 @@ proc spare {group master} {
 }
 
 # SIGNALS
-set strobe_clear_n [pin_net {u_core.u_cfg.irq_clear[0]$*} D]
+set strobe_clear_n [pin_net {u_core.u_cfg.irq_clear[0]} D]
 set strobe_clear_n [[[driver_of $strobe_clear_n] getInst] findITerm B]
 set strobe_clear_n [$strobe_clear_n getNet]
-set mask_logic [[driver_of [pin_net {u_core.u_cfg.cfg_irq_mask[0]$*} D]] getInst]
+set mask_logic [[driver_of [pin_net {u_core.u_cfg.cfg_irq_mask[0]} D]] getInst]
 set strobe_mask_n [[$mask_logic findITerm A2] getNet]
-set user_logic [[driver_of [pin_net {u_core.u_cfg.cfg_user[7]$*} D]] getInst]
+set user_logic [[driver_of [pin_net {u_core.u_cfg.cfg_user[7]} D]] getInst]
 set value_n [[$user_logic findITerm A1] getNet]
 foreach {name net} [list "IRQ_CLEAR strobe" $strobe_clear_n "IRQ_MASK strobe" $strobe_mask_n "value bit 7" $value_n] {
   puts "change: $name (inverted) on [$net getName]"
 }
-set reset_cfg [pin_net {u_core.u_cfg.cfg_irq_mask[6]$*} RESET_B]
-set reset_dp [pin_net {u_core.u_status.flags[6]$*} RESET_B]
-set reset_sched [pin_net {u_core.u_sched.ev_link_down$*} RESET_B]
-set scan_enable [pin_net {u_core.u_status.flags[6]$*} SCE]
+set reset_cfg [pin_net {u_core.u_cfg.cfg_irq_mask[6]} RESET_B]
+set reset_dp [pin_net {u_core.u_status.flags[6]} RESET_B]
+set reset_sched [pin_net {u_core.u_sched.ev_link_down} RESET_B]
+set scan_enable [pin_net {u_core.u_status.flags[6]} SCE]
 
 # CONFIGURATION BITS
 # irq_clear[7]: value AND strobe, both inverted in the netlist
@@ -171,7 +215,7 @@ join_pin $mask D $mask_load Y
 # Each link goes up where the up register's D is 1 and its Q is 0.
 set events {}
 foreach link {0 1 2 3} {
-  set up "u_core.u_sched.g_link\\\[$link\\\].u_link.up\$*"
+  set up "u_core.u_sched.g_link\[$link\].u_link.up"
   set inverter [spare status sg13g2_inv_1]
   set event [spare status sg13g2_nor2_1]
   join_signal $inverter A [pin_net $up D]
@@ -199,7 +243,7 @@ join_pin $flag_next A2 $clear Q_N
 join_pin $flag_next B1 $link_up Q
 join_pin $flag D $flag_next Y
 
-set irq [cell {u_core.u_status.irq$*}]
+set irq [cell {u_core.u_status.irq}]
 set irq_next [spare status sg13g2_a21o_1]
 join_pin $irq_next A1 $flag Q
 join_pin $irq_next A2 $mask Q
@@ -214,17 +258,17 @@ set snap [spare status sg13g2_sdfrbp_1]
 set snap_hold [spare status sg13g2_mux2_1]
 join_pin $snap_hold A0 $snap Q
 join_pin $snap_hold A1 $flag Q
-join_signal $snap_hold S [pin_net {u_core.u_sched.snap_take$*} Q]
+join_signal $snap_hold S [pin_net {u_core.u_sched.snap_take} Q]
 join_pin $snap D $snap_hold X
 
-set dout [cell {u_core.u_status.snap_dout\[7\]$*}]
+set dout [cell {u_core.u_status.snap_dout[7]}]
 set word_nand [spare status sg13g2_nand2_1]
 set word_three [spare status sg13g2_nor2_1]
 set word_mux [spare status sg13g2_mux2_1]
-join_signal $word_nand A [pin_net {u_core.u_status.read_word[0]$*} Q]
-join_signal $word_nand B [pin_net {u_core.u_status.read_word[1]$*} Q]
+join_signal $word_nand A [pin_net {u_core.u_status.read_word[0]} Q]
+join_signal $word_nand B [pin_net {u_core.u_status.read_word[1]} Q]
 join_pin $word_three A $word_nand Y
-join_signal $word_three B [pin_net {u_core.u_status.read_zero$*} Q]
+join_signal $word_three B [pin_net {u_core.u_status.read_zero} Q]
 set old [driver_of [[$dout findITerm D] getNet]]
 join_pin $word_mux A0 [$old getInst] [[$old getMTerm] getName]
 join_pin $word_mux A1 $snap Q
