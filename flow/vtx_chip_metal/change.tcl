@@ -89,6 +89,28 @@ proc copies {net} {
   return $found
 }
 
+# A copy loses its wire and is routed again whole among held wires, so a short copy near the pin
+# is cheapest: the distance to its nearest pin and half the span of its pins.
+proc net_cost {net x y} {
+  set near ""
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    lassign [place_of [$iterm getInst]] px py
+    set span [expr {abs($px - $x) + abs($py - $y)}]
+    if {$near eq "" || $span < $near} {
+      set near $span
+    }
+    if {$x0 eq ""} {
+      lassign [list $px $py $px $py] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, $px)}]
+    set y0 [expr {min($y0, $py)}]
+    set x1 [expr {max($x1, $px)}]
+    set y1 [expr {max($y1, $py)}]
+  }
+  return [expr {$near + 0.5 * (($x1 - $x0) + ($y1 - $y0))}]
+}
+
 # Moves INST/PIN to the nearest copy of NET with a free load. Where every copy is full, a spare
 # buffer of a nearby group makes one more: it takes the copy's load nearest to it, and the pin
 # joins its output.
@@ -100,8 +122,7 @@ proc join_signal {inst pin net} {
     if {$driver eq "NULL" || [load_count $copy] >= 8} {
       continue
     }
-    lassign [place_of [$driver getInst]] dx dy
-    set span [expr {abs($dx - $x) + abs($dy - $y)}]
+    set span [net_cost $copy $x $y]
     if {$best eq "" || $span < $best_span} {
       set best $driver
       set best_span $span
@@ -241,7 +262,7 @@ set flag_next [spare status sg13g2_a21o_1]
 join_pin $flag_next A1 $flag Q
 join_pin $flag_next A2 $clear Q_N
 join_pin $flag_next B1 $link_up Q
-join_pin $flag D $flag_next Y
+join_pin $flag D $flag_next X
 
 set irq [cell {u_core.u_status.irq}]
 set irq_next [spare status sg13g2_a21o_1]
@@ -283,48 +304,54 @@ join_signal $flag RESET_B $reset_dp
 join_signal $snap RESET_B $reset_dp
 
 # SCAN
-# The five flops go in series between two neighbours of a clk_core chain beside the status
-# group: the first scan input from the earlier flop's Q, the later flop's scan input from the
-# last one's Q.
-set chain [list $mask $clear $link_up $flag $snap]
-foreach flop $chain {
+# The used flops go in series between two neighbours of a clk_core chain beside their group: the
+# first one's scan input from the earlier flop's Q, the later flop's scan input from the last
+# one's Q. The configuration pair and the status three take a link each, so no scan wire runs
+# between the groups.
+foreach flop [list $mask $clear $link_up $flag $snap] {
   join_signal $flop SCE $scan_enable
 }
-lassign [place_of $flag] x y
-set best ""
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
-      || ![string match u_core.u_status.* [$inst getName]]} {
-    continue
-  }
-  set q [[$inst findITerm Q] getNet]
-  foreach iterm [$q getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
+
+proc insert_chain {flops unit} {
+  lassign [place_of [lindex $flops 0]] x y
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || ![string match $unit [$inst getName]]} {
       continue
     }
-    set later [$iterm getInst]
-    if {![string match sg13g2_sdfrbp* [[$later getMaster] getName]]} {
-      continue
-    }
-    lassign [place_of $inst] ax ay
-    lassign [place_of $later] bx by
-    set span [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $span < $best_span} {
-      set best [list $inst $later]
-      set best_span $span
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      set later [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "SCD" || ![string match sg13g2_sdfrbp* [[$later getMaster] getName]]
+          || [string match spare_* [$later getName]]} {
+        continue
+      }
+      lassign [place_of $inst] ax ay
+      lassign [place_of $later] bx by
+      set span [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $span < $best_span} {
+        set best [list $inst $later]
+        set best_span $span
+      }
     }
   }
+  if {$best eq ""} {
+    error "change: no chain link between two registers of $unit"
+  }
+  lassign $best earlier later
+  puts "change: chain link [$earlier getName] to [$later getName]"
+  join_pin [lindex $flops 0] SCD $earlier Q
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    join_pin [lindex $flops $index] SCD [lindex $flops [expr {$index - 1}]] Q
+  }
+  join_pin $later SCD [lindex $flops end] Q
+  return $later
 }
-if {$best eq ""} {
-  error "change: no chain link between two status registers"
+
+set grown {}
+foreach {flops unit} [list [list $mask $clear] {u_core.u_cfg.*} [list $link_up $flag $snap] {u_core.u_status.*}] {
+  set later [insert_chain $flops $unit]
+  dict lappend grown $later [llength $flops]
 }
-lassign $best earlier later
-puts "change: chain link [$earlier getName] to [$later getName]"
-join_pin [lindex $chain 0] SCD $earlier Q
-for {set index 1} {$index < [llength $chain]} {incr index} {
-  join_pin [lindex $chain $index] SCD [lindex $chain [expr {$index - 1}]] Q
-}
-join_pin $later SCD [lindex $chain end] Q
 
 # STITCH REPORT
 # The chain that takes the five flops is found from the later flop through scan inputs, buffers and
@@ -378,24 +405,30 @@ proc chain_of {inst} {
   error "change: no scan tap within 2000 steps of the chain"
 }
 
-set chain_number [chain_of $later]
+set lengths {}
+dict for {later counts} $grown {
+  dict incr lengths [chain_of $later] [tcl::mathop::+ {*}$counts]
+}
 set file [open $::env(METAL_START_LOGS)/3_3_place_gp.log]
 set report [split [read $file] \n]
 close $file
-set amended 0
+set amended {}
 set file [open $::env(METAL_STITCH) w]
 foreach line $report {
-  if {[regexp "^(.*FLW-0917\\\] scan chain $chain_number on \\S+: )(\\d+)( flops.*)\$" $line -> head length tail]} {
-    set line "$head[expr {$length + [llength $chain]}]$tail"
-    incr amended
+  if {[regexp {^(.*FLW-0917\] scan chain )(\d+)( on \S+: )(\d+)( flops.*)$} $line -> head number middle length tail]
+      && [dict exists $lengths $number]} {
+    set line "$head$number$middle[expr {$length + [dict get $lengths $number]}]$tail"
+    lappend amended $number
   }
   puts $file $line
 }
 close $file
-if {$amended != 1} {
-  error "change: the stitch report gives chain $chain_number $amended times"
+dict for {number count} $lengths {
+  if {[llength [lsearch -all $amended $number]] != 1} {
+    error "change: the stitch report gives chain $number [llength [lsearch -all $amended $number]] times"
+  }
+  puts "change: chain $number grows by $count flops"
 }
-puts "change: chain $chain_number grows by [llength $chain] flops"
 
 # EDITS FILE
 set file [open $::env(METAL_EDITS) w]
