@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. spare_cells.tcl]
+spare_keep_outputs
