@@ -536,3 +536,17 @@ resets, mask and clear (a clear written in the event cycle), and a
 snapshot taken as bit 7 sets. The scan flush runs through the chain that
 holds the used spares. It runs on the patched RTL and on the
 netlist, beside the frozen and late-change benches in CI.
+
+Result so far
+-------------
+
+On the first spare base (eco_r8, ``runs/spares_r1.rst``) the change step
+used 25 spares: five flops, eight ``nor2``, three ``nand2``, four ``inv``,
+two ``mux2``, two ``a21o`` and one ``o21ai``, from the status and
+configuration groups, which leaves a flop in each. The edit moved 65 pins,
+so 64 nets change, and chains 17 and 20 grow by two and three flops. The
+route of those 64 nets with every other net held did not converge: six new
+nets from spare outputs met held wires that the base's router had laid over
+those outputs. The base now keeps every spare output clear on Metal2 until
+a change uses it. No layout of ``vtx_chip_metal`` exists yet, so its
+timing, skew, IR drop and frozen comparison are still to be measured.

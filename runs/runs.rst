@@ -470,3 +470,102 @@ the runs that decided something are beside this table.
      - 0
      - 463,568
      - views_trial.rst
+   * - l1 (trial)
+     - vtx_chip
+     - a2e7d39, copy of release 1.1's build
+     - global route; fanout trees before repair, longest buffer chain 7
+     - -2.328 (flow, link outputs without propagated clocks)
+     - -71.932
+     - not run
+     - 0
+     - not run
+     - not read
+     - ladder_trial.rst
+   * - metal_t1 (trial)
+     - vtx_chip_metal
+     - c656e35, stand-in base of six spares on eco_r5
+     - routed and filled; sign-off frozen, routing, antenna and drc passed, 5 nets rerouted
+     - +7.539 (touched path)
+     - 0
+     - +0.221 (fast, touched path)
+     - 0
+     - 0
+     - not read
+     - metal_flow_trial.rst
+   * - eco_r6, eco_r7
+     - vtx_chip_eco
+     - 27906ab, ECO on chip_r20's database
+     - filled GDS; sign-off parasitics, slack, clocks, electrical and frozen passed (eco_r7)
+     - +0.110 func (eco_r7)
+     - 0
+     - +0.098 (fast)
+     - 0
+     - not run
+     - not read
+     - eco_skew.rst
+   * - chip_r22
+     - vtx_chip
+     - 5352fa7 with release 1.1's lane, lane views without driving cells
+     - filled GDS; SIGNOFF FAIL on record only
+     - +0.118 func
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0
+     - not read
+     - views_r22.rst
+   * - lane_r21
+     - vtx_lane
+     - 4b06270's lane flow, first spare base
+     - GDS and views; SIGNOFF PASS
+     - as lane_r22 (same netlist)
+     - 0
+     - as lane_r22
+     - 0
+     - 0
+     - 111,994
+     - spares_r1.rst
+   * - chip_r23
+     - vtx_chip
+     - 4b06270, on lane_r21
+     - filled GDS; SIGNOFF FAIL on record only
+     - +0.027 func
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 468,576
+     - spares_r1.rst
+   * - eco_r8
+     - vtx_chip_eco
+     - 4b06270, ECO on chip_r23's database
+     - filled GDS; SIGNOFF FAIL on record only
+     - +0.006 func
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 474,765
+     - spares_r1.rst
+   * - metal_r1
+     - vtx_chip_metal
+     - 503d814's change step, on eco_r8's database
+     - edit done (64 nets change their pins); route stopped with 24 violations at six spare outputs
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 24 (router)
+     - 474,765 (unchanged)
+     - spares_r1.rst
+   * - lane_r22
+     - vtx_lane
+     - e8302a3, candidate run on a clean checkout
+     - GDS and views without driving cells; SIGNOFF PASS
+     - +0.598 func
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 111,994
+     - spares_r1.rst

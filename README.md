@@ -17,6 +17,13 @@ line's reissue count into header byte 11 of every frame. It was made as an
 ECO on the signed-off database, which gives the third level,
 `vtx_chip_eco`, with the same outline, pads, macros, grid and placement.
 
+From release 1.2 on, the base of both levels holds spare cells (about 1%
+of each level's cells, in groups beside the logic that a fix is most likely
+to touch), and a fourth level, `vtx_chip_metal`, makes one functional
+change on the late-change chip with spare cells and metal only: FLAGS bit 7
+tells the host that a link went up from quiet. Release 1.2 is not built
+yet; see Status.
+
 ![Routed chip, run chip_r19, whose netlist the release run chip_r20 rebuilt byte for byte](runs/chip_r19_routed.png)
 
 ## Targets and results
@@ -32,6 +39,13 @@ byte-identical to those of the record runs lane_r19, chip_r19 and eco_r4
 (`runs/chip_r19.rst`), whose figures `runs/signoff.csv` holds, and its
 record check passed at every level.
 
+The tables give release 1.1's figures. The first spare-cell base (lane_r21
+and lane_r22, chip_r23, eco_r8, `runs/spares_r1.rst`) has its own figures
+in that record: it passed every sign-off check at the lane, and at both
+chips every check but the record, whose figures it moved. Its metal-only
+level did not route. A clone carries no tags, so `runs/releases.rst` names
+each release by its commit.
+
 Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
 gaps between the bank pairs were blocked (lane_r18, chip_r18, eco_r2,
 record `runs/release_1.rst`, where its figures are kept).
@@ -45,31 +59,31 @@ order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
 TopVia2: 396 cells added, none moved, resized or removed.
 
-| Target | Requirement | Frozen chip (chip_r20, lane_r20) | ECO chip (eco_r5) |
-|---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) |
-| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report |
-| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns |
-| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead |
-| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst |
-| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same |
-| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps |
-| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% |
-| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) |
-| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads |
-| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean |
-| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) |
-| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 |
+| Target | Requirement | Frozen chip (chip_r20, lane_r20) | ECO chip (eco_r5) | Metal-only chip (`vtx_chip_metal`) |
+|---|---|---|---|---|
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) | not built (`runs/spares_r1.rst`) |
+| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | not built (`runs/spares_r1.rst`) |
+| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | not built (`runs/spares_r1.rst`) |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) | not built (`runs/spares_r1.rst`) |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not built (`runs/spares_r1.rst`) |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns | not built (`runs/spares_r1.rst`) |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) | not built (`runs/spares_r1.rst`) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns | not built (`runs/spares_r1.rst`) |
+| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not built (`runs/spares_r1.rst`) |
+| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not built (`runs/spares_r1.rst`) |
+| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same | the same |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 910249f) |
+| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not built (`runs/spares_r1.rst`) |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not built (`runs/spares_r1.rst`) |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not built (`runs/spares_r1.rst`) |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% | not built (`runs/spares_r1.rst`) |
+| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) | not built (`runs/spares_r1.rst`) |
+| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads | not built (`runs/spares_r1.rst`) |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not built (`runs/spares_r1.rst`) |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not built (`runs/spares_r1.rst`) |
+| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) | not built (`runs/spares_r1.rst`) |
+| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% | 98.7% and 97.1% (CI on 910249f) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 (CI on 910249f; chip 10 and 21 survive) |
 
 The `clk_link` and `clk_pix` rows come from the flow's final report, one
 corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
@@ -121,8 +135,11 @@ Closed:
   scheduler (`model/murphi`, run by `make model`); each of the three
   counterexamples has a bench run.
 - RTL of every unit, whole-chip lint clean, frozen. `LINK_FIFO_DEPTH` is 8.
-- Testbench: eleven runs in 12.5 s of simulation for the frozen chip and
-  23.2 s for the late change's bench (40 s budget; chip_r18 and eco_r2),
+- Testbench: twelve runs at the frozen chip and the late change, the
+  test-mode run `+test=shift` among them, and twelve at the metal-only
+  change, with `+test=link_up` in place of `+test=shift` (signoff takes at
+  most twelve runs); 12.6 s, 13.7 s and 15.2 s of RTL simulation in CI on
+  910249f,
   passing at RTL and, from every start state, on the netlists; mutants and
   coverage meet their bars at every level, and CI runs them for the frozen
   chip, the lane and the late change.
@@ -156,6 +173,34 @@ Closed:
   1.56 ns. The case now takes any lead over the limit; with that, all
   seven steps passed on that build, and on release 1.1's build (40 cases,
   exit 0, `runs/release_2.rst`).
+- Spare cells in the base of both levels (specification, section Spare
+  cells): eleven groups and 204 cells at the top, three groups and 54
+  cells in the lane, inputs tied, outputs open, flops on their domain's
+  ungated clock before the tree is built, and the scheduler's group 150 um
+  from the descriptor header registers. The floorplan check holds each
+  group's mix, ties, clock and place, in CI on the placed lane and, since
+  this change, on the placed chip. The late change's `clk_core` skew on
+  the first spare base is 0.443 ns (0.465 ns with the derate).
+- Findings of the review of release 1.1: placement's fanout ladders are
+  rebuilt as balanced trees before repair (`runs/ladder_trial.rst`; the
+  longest buffer chain is 8 on chip_r23, 11 on chip_r20); the lane's
+  views are written without the flow constraints' driving cells and the
+  route stage reroutes a net whose extraction misses pins
+  (`runs/views_r22.rst`); the late change's new clock leaves stand at their
+  parents' pins (`runs/eco_skew.rst`: skew 0.559 to 0.465 ns on release
+  1.1's base); chip mutant 21 is caught by `+test=shift` and lane mutant 90
+  by a check of the frame start rule in `+test=short_long`; every power
+  figure in the notes names its run; releases are listed by commit in
+  `runs/releases.rst`.
+- Metal-only change: plan and its review (design review rows 28 to 36, the
+  last four from a reviewer who had only the requirements, the
+  specification and the plan), the interface specification's FLAGS bit 7,
+  the RTL, model and bench patches in `eco/metal/` (bench, coverage and
+  mutants in CI), and the flow (`flow/vtx_chip_metal`, `make chip-metal`):
+  a change step that writes the pin moves for the signed-off late-change
+  database, the edit, a route of the changed nets alone with every other
+  net held as special wiring, the splice back and the base-layer
+  comparison.
 - Hand-off views by `make handoff` and the integration notes
   (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
   against both chip databases by the own checks.
@@ -169,10 +214,22 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-Nothing is pending at any level: the project has no `signoff/pending` or
-`tb/pending`, and no sign-off item is waived.
+`signoff/pending` holds the record checks of the frozen and late-change
+chips, whose figures the spare-cell base moved; they are recorded again
+with the base of release 1.2. No sign-off item is waived.
 
 Open:
+- Release 1.2. The metal-only level is not built: on the first spare base
+  its route stopped on six spare outputs that the base's router had
+  covered with other nets' Metal2 (`runs/spares_r1.rst`). Each spare
+  output is now kept clear by an obstruction placed before global routing
+  (910249f), but no base with it has been built. Next: that base, the
+  metal-only flow on it, sign-off of all four levels with `--record`, and
+  the release run.
+- Setup margin on the spare base: +0.027 ns on chip_r23 and +0.006 ns on
+  eco_r8, on a path through a `sg13g2_buf_2` leaf of a fanout tree with
+  eight loads (0.58 ns). The tree step sizes its leaves by load count, not
+  by slack.
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
@@ -192,31 +249,15 @@ Weaknesses found and left, none of them failing a check:
   a pin in a channel of the centre column (62 on chip_r18).
   The repair rounds judge changed nets by placement, so they do not see
   these detours.
-- The ECO chip's `clk_core` skew is 0.559 ns over 6,416 registers
-  (eco_r5, `tests/timing`), against 0.463 ns on its frozen chip_r20, within
-  the 0.6 ns limit. The earliest register is a bank read register
-  (2.018 ns); the latest are the ECO's own `reissue_table` flops
-  (2.577 ns). The ECO script hangs its 44 flops on seven new leaf buffers,
-  each under a register-tree net at the depth of that net's other leaves
-  but placed beside its flops, at the end of a new branch of the net; their
-  flops arrive 0.05 to 0.13 ns after those of their sibling leaves
-  (`runs/release_2.rst`). The script was not changed.
-- Placement meets the fanout limit of 8 with ladders of buffers that each
-  take seven loads and drive the next: the longest chain of buffers is 11
-  on chip_r20 (12 on chip_r18).
+- The fanout trees leave the datapath reset's leaves weak: 1.21 ns of
+  slew at bank 6's read registers on chip_r23, with +3.76 ns of recovery
+  slack.
 - The top's own logic is 15,635 cells against 11,000 planned, and the
   chip is 33,495 cells over both levels against about 32,000.
-- The lane's timing views are written from the flow's SDC, which gives the
-  clock ports a driving cell, and such a model counts the driving cell into
-  every arc. Views written without driving cells (`runs/views_trial.rst`)
-  put lane_r20's clock-to-output arcs 14 to 15 ps earlier at the fast
-  corner and 44 to 50 ps at the slow one, and move its input constraints
-  by up to 32 ps. Read with them, release 1.1's chip gives the same worst
-  sign-off slack in every mode and corner, and at the lanes' edges hold
-  +0.131 ns (+0.138 ns with the release views) and setup +1.295 ns
-  (+1.326 ns). A chip built with such views (trial chip_r21) failed
-  sign-off's parasitics check on one net, whose cause was not traced, so
-  the flow was not changed. The own flat timing, which reads both netlists,
+- Release 1.1's lane views counted the flow constraints' driving cells
+  into every arc (14 to 50 ps, `runs/views_trial.rst`); the flow now writes
+  them without, and chip_r22 was built and signed off with such views but
+  for its record (`runs/views_r22.rst`). The own flat timing, which reads both netlists,
   reads the same worst hold as sign-off in the functional mode on both
   chips of release 1.1 (+0.100 ns frozen, +0.097 ns ECO, from
   `u_sched.g_link[2].u_link.restart_seen` to the same link's `quiet`). In
@@ -233,11 +274,10 @@ Weaknesses found and left, none of them failing a check:
 - Mutants that survive the bench, with the reason that no run catches
   them. None of them changes a chip pin in a way that the specification
   defines.
-  - Chip 21, the pixel clock multiplexer's test select stuck at 0: it acts
-    only in scan shift, and the RTL has no chains, since they are stitched
-    after placement. The scan flush on the final netlist shifts the pixel
-    domain's chains through that select, but it was not run with this
-    mutant.
+  - Chip 21, the pixel clock multiplexer's test select stuck at 0: caught
+    at the frozen chip and the late change by `+test=shift` since this
+    change; it survives at the metal-only level, whose bench has no room
+    for that run.
   - Chip 10, `desc_base` without reset: the mutant check's analysis sets
     it aside, by rule and without a proof, as changing only RAM reads
     that no output uses. In an earlier run on a loaded machine that
@@ -249,9 +289,6 @@ Weaknesses found and left, none of them failing a check:
     overwrites before use, so no link byte changes. The rule that a lane
     reads only when its FIFO has room shows only at the lane's edge,
     which the bench does not probe.
-  - Lane 90, the IDLE-set count wrapping: after an idle gap of over six
-    sets the next frame can start up to seven sets (280 ns) later. The
-    specification gives only the minimum of six sets.
   - Lane 98, the lane's core reset synchronizer stage without reset: the
     lane's core reset asserts one edge late and releases on time.
   - Lane 101 and 102, the framer's abort handshake: a longer or second
@@ -272,12 +309,13 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes on a clean clone): bench, coverage and mutants of the frozen chip, the lane and the late change's patched copy, beside the lane's flow through placement with the flow and floorplan checks, and early sign-off of the placed lane and the synthesized top |
+| `make ci` | the test command (7 min 21 s on a clean clone of 910249f): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
-| `make signoff` | the lane, the frozen chip and the ECO chip to GDS, the sign-off command on each and the own checks on both chips; prints one verdict line per level and per chip's own checks and fails unless all pass (133 minutes in the release run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the own checks on the frozen chip's and on the ECO chip's sign-off runs, and each of them fed broken inputs |
+| `make metal-src`, `make metal-synth`, `make chip-metal` | the metal-only change: its patched copy in `build/metal/src`, its synthesis, and the change on the late-change chip's final database in `build/vtx_chip_metal` |
+| `make signoff` | the lane, the frozen chip, the ECO chip and the metal-only chip to GDS, the sign-off command on each and the own checks on the three chips; prints one verdict line per level and per chip's own checks and fails unless all pass (153 minutes for three levels in release 1.1's run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-bad` | the own checks on the frozen chip's, the ECO chip's and the metal-only chip's sign-off runs, and each of them, the flow checks included, fed broken inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
 A stage reruns when the content of its inputs changes, not their dates.
@@ -293,7 +331,7 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and Tcl hooks of each level and of the ECO, stage runner, flow and floorplan checks, hand-off views |
 | `signoff/` | sign-off configuration and locked limits of each level |
-| `eco/` | the late change's RTL, model, Murphi and testbench patches, its design file and its make targets |
+| `eco/` | the late change's RTL, model, Murphi and testbench patches, its design file and its make targets; in `eco/metal/` those of the metal-only change |
 | `doc/` | specification, interface, design review, pad list, late change ECO note, integration notes |
 | `runs/` | table of runs and records |
 | `tests/` | cases the project writes itself, and the bad inputs of the flow checks |
