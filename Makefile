@@ -16,7 +16,7 @@ CHIP_FLOORPLAN := $(addprefix flow/vtx_chip/,scan_taps.tcl pad_ring.tcl scan_rep
 CHIP_PLACE     := $(addprefix flow/vtx_chip/,global_place.tcl scan_stitch.tcl spare_groups.tcl fanout_trees.tcl supplies.tcl) \
                   flow/spare_cells.tcl
 CHIP_CTS       := flow/vtx_chip/cts.tcl $(sort $(wildcard flow/vtx_chip/clock_*.tcl)) flow/clock_groups.tcl
-CHIP_GRT       := flow/vtx_chip/route_antenna.tcl flow/spare_cells.tcl
+CHIP_GRT       := flow/vtx_chip/route_antenna.tcl
 LANE_STAMPS := build/vtx_lane/stamps
 CHIP_STAMPS := build/vtx_chip/stamps
 LANE_VIEWS  := $(addprefix build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/,vtx_lane.lef vtx_lane_slow.lib vtx_lane_fast.lib vtx_lane_typ.lib)

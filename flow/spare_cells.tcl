@@ -205,29 +205,3 @@ proc spare_group {group mix x y clock} {
   set ::spare_ties {}
   puts "spare group $group: [llength $cells] cells and $ties ties at ([format %.1f $x], [format %.1f $y]) um on [$clock getName]"
 }
-
-# OUTPUT KEEP-OUTS
-# An unused spare output has no net, so routing would cover it with other nets' Metal2 and a later
-# metal-only fix could not reach it without moving them (six such pins on the first spare base).
-# A Metal2 obstruction over each spare output, 0.3 um wider all round for the via's landing, keeps
-# it reachable, and a fix removes the obstructions of the spares that it uses.
-proc spare_keep_outputs {} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer Metal2]
-  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^spare_\w+?_\d+$} [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box [$iterm getBBox]
-        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-        incr count
-      }
-    }
-  }
-  puts "spare outputs kept clear on Metal2: $count"
-}

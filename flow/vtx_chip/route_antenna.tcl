@@ -48,7 +48,3 @@ global_connect
 # The diodes start on the lane pins, inside the lane outline, so they may travel that far.
 detailed_placement -max_displacement {500 100}
 check_placement -verbose
-
-# SPARE OUTPUTS
-source [file join [file dirname [info script]] .. spare_cells.tcl]
-spare_keep_outputs

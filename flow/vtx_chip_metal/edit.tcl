@@ -158,27 +158,6 @@ foreach object $marked {
   $object setDoNotTouch 1
 }
 
-# SPARE OUTPUT KEEP-OUTS
-# The base keeps each spare output clear on Metal2 with an obstruction, which goes where the spare
-# now drives a net.
-set cleared 0
-foreach edit $edits {
-  lassign $edit iterm source where
-  if {![string match spare_* [[$source getInst] getName]]} {
-    continue
-  }
-  set pin [$source getBBox]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "Metal2" && [$box xMin] <= [$pin xMin] && [$box yMin] <= [$pin yMin]
-        && [$box xMax] >= [$pin xMax] && [$box yMax] >= [$pin yMax]} {
-      odb::dbObstruction_destroy $obstruction
-      incr cleared
-    }
-  }
-}
-puts "metal: $cleared spare output keep-outs cleared"
-
 # LANE INPUTS
 # Each lane input keeps an antenna diode within 20 um on its net, which only a new cell could give
 # a pin that has none there.

@@ -55,7 +55,6 @@ export POST_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,2 +1,0 @@
-source [file join [file dirname [info script]] .. spare_cells.tcl]
-spare_keep_outputs
