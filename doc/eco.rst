@@ -547,6 +547,7 @@ configuration groups, which leaves a flop in each. The edit moved 65 pins,
 so 64 nets change, and chains 17 and 20 grow by two and three flops. The
 route of those 64 nets with every other net held did not converge: six new
 nets from spare outputs met held wires that the base's router had laid over
-those outputs. The base now keeps every spare output clear on Metal2 until
-a change uses it. No layout of ``vtx_chip_metal`` exists yet, so its
-timing, skew, IR drop and frozen comparison are still to be measured.
+those outputs. Metal2 obstructions over the spare outputs, tried as the
+fix, stalled the lane's detailed routing and were taken out. No layout of
+``vtx_chip_metal`` exists yet, so its timing, skew, IR drop and frozen
+comparison are still to be measured.

@@ -569,3 +569,25 @@ the runs that decided something are beside this table.
      - 0
      - 111,994
      - spares_r1.rst
+   * - chip_r24
+     - vtx_chip
+     - e8302a3, candidate run on a clean checkout, on lane_r22
+     - filled GDS; SIGNOFF FAIL on record only (wire length); run stopped in the late change's flow
+     - +0.024 func
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0
+     - 468,351
+     - spares_r1.rst
+   * - kt1 (trial)
+     - vtx_lane
+     - 910249f (spare output keep-outs)
+     - detailed route, stopped; 55 violations after six passes
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 55 (router)
+     - not read
+     - spares_r1.rst

@@ -107,11 +107,23 @@ a held wire over that output::
 
 An unused spare output has no net, so the base's router covered it with
 other nets' Metal2, and a change that holds those nets cannot reach it.
-The fix is in the base: each spare output is kept clear on Metal2 by an
-obstruction placed before global routing, 0.3 um wider than the pin, and
-the metal-only edit removes the obstructions of the spares that it uses
-(910249f). No base with that fix has been built yet, so ``vtx_chip_metal``
-has no layout and no sign-off run.
+The cause is in the base. A first fix kept each spare output clear by a
+Metal2 obstruction placed before global routing, which the metal-only edit
+would remove for the spares that it uses (910249f). On a lane build it
+stalled detailed routing: over 120 violations after five passes with
+obstructions 0.3 um wider than the pins, and 55 after six passes with
+obstructions the size of the pins, where the lane without them had none
+after four. The fix was taken out (d2d6692), and the next one is still to
+be found, for example a free site on each side of a spare so that its pins
+keep an access point. ``vtx_chip_metal`` therefore has no layout and no
+sign-off run.
+
+The candidate run of e8302a3 on a clean checkout (lane views without
+driving cells) built the lane (lane_r22, SIGNOFF PASS) and the frozen chip
+(chip_r24: setup +0.024 ns, hold +0.103 ns, 144.35 mW, IR drop 0.520%,
+3.154 m of wire, 46 detoured nets, longest buffer chain 7), which failed
+only the record check on wire length. The run was stopped in the late
+change's flow.
 
 Not run on this base: the own checks other than the flat timing, the
 hand-off views and ``make own-checks-bad``.

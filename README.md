@@ -221,13 +221,13 @@ with the base of release 1.2. No sign-off item is waived.
 Open:
 - Release 1.2. The metal-only level is not built: on the first spare base
   its route stopped on six spare outputs that the base's router had
-  covered with other nets' Metal2 (`runs/spares_r1.rst`). Each spare
-  output is now kept clear by an obstruction placed before global routing
-  (910249f), but no base with it has been built. Next: that base, the
-  metal-only flow on it, sign-off of all four levels with `--record`, and
-  the release run.
-- Setup margin on the spare base: +0.027 ns on chip_r23 and +0.006 ns on
-  eco_r8, on a path through a `sg13g2_buf_2` leaf of a fanout tree with
+  covered with other nets' Metal2 (`runs/spares_r1.rst`). Metal2
+  obstructions over the spare outputs stalled the lane's detailed routing
+  and were taken out again, so the base still needs a way to keep spare
+  outputs reachable. Then: the metal-only flow on that base, sign-off of
+  all four levels with `--record`, and the release run.
+- Setup margin on the spare base: +0.027 ns on chip_r23, +0.024 ns on
+  chip_r24 (lane views without driving cells) and +0.006 ns on eco_r8, on a path through a `sg13g2_buf_2` leaf of a fanout tree with
   eight loads (0.58 ns). The tree step sizes its leaves by load count, not
   by slack.
 - The rest of the detoured nets: four placement trials did not reduce
