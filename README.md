@@ -72,7 +72,7 @@ TopVia2: 396 cells added, none moved, resized or removed.
 | Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not built (`runs/spares_r1.rst`) |
 | Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not built (`runs/spares_r1.rst`) |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same | the same |
-| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 910249f) |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 3bf864d) |
 | Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not built (`runs/spares_r1.rst`) |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not built (`runs/spares_r1.rst`) |
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not built (`runs/spares_r1.rst`) |
@@ -82,8 +82,8 @@ TopVia2: 396 cells added, none moved, resized or removed.
 | DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not built (`runs/spares_r1.rst`) |
 | Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not built (`runs/spares_r1.rst`) |
 | Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) | not built (`runs/spares_r1.rst`) |
-| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% | 98.7% and 97.1% (CI on 910249f) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 (CI on 910249f; chip 10 and 21 survive) |
+| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% | 98.7% and 97.1% (CI on 3bf864d) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 (CI on 3bf864d; chip 10 and 21 survive) |
 
 The `clk_link` and `clk_pix` rows come from the flow's final report, one
 corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
@@ -138,9 +138,10 @@ Closed:
 - Testbench: twelve runs at the frozen chip and the late change, the
   test-mode run `+test=shift` among them, and twelve at the metal-only
   change, with `+test=link_up` in place of `+test=shift` (signoff takes at
-  most twelve runs); 12.6 s, 13.7 s and 15.2 s of RTL simulation in CI on
-  910249f,
-  passing at RTL and, from every start state, on the netlists; mutants and
+  most twelve runs); 12.7 s, 13.4 s and 16.1 s of RTL simulation in CI on
+  3bf864d. They pass at RTL and, at the frozen chip and the late change,
+  from every start state on the netlists (the metal-only chip has no
+  netlist yet); mutants and
   coverage meet their bars at every level, and CI runs them for the frozen
   chip, the lane and the late change.
 - Both levels to GDS by `make`, with the planned `clk_core` trunk, the
@@ -309,7 +310,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (7 min 21 s on a clean clone of 910249f): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (6 min 28 s on a clean clone of 3bf864d): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
