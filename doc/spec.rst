@@ -876,6 +876,15 @@ from their ties to the nets of the logic, and moves the pins of the logic
 that it changes to the spares' outputs. The tie cells stay, and no cell is
 added, removed, moved or resized.
 
+An unused output has no net, so the base's router may run other nets'
+Metal2 over it, and a fix that holds every other net's wiring cannot reach
+it. A fix therefore takes, in each group, only spares whose outputs keep a
+free Via1 place. Where a flop's Q is covered and its Q_N is free, a spare
+inverter of the group, or a NOR2, NAND2 or OR-AND-invert gate with its
+inputs joined, gives Q. The new wiring stays on Metal2 and Metal3, so that
+each changed net is whole, with its driver, once Metal3 is made, and no
+long run charges a spare's gate alone.
+
 Late change
 ===========
 

@@ -18,12 +18,16 @@ metal-synth: metal-src
 	$(STAGE) vtx_chip_metal synth "do-yosys-canonicalize do-yosys do-1_synth" \
 	  $$(ls $(METAL_SOURCES)/rtl/*.sv) $(METAL_FLOW)/config.mk $(CHIP_SETUP) $(LANE_VIEWS)
 
-# The change step writes the pin moves and the amended stitch report for the start database, unless
+# The access step counts the free Via1 places over each spare output, and the change step writes
+# the pin moves and the amended stitch report for the start database, unless
 # a trial names its own edits.
 chip-metal: metal-synth chip-eco
+	$(if $(filter $(METAL_CHANGE),$(METAL_EDITS)),$(STAGE) vtx_chip_metal access \
+	  "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/access.py RUN_LOG_NAME_STEM=6_metal_access $(METAL_SETTINGS)" \
+	  $(METAL_STAMPS)/synth $(METAL_BASE)/6_final.odb $(METAL_FLOW)/access.py $(METAL_FLOW)/wires.py $(METAL_FLOW)/config.mk)
 	$(if $(filter $(METAL_CHANGE),$(METAL_EDITS)),$(STAGE) vtx_chip_metal change \
 	  "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/change.tcl RUN_LOG_NAME_STEM=6_metal_change $(METAL_SETTINGS)" \
-	  $(METAL_STAMPS)/synth $(METAL_BASE)/6_final.odb $(METAL_FLOW)/change.tcl $(METAL_FLOW)/config.mk)
+	  $(METAL_STAMPS)/access $(METAL_FLOW)/change.tcl $(METAL_FLOW)/config.mk)
 	$(STAGE) vtx_chip_metal edit "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/edit.tcl RUN_LOG_NAME_STEM=6_metal_edit $(METAL_SETTINGS)" \
 	  $(METAL_BASE)/6_final.odb $(METAL_BASE)/6_final.sdc $(METAL_EDITS) $(METAL_FLOW)/config.mk $(METAL_FLOW)/edit.tcl
 	$(STAGE) vtx_chip_metal route "run RUN_SCRIPT=$(CURDIR)/$(METAL_FLOW)/route.py RUN_LOG_NAME_STEM=6_metal_route $(METAL_SETTINGS)" \

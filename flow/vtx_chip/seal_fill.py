@@ -85,6 +85,11 @@ def shapes(layers, skip=(), depth=None):
 die_box = die.to_itype(dbu)
 
 # CELL OUTLINES
+# The outlines that the device-layer fill keeps away from are those of cells with device layers.
+# The routing's via cells carry none, and counting them made the base layers' fill follow the
+# metal: a metal-only change moved six Activ fill squares beside its new vias.
+device_layers = [index for number in DEVICE_LAYERS for index in layers_of(number)]
+has_devices = {}
 cell_outlines = db.Region()
 pad_outlines = db.Region()
 pad_cells = set()
@@ -92,7 +97,10 @@ macros = {}
 placements = {}
 for instance in top.each_inst():
     cell = instance.cell
-    cell_outlines.insert(instance.bbox())
+    if instance.cell_index not in has_devices:
+        has_devices[instance.cell_index] = any(not cell.bbox_per_layer(index).empty() for index in device_layers)
+    if has_devices[instance.cell_index]:
+        cell_outlines.insert(instance.bbox())
     if cell.name.startswith(PAD_CELLS):
         pad_outlines.insert(instance.bbox())
         pad_cells.add(instance.cell_index)

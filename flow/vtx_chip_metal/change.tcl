@@ -179,9 +179,39 @@ proc join_pin {inst pin driver driver_pin} {
   lappend ::moves [list [$inst getName] $pin [$driver getName] $driver_pin]
 }
 
-# Spares are taken in name order from their group.
+# SPARE ACCESS
+# access.py counts the free Via1 places over each spare output of the start database. A spare is
+# taken only where its output has at least the minimum that the table gives.
+set ::access {}
+set file [open $::env(METAL_ACCESS)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^minimum (\d+)$} $line -> ::access_min]} {
+    continue
+  }
+  if {[regexp {^(\S+) (\S+) (\d+)$} $line -> name pin places]} {
+    dict set ::access "$name $pin" $places
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    error "change: unparsed line in $::env(METAL_ACCESS): $line"
+  }
+}
+close $file
+if {![info exists ::access_min] || ![dict size $::access]} {
+  error "change: $::env(METAL_ACCESS) gives no minimum or no spare output"
+}
+
+proc reachable {inst pin} {
+  set key "[$inst getName] $pin"
+  if {![dict exists $::access $key]} {
+    error "change: the access table has no $key"
+  }
+  expr {[dict get $::access $key] >= $::access_min}
+}
+
+# Spares are taken in name order from their group, each with a reachable output. A flop is taken
+# where Q or Q_N is reachable, those with Q reachable first: an output that is covered is then
+# given by a spare inverter on the other one (see flop_out).
 set ::taken {}
-proc spare {group master} {
+proc spare {group master {outputs {}}} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp "^spare_${group}_(\\d+)\$" [$inst getName] -> index]
@@ -189,12 +219,78 @@ proc spare {group master} {
       lappend names [list $index $inst]
     }
   }
-  if {![llength $names]} {
-    error "change: group $group has no $master left"
+  # OUTPUTS lists the pins that may serve in order of preference: a spare whose first one is
+  # reachable goes before one that needs a later one.
+  set names [lsort -integer -index 0 $names]
+  foreach count [expr {[llength $outputs] ? [lsearch -all $outputs *] : 0}] {
+    foreach pair $names {
+      set inst [lindex $pair 1]
+      set pins [lrange $outputs 0 $count]
+      if {![llength $pins]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend pins [[$iterm getMTerm] getName]
+          }
+        }
+      }
+      foreach pin $pins {
+        if {[reachable $inst $pin]} {
+          lappend ::taken [$inst getName]
+          return $inst
+        }
+      }
+    }
   }
-  set inst [lindex [lsort -integer -index 0 $names] 0 1]
-  lappend ::taken [$inst getName]
-  return $inst
+  error "change: group $group has no $master left with a reachable output"
+}
+
+proc flop {group} {
+  return [spare $group sg13g2_sdfrbp_1 {Q Q_N}]
+}
+
+# An inverting spare with a reachable output, its inputs joined: an inverter first, then a
+# three-input or two-input gate with every input on the one signal.
+proc inverter {group} {
+  foreach master {sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_nor2_1 sg13g2_nand2_1} {
+    if {![catch {spare $group $master} inst]} {
+      return $inst
+    }
+  }
+  error "change: group $group has no inverting spare left with a reachable output"
+}
+
+proc inverter_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# A flop output as INST PIN: the pin itself where it is reachable, else an inverter of its
+# complement from the flop's group, made once.
+set ::flop_outputs {}
+proc flop_out {flop pin} {
+  set key "[$flop getName] $pin"
+  if {[dict exists $::flop_outputs $key]} {
+    return [dict get $::flop_outputs $key]
+  }
+  if {[reachable $flop $pin]} {
+    set out [list $flop $pin]
+  } else {
+    set other [expr {$pin eq "Q" ? "Q_N" : "Q"}]
+    regexp {^spare_([a-z0-9]+)_\d+$} [$flop getName] -> group
+    set inverter [inverter $group]
+    foreach input [inverter_inputs $inverter] {
+      join_pin $inverter $input $flop $other
+    }
+    set out [list $inverter [expr {[$inverter findITerm Y] ne "NULL" ? "Y" : "X"}]]
+    puts "change: [$flop getName]/$pin is covered, [$inverter getName] inverts $other"
+  }
+  dict set ::flop_outputs $key $out
+  return $out
 }
 
 # SIGNALS
@@ -215,18 +311,18 @@ set scan_enable [pin_net {u_core.u_status.flags[6]} SCE]
 
 # CONFIGURATION BITS
 # irq_clear[7]: value AND strobe, both inverted in the netlist
-set clear [spare configuration sg13g2_sdfrbp_1]
+set clear [flop configuration]
 set clear_gate [spare configuration sg13g2_nor2_1]
 join_signal $clear_gate A $value_n
 join_signal $clear_gate B $strobe_clear_n
 join_pin $clear D $clear_gate Y
 
 # cfg_irq_mask[7]: the same hold and load as bits 0 to 6
-set mask [spare configuration sg13g2_sdfrbp_1]
+set mask [flop configuration]
 set mask_hold [spare configuration sg13g2_nand2_1]
 set mask_load [spare configuration sg13g2_o21ai_1]
 join_signal $mask_hold A $strobe_mask_n
-join_pin $mask_hold B $mask Q
+join_pin $mask_hold B {*}[flop_out $mask Q]
 join_signal $mask_load A1 $value_n
 join_signal $mask_load A2 $strobe_mask_n
 join_pin $mask_load B1 $mask_hold Y
@@ -237,9 +333,11 @@ join_pin $mask D $mask_load Y
 set events {}
 foreach link {0 1 2 3} {
   set up "u_core.u_sched.g_link\[$link\].u_link.up"
-  set inverter [spare status sg13g2_inv_1]
+  set inverter [inverter status]
   set event [spare status sg13g2_nor2_1]
-  join_signal $inverter A [pin_net $up D]
+  foreach input [inverter_inputs $inverter] {
+    join_signal $inverter $input [pin_net $up D]
+  }
   join_signal $event A [pin_net $up Q]
   join_pin $event B $inverter Y
   lappend events $event
@@ -253,21 +351,21 @@ join_pin $high A [lindex $events 2] Y
 join_pin $high B [lindex $events 3] Y
 join_pin $any A $low Y
 join_pin $any B $high Y
-set link_up [spare status sg13g2_sdfrbp_1]
+set link_up [flop status]
 join_pin $link_up D $any Y
 
 # FLAGS BIT 7 AND IRQ
-set flag [spare status sg13g2_sdfrbp_1]
+set flag [flop status]
 set flag_next [spare status sg13g2_a21o_1]
-join_pin $flag_next A1 $flag Q
-join_pin $flag_next A2 $clear Q_N
-join_pin $flag_next B1 $link_up Q
+join_pin $flag_next A1 {*}[flop_out $flag Q]
+join_pin $flag_next A2 {*}[flop_out $clear Q_N]
+join_pin $flag_next B1 {*}[flop_out $link_up Q]
 join_pin $flag D $flag_next X
 
 set irq [cell {u_core.u_status.irq}]
 set irq_next [spare status sg13g2_a21o_1]
-join_pin $irq_next A1 $flag Q
-join_pin $irq_next A2 $mask Q
+join_pin $irq_next A1 {*}[flop_out $flag Q]
+join_pin $irq_next A2 {*}[flop_out $mask Q]
 set old [driver_of [[$irq findITerm D] getNet]]
 join_pin $irq_next B1 [$old getInst] [[$old getMTerm] getName]
 join_pin $irq D $irq_next X
@@ -275,10 +373,10 @@ join_pin $irq D $irq_next X
 # SNAPSHOT
 # The snapshot's gated clock can gain no sink, so a multiplexer holds the spare flop between
 # snapshots.
-set snap [spare status sg13g2_sdfrbp_1]
+set snap [flop status]
 set snap_hold [spare status sg13g2_mux2_1]
-join_pin $snap_hold A0 $snap Q
-join_pin $snap_hold A1 $flag Q
+join_pin $snap_hold A0 {*}[flop_out $snap Q]
+join_pin $snap_hold A1 {*}[flop_out $flag Q]
 join_signal $snap_hold S [pin_net {u_core.u_sched.snap_take} Q]
 join_pin $snap D $snap_hold X
 
@@ -292,7 +390,7 @@ join_pin $word_three A $word_nand Y
 join_signal $word_three B [pin_net {u_core.u_status.read_zero} Q]
 set old [driver_of [[$dout findITerm D] getNet]]
 join_pin $word_mux A0 [$old getInst] [[$old getMTerm] getName]
-join_pin $word_mux A1 $snap Q
+join_pin $word_mux A1 {*}[flop_out $snap Q]
 join_pin $word_mux S $word_three Y
 join_pin $dout D $word_mux X
 
@@ -341,9 +439,9 @@ proc insert_chain {flops unit} {
   puts "change: chain link [$earlier getName] to [$later getName]"
   join_pin [lindex $flops 0] SCD $earlier Q
   for {set index 1} {$index < [llength $flops]} {incr index} {
-    join_pin [lindex $flops $index] SCD [lindex $flops [expr {$index - 1}]] Q
+    join_pin [lindex $flops $index] SCD {*}[flop_out [lindex $flops [expr {$index - 1}]] Q]
   }
-  join_pin $later SCD [lindex $flops end] Q
+  join_pin $later SCD {*}[flop_out [lindex $flops end] Q]
   return $later
 }
 

@@ -22,6 +22,7 @@ export METAL_START_ODB  = $(METAL_BASE)/6_final.odb
 export METAL_START_SDC  = $(METAL_BASE)/6_final.sdc
 export METAL_START_LOGS = $(PROJECT)/build/vtx_chip_eco/logs/$(PLATFORM)/vtx_chip/base
 export METAL_EDITS
+export METAL_ACCESS     = $(OBJECTS_DIR)/spare_access.txt
 export METAL_EDIT_ODB   = $(OBJECTS_DIR)/6_metal_edit.odb
 export METAL_EDIT_DEF   = $(OBJECTS_DIR)/6_metal_edit.def
 export METAL_NETS       = $(OBJECTS_DIR)/6_metal_nets.txt

@@ -32,7 +32,12 @@ design = Design(tech)
 design.readDef(environment["METAL_EDIT_DEF"])
 block = design.getBlock()
 technology = tech.getDB().getTech()
-tcl = design.evalTclString
+
+
+def tcl(command):
+    return wires.tcl(design, command)
+
+
 tcl("set_thread_count %s" % environment["NUM_CORES"])
 with open(environment["METAL_NETS"]) as file:
     changed = set(file.read().split())
@@ -71,9 +76,15 @@ for name in changed:
         fail("changed net %s still has a wire" % name)
 
 # ROUTING
+# The changed nets route on Metal2 and Metal3 alone. A net's wiring is then whole, its driver
+# included, once Metal3 is etched, so a long run no longer charges a spare's gate alone: on the
+# trial that let them climb to Metal5, three long nets broke the cumulative antenna ratio on
+# Metal3 and Metal4 (351 of 200 at most), and jumpers could not mend them.
+TOP_LAYER = "Metal3"
 tcl("source %s" % environment["FASTROUTE_TCL"])
+tcl("set_routing_layers -signal %s-%s" % (environment["MIN_ROUTING_LAYER"], TOP_LAYER))
 tcl("global_route -congestion_report_file %s/congestion_metal.rpt" % environment["REPORTS_DIR"])
-log("global route done")
+log("global route done on %s to %s" % (environment["MIN_ROUTING_LAYER"], TOP_LAYER))
 
 drc_report = "%s/6_metal_drc.rpt" % environment["REPORTS_DIR"]
 route = ("detailed_route -output_drc %s -droute_end_iter %s -or_seed %s -verbose 1"

@@ -33,7 +33,7 @@ def read(path):
 # start database is read beside it for the comparison.
 tech = Tech()
 design = Design(tech)
-design.evalTclString("read_db %s" % environment["METAL_EDIT_ODB"])
+wires.tcl(design, "read_db %s" % environment["METAL_EDIT_ODB"])
 block = design.getBlock()
 routed = read(environment["METAL_ROUTE_ODB"])
 begin = read(environment["METAL_START_ODB"])
@@ -112,17 +112,17 @@ if moved_special or cells:
     fail("special wiring or cells changed: %s" % " ".join((moved_special + cells)[:10]))
 
 # CHECKS
-antennas = int(design.evalTclString("check_antennas -report_file %s/6_metal_antenna_final.rpt"
-                                    % environment["REPORTS_DIR"]))
+antennas = int(wires.tcl(design, "check_antennas -report_file %s/6_metal_antenna_final.rpt"
+                     % environment["REPORTS_DIR"]))
 if antennas:
     fail("%d nets break an antenna rule" % antennas)
-if design.evalTclString("design_is_routed") != "1":
+if wires.tcl(design, "design_is_routed") != "1":
     fail("nets left unrouted")
 
 # RESULTS
 # The scan flush reads the chains from the stitch report, which the change step amends where it
 # links spare flops into a chain.
-design.evalTclString("write_db %s/6_1_fill.odb" % environment["RESULTS_DIR"])
+wires.tcl(design, "write_db %s/6_1_fill.odb" % environment["RESULTS_DIR"])
 shutil.copyfile(environment["METAL_START_SDC"], "%s/6_1_fill.sdc" % environment["RESULTS_DIR"])
 shutil.copyfile(environment["METAL_START_SDC"], "%s/6_final.sdc" % environment["RESULTS_DIR"])
 os.makedirs(environment["LOG_DIR"], exist_ok=True)

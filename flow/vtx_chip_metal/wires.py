@@ -115,3 +115,14 @@ def copy(source, net):
             encoder.addRect(*(source.getData(index + step) for step in range(4)))
     encoder.end()
     return wire
+
+
+# TCL
+# OpenROAD's evalTclString returns an error's message as if it were a result, so a failed command
+# would pass unseen: each command runs under catch, and an error raises.
+def tcl(design, command):
+    design.evalTclString("set ::wires_status [catch {%s} ::wires_result]" % command)
+    result = design.evalTclString("set ::wires_result")
+    if design.evalTclString("set ::wires_status") != "0":
+        raise RuntimeError("%s: %s" % (command.split()[0], result))
+    return result
