@@ -103,7 +103,7 @@ set spare_targets [dict create \
     fifo   {18 2 clk_link {u_fifo/rd_* u_gearbox/*}}
   } \
   vtx_chip {
-    scheduler     {24 3 clk_core {u_core.u_sched.*}}
+    scheduler     {32 3 clk_core {u_core.u_sched.g_link*}}
     status        {31 4 clk_core {u_core.u_status.*}}
     configuration {17 3 clk_core {u_core.u_cfg.*}}
     writer        {24 2 clk_core {u_core.u_writer.*}}

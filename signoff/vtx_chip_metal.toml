@@ -168,5 +168,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 65
+max = 65

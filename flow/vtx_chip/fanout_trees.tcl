@@ -112,13 +112,29 @@ foreach net [$block getNets] {
 # Buffers of the lowest level drive their loads nearby, the ones above them drive longer wires. A
 # last buffer beside the driver carries the whole tree, so that a weak driver sees one input and
 # no long wire. A pad's buffer goes to the nearest point of the core.
-set leaf_buffer sg13g2_buf_2
+# A leaf is sized by its group's load, estimated as 3 fF a pin and 0.2 fF/um on one and a half
+# times the group's half perimeter: a sg13g2_buf_2 up to 80 fF (about 0.3 ns at the slow corner),
+# a sg13g2_buf_4 up to 200 fF, else a sg13g2_buf_8. With every leaf a sg13g2_buf_2, one leaf of
+# eight loads (209 fF, 0.58 ns) set the frozen chip's worst path (chip_r23) while repair, which
+# acts on negative slack only, left it.
+proc leaf_buffer {group dbu} {
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set load [expr {3.0 * [llength $group] + 0.2 * 1.5 * $span}]
+  if {$load <= 80.0} {
+    return sg13g2_buf_2
+  }
+  return [expr {$load <= 200.0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+}
 set branch_buffer sg13g2_buf_4
 set root_buffer sg13g2_buf_8
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set added 0
 set removed 0
+set leaves {}
 foreach entry $rebuild {
   lassign $entry driver buffers depth
   if {[llength $buffers]} {
@@ -136,9 +152,12 @@ foreach entry $rebuild {
   set levels 0
   while {[llength $points] > $fanout_limit} {
     set groups [split_points $points [expr {([llength $points] + $fanout_limit - 1) / $fanout_limit}]]
-    set cell_type [expr {$levels == 0 ? $leaf_buffer : $branch_buffer}]
     set points {}
     foreach group $groups {
+      set cell_type [expr {$levels == 0 ? [leaf_buffer $group $dbu] : $branch_buffer}]
+      if {$levels == 0} {
+        dict incr leaves $cell_type
+      }
       set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
       set buffer [insert_buffer -buffer_cell $cell_type -load_pins [lmap point $group {lindex $point 2}] \
@@ -157,4 +176,4 @@ foreach entry $rebuild {
   incr levels
   utl::info FLW 920 "[$net getName]: $count loads, $depth levels of buffers before, $levels after"
 }
-utl::info FLW 921 "[llength $rebuild] fanout trees rebuilt: $removed buffers removed, $added added"
+utl::info FLW 921 "[llength $rebuild] fanout trees rebuilt: $removed buffers removed, $added added, leaves [lsort -stride 2 $leaves]"

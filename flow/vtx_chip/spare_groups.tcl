@@ -10,8 +10,8 @@ set mixes {
     sg13g2_a21o_1 2 sg13g2_o21ai_1 2 sg13g2_xor2_1 1 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 2
   }
   scheduler {
-    sg13g2_sdfrbp_1 3 sg13g2_mux2_1 3 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 3
-    sg13g2_a21o_1 2 sg13g2_o21ai_1 2 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1
+    sg13g2_sdfrbp_1 3 sg13g2_mux2_1 3 sg13g2_nand2_1 4 sg13g2_nor2_1 8 sg13g2_inv_1 6
+    sg13g2_a21o_1 2 sg13g2_o21ai_1 2 sg13g2_xor2_1 1 sg13g2_buf_2 2 sg13g2_dlygate4sd3_1 1
   }
   status {
     sg13g2_sdfrbp_1 4 sg13g2_mux2_1 3 sg13g2_nand2_1 3 sg13g2_nor2_1 8 sg13g2_inv_1 5
@@ -64,11 +64,13 @@ lappend keepouts [list [lindex $lane(0) 2] [lindex $lane(0) 1] [lindex $lane(1) 
 lappend keepouts [list [lindex $lane(0) 0] [lindex $lane(0) 3] [lindex $lane(1) 2] [lindex $lane(3) 1]]
 
 # UNIT GROUPS
-# The scheduler's group keeps 150 um from the descriptor header registers, since the late change
-# adds its flops beside them and hangs them on the free slots of their clock leaves.
+# The scheduler's group stands beside its link units, whose state (bring-up, take-down and their
+# events) a scheduler fix most likely touches: the middle of all the scheduler's registers lies
+# about 800 um from them. It keeps 150 um from the descriptor header registers, since the late
+# change adds its flops beside them and hangs them on the free slots of their clock leaves.
 set avoided [spare_registers {u_core.u_sched.u_desc.desc_header*}]
 foreach {group mix units} {
-  scheduler     scheduler {u_core.u_sched.*}
+  scheduler     scheduler {u_core.u_sched.g_link*}
   status        status    {u_core.u_status.*}
   configuration configuration {u_core.u_cfg.*}
   writer        unit      {u_core.u_writer.*}
