@@ -430,8 +430,8 @@ The signed-off netlist has none of the five registers that this needs:
 ``cfg_irq_mask[7]``, ``irq_clear[7]``, ``ev_link_up``, ``flags[7]`` and
 ``snap_flags[7]``.
 Each becomes a spare flop (``sg13g2_sdfrbp_1``, a scan flop with Q and
-Q_N) of the configuration or status group, whose inputs, reset included, move from
-their tie cells to nets of the logic. The tie cells stay. Spare flops are
+Q_N) of the configuration, scheduler or status group, whose inputs, reset
+included, move from their tie cells to nets of the logic. The tie cells stay. Spare flops are
 on ungated ``clk_core`` leaves, and the snapshot's gated clock net cannot
 gain a sink, so the snapshot bit is a spare flop behind a spare
 multiplexer that reloads it on ``snap_take`` and holds it otherwise.
@@ -447,7 +447,8 @@ multiplexer that reloads it on ``snap_take`` and holds it otherwise.
        Q: ``!up & up_next``
    * - ``ev_link_up``
      - flop, D from two ``nor2`` and one ``nand2`` over the four link
-       events, reset on the scheduler's reset
+       events, reset on the scheduler's reset; a ``buf`` carries Q to the
+       status group
    * - ``irq_clear[7]``
      - flop, D from a ``nor2`` of the inverted value bit 7 and the
        inverted ``IRQ_CLEAR`` strobe, reset on the configuration reset
@@ -474,9 +475,20 @@ The netlist carries value bit 7 and both write strobes only inverted. The
 strobes are the nets that bits 0 to 6 of the same registers use, and value
 bit 7 is the net that loads bit 7 of ``USER`` and ``TIMEOUT``. In all: five
 flops, two ``mux2``, two ``a21o``, one ``o21ai``, eight ``nor2``, three
-``nand2`` and four ``inv``. The configuration group gives the two
-configuration bits and the status group the rest, which leaves a spare
-flop in each.
+``nand2``, four ``inv`` and one ``buf``. The configuration group gives
+the two configuration bits, the scheduler's group, beside the links'
+``up`` registers, the four link events and ``ev_link_up``, and the status
+group the rest. On the first spare base the events stood in the status
+group, about 1 mm from the links: the ``up`` registers' D nets then drove
+1 mm branches (slew 3.4 ns against 2.51 ns) and the event path missed
+setup by 0.33 ns (trial metal_r2, ``runs/metal_r2.rst``).
+
+A spare is taken only where its output keeps a free Via1 place, since the
+base's router may have covered an unused output with another net's Metal2
+(six such outputs stopped the first route). Where a flop's Q is covered
+and its Q_N free, an inverting spare of the group (an inverter, or a NOR2,
+NAND2 or OR-AND-invert gate with its inputs joined) on Q_N gives Q. The
+step ``flow/vtx_chip_metal/access.py`` counts the free places.
 
 The script ``flow/vtx_chip_metal/change.tcl`` writes these moves for the
 signed-off database. It names each signal by a register pin and joins the
@@ -490,7 +502,8 @@ in capture: each one's scan enable moves from its tie to ``scan_en``, and
 they are linked in series between two neighbouring flops of a chain that
 passes the status and configuration groups (the first one's scan input
 from the earlier flop's Q, the later flop's scan input from the last
-one's Q). That chain grows by five flops. Their resets follow the nets
+one's Q). The configuration pair, the scheduler's flop and the status pair
+each take a link of a chain beside their group. Their resets follow the nets
 that they join, which in test mode follow ``rst_n``. A spare delay cell
 goes into a new scan link whose hold misses in shift mode.
 
@@ -502,7 +515,10 @@ changes only pin connections. It adds, removes, moves or resizes no cell,
 and changes no filler, tie or diode cell. It routes only the nets whose pins
 change and holds every other net as special wiring, so the router moves no
 other net. Antennas on the new routes are fixed by layer changes, since no
-diode can be added. Setup and hold on the touched paths are met with spare
+diode can be added: the changed nets route on Metal2 and Metal3 alone, so
+that each is whole, driver included, once Metal3 is made. With Metal4 and
+Metal5 allowed, three long nets of the first trial broke the cumulative
+ratio (351 of 200 at most), and jumpers did not mend them. Setup and hold on the touched paths are met with spare
 cells only (a spare buffer or delay cell where needed). Metal fill is done
 again, the base layers' fill is kept.
 

@@ -792,11 +792,11 @@ The mix follows the kinds of fix that we expect:
      - Flops
      - Mix beyond the flops (mux2, nand2, nor2, inv, a21o, o21ai, xor2, buf, delay)
    * - top
-     - ``scheduler``, the scheduler
+     - ``scheduler``, the scheduler's link units
      - ``clk_core``
-     - 24
+     - 32
      - 3
-     - 3, 4, 4, 3, 2, 2, 1, 1, 1
+     - 3, 4, 8, 6, 2, 2, 1, 2, 1
    * - top
      - ``status``, status and snapshot
      - ``clk_core``
@@ -833,10 +833,13 @@ The mix follows the kinds of fix that we expect:
 
 The status and configuration groups together hold the cells of the
 metal-only change (section Metal-only change of the Lingen-VTX late change
-ECO) with two flops to spare. The CRC group has a second XOR2 because a
+ECO) with two flops to spare. The change takes its link-up event from the
+scheduler's group, which stands beside the links' ``up`` registers, and
+that group holds those cells twice over, since about a third of the spare
+outputs of a routed base are covered (see Connections). The CRC group has a second XOR2 because a
 fix there is most likely a change of the polynomial terms.
 
-The top holds 204 spare cells, about 0.9% of its 21,700 other cells, and
+The top holds 212 spare cells, about 1.0% of its 21,700 other cells, and
 each lane 54, about 1.0% of its 5,600. Spares are not counted in the size
 figure, which is taken from synthesis.
 
@@ -848,8 +851,10 @@ Places
   The bank channel groups stand in the middle of their channel, among the
   read registers of its two banks, where a fix of a read path (bank 7's
   is the chip's worst) finds them within a few tens of microns.
-- The scheduler's group stands at least 150 um from the descriptor header
-  registers. The late change adds its flops beside them and hangs them on
+- The scheduler's group stands beside the scheduler's link units, whose
+  state (bring-up, take-down and their events) a scheduler fix most likely
+  touches, about 800 um from the middle of all the scheduler's registers.
+  It stands at least 150 um from the descriptor header registers. The late change adds its flops beside them and hangs them on
   the free slots of their clock leaves, so spare flops there would take
   those slots and push the late change's flops onto new leaves under
   farther parents.

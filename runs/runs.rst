@@ -591,3 +591,14 @@ the runs that decided something are beside this table.
      - 55 (router)
      - not read
      - spares_r1.rst
+   * - metal_r2 (trial)
+     - vtx_chip_metal
+     - 7405771, on eco_r8's database
+     - filled GDS; SIGNOFF FAIL on slack, electrical (slew) and record
+     - -0.332 func
+     - -0.332 func
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 474,765 (unchanged)
+     - metal_r2.rst

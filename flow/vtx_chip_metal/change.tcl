@@ -329,12 +329,14 @@ join_pin $mask_load B1 $mask_hold Y
 join_pin $mask D $mask_load Y
 
 # LINK-UP EVENT
-# Each link goes up where the up register's D is 1 and its Q is 0.
+# Each link goes up where the up register's D is 1 and its Q is 0. The events and ev_link_up are
+# made in the scheduler's group beside the link units, so that the up registers' nets gain short
+# branches, and a spare buffer carries ev_link_up to the status group.
 set events {}
 foreach link {0 1 2 3} {
   set up "u_core.u_sched.g_link\[$link\].u_link.up"
-  set inverter [inverter status]
-  set event [spare status sg13g2_nor2_1]
+  set inverter [inverter scheduler]
+  set event [spare scheduler sg13g2_nor2_1]
   foreach input [inverter_inputs $inverter] {
     join_signal $inverter $input [pin_net $up D]
   }
@@ -342,24 +344,26 @@ foreach link {0 1 2 3} {
   join_pin $event B $inverter Y
   lappend events $event
 }
-set low [spare status sg13g2_nor2_1]
-set high [spare status sg13g2_nor2_1]
-set any [spare status sg13g2_nand2_1]
+set low [spare scheduler sg13g2_nor2_1]
+set high [spare scheduler sg13g2_nor2_1]
+set any [spare scheduler sg13g2_nand2_1]
 join_pin $low A [lindex $events 0] Y
 join_pin $low B [lindex $events 1] Y
 join_pin $high A [lindex $events 2] Y
 join_pin $high B [lindex $events 3] Y
 join_pin $any A $low Y
 join_pin $any B $high Y
-set link_up [flop status]
+set link_up [flop scheduler]
 join_pin $link_up D $any Y
+set link_up_carry [spare scheduler sg13g2_buf_2]
+join_pin $link_up_carry A {*}[flop_out $link_up Q]
 
 # FLAGS BIT 7 AND IRQ
 set flag [flop status]
 set flag_next [spare status sg13g2_a21o_1]
 join_pin $flag_next A1 {*}[flop_out $flag Q]
 join_pin $flag_next A2 {*}[flop_out $clear Q_N]
-join_pin $flag_next B1 {*}[flop_out $link_up Q]
+join_pin $flag_next B1 $link_up_carry X
 join_pin $flag D $flag_next X
 
 set irq [cell {u_core.u_status.irq}]
@@ -404,8 +408,8 @@ join_signal $snap RESET_B $reset_dp
 # SCAN
 # The used flops go in series between two neighbours of a clk_core chain beside their group: the
 # first one's scan input from the earlier flop's Q, the later flop's scan input from the last
-# one's Q. The configuration pair and the status three take a link each, so no scan wire runs
-# between the groups.
+# one's Q. The configuration pair, the scheduler's flop and the status pair take a link each, so
+# no scan wire runs between the groups.
 foreach flop [list $mask $clear $link_up $flag $snap] {
   join_signal $flop SCE $scan_enable
 }
@@ -446,7 +450,8 @@ proc insert_chain {flops unit} {
 }
 
 set grown {}
-foreach {flops unit} [list [list $mask $clear] {u_core.u_cfg.*} [list $link_up $flag $snap] {u_core.u_status.*}] {
+foreach {flops unit} [list [list $mask $clear] {u_core.u_cfg.*} [list $link_up] {u_core.u_sched.*} \
+                           [list $flag $snap] {u_core.u_status.*}] {
   set later [insert_chain $flops $unit]
   dict lappend grown $later [llength $flops]
 }
