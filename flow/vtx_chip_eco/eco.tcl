@@ -526,8 +526,11 @@ set rerouted [reroute $changed $pins]
 # net that the router pushed over a limit by moving its wires gets a buffer, since its driver
 # keeps its size. A new net that a round's repair left over its limit (repair judges it by its
 # global route, the round by its extracted wires) gets a buffer in the next round (eco_r3's
-# u_core.desc_header[89], 609 fF at sign-off against 600). Each round routes its changes again.
+# u_core.desc_header[89], 609 fF at sign-off against 600). A start net on the path of an endpoint
+# that newly misses setup gets a buffer beside its driver where that driver's slew is over 1 ns.
+# Each round routes its changes again.
 set left_over {}
+set buffered {}
 for {set round 1} {1} {incr round} {
   read_extraction 6_eco_$round
   report_state "eco, round $round"
@@ -537,7 +540,9 @@ for {set round 1} {1} {incr round} {
   puts "eco: [dict size $missing] endpoints newly below their bound, [dict size $repairable] on new nets:\
     [lrange [dict keys $missing] 0 9]"
   puts "eco: [dict size $electrical] nets newly over a limit: [lrange [dict keys $electrical] 0 9]"
-  if {(![dict size $repairable] && ![dict size $electrical]) || $round > 3} {
+  set weak [dict filter [weak_start_nets $missing $pins] script {name inst} {expr {![dict exists $buffered $name]}}]
+  puts "eco: [dict size $weak] start nets with a weak driver on those paths: [lrange [dict keys $weak] 0 9]"
+  if {(![dict size $repairable] && ![dict size $electrical] && ![dict size $weak]) || $round > 3} {
     break
   }
   set round_placed [record_placement]
@@ -553,6 +558,10 @@ for {set round 1} {1} {incr round} {
     if {[dict exists $pins $name] || [dict exists $left_over $name]} {
       buffer_start_net $net
     }
+  }
+  dict for {name inst} $weak {
+    buffer_beside_driver $name $inst
+    dict set buffered $name 1
   }
   set left_over $electrical
   set round_changed [place_new $round_placed]

@@ -539,6 +539,53 @@ proc buffer_start_net {net} {
   puts "eco: [$db_net getName] buffered"
 }
 
+# Start nets on the worst path of an endpoint that newly misses setup, whose driver's output slew
+# is over 1.0 ns, as in the route ECO. Repair leaves start cells and nets alone, and on chip_r25's
+# late change two such endpoints stayed below zero (stage_select[0] and [8], -0.92 ns by the
+# ECO's own extraction) behind a NOR2B with a single load 130 fF away.
+proc weak_start_nets {missing start_pins} {
+  set nets {}
+  dict for {endpoint net} $missing {
+    lassign $endpoint delay name
+    set pin [sta::find_pin $name]
+    if {$delay ne "max" || $pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set out [get_property $point pin]
+        if {[get_property $out direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $out]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set db_net [$iterm getNet]
+        if {[$master isBlock] || [$master isPad] || [$master getType] ne "CORE"
+            || [$db_net getSigType] ne "SIGNAL" || ![dict exists $start_pins [$db_net getName]]} {
+          continue
+        }
+        if {[get_property $out slew_max] > 1.0} {
+          dict set nets [$db_net getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# A sg13g2_buf_8 beside the driver takes every load of the net.
+proc buffer_beside_driver {name inst} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name eco_weak -net_name eco_weak_net
+  puts "eco: [$inst getName] ([[$inst getMaster] getName]) buffered on $name"
+}
+
 proc new_violations {start hold} {
   return [dict filter [violating_endpoints $hold] script {endpoint net} {
     expr {![dict exists $start $endpoint]}

@@ -211,7 +211,7 @@ proc reachable {inst pin} {
 # where Q or Q_N is reachable, those with Q reachable first: an output that is covered is then
 # given by a spare inverter on the other one (see flop_out).
 set ::taken {}
-proc spare {group master {outputs {}}} {
+proc spare_in {group master outputs} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp "^spare_${group}_(\\d+)\$" [$inst getName] -> index]
@@ -241,7 +241,51 @@ proc spare {group master {outputs {}}} {
       }
     }
   }
-  error "change: group $group has no $master left with a reachable output"
+  return ""
+}
+
+# The middle of a group's spare cells
+proc group_place {group} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^spare_${group}_\\d+\$" [$inst getName]]} {
+      lappend places [place_of $inst]
+    }
+  }
+  if {![llength $places]} {
+    error "change: no spare group $group"
+  }
+  set count [llength $places]
+  return [list [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 0}]] / $count}] \
+               [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / $count}]]
+}
+
+# A group that has no such spare left lends from the nearest group that has, flops only from the
+# groups on clk_core, since the pixel and link groups' flops hang on other clocks.
+proc spare {group master {outputs {}}} {
+  set inst [spare_in $group $master $outputs]
+  if {$inst ne ""} {
+    return $inst
+  }
+  lassign [group_place $group] x y
+  set others {}
+  foreach other {scheduler status configuration writer crossbar bank01 bank23 bank45 bank67 pixel link} {
+    if {$other eq $group || ([string match *sdfrbp* $master] && $other in {pixel link})} {
+      continue
+    }
+    lassign [group_place $other] ox oy
+    lappend others [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  foreach pair [lsort -integer -index 0 $others] {
+    lassign $pair span other
+    set inst [spare_in $other $master $outputs]
+    if {$inst ne ""} {
+      puts "change: group $group has no $master left with a reachable output, [$inst getName] of group\
+        $other ([expr {$span / [[ord::get_db_block] getDbUnitsPerMicron]}] um away) serves"
+      return $inst
+    }
+  }
+  error "change: no group has a $master left with a reachable output"
 }
 
 proc flop {group} {
@@ -252,11 +296,12 @@ proc flop {group} {
 # three-input or two-input gate with every input on the one signal.
 proc inverter {group} {
   foreach master {sg13g2_inv_1 sg13g2_o21ai_1 sg13g2_nor2_1 sg13g2_nand2_1} {
-    if {![catch {spare $group $master} inst]} {
+    set inst [spare_in $group $master {}]
+    if {$inst ne ""} {
       return $inst
     }
   }
-  error "change: group $group has no inverting spare left with a reachable output"
+  return [spare $group sg13g2_inv_1]
 }
 
 proc inverter_inputs {inst} {
