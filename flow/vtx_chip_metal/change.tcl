@@ -362,16 +362,33 @@ join_signal $clear_gate A $value_n
 join_signal $clear_gate B $strobe_clear_n
 join_pin $clear D $clear_gate Y
 
-# cfg_irq_mask[7]: the same hold and load as bits 0 to 6
+# cfg_irq_mask[7]: the same hold and load as bits 0 to 6. Where the group's OR-AND-invert gate is
+# covered, a multiplexer and an inverting spare of the group give the same function,
+# D = NOT(strobe_n ? Q_N : value_n), rather than a gate of another group: on chip_r25 the one lent
+# from bank45, 500 um away, put 2 mm of wire on the path and missed setup by 0.96 ns.
 set mask [flop configuration]
-set mask_hold [spare configuration sg13g2_nand2_1]
-set mask_load [spare configuration sg13g2_o21ai_1]
-join_signal $mask_hold A $strobe_mask_n
-join_pin $mask_hold B {*}[flop_out $mask Q]
-join_signal $mask_load A1 $value_n
-join_signal $mask_load A2 $strobe_mask_n
-join_pin $mask_load B1 $mask_hold Y
-join_pin $mask D $mask_load Y
+set mask_load [spare_in configuration sg13g2_o21ai_1 {}]
+if {$mask_load ne ""} {
+  set mask_hold [spare configuration sg13g2_nand2_1]
+  join_signal $mask_hold A $strobe_mask_n
+  join_pin $mask_hold B {*}[flop_out $mask Q]
+  join_signal $mask_load A1 $value_n
+  join_signal $mask_load A2 $strobe_mask_n
+  join_pin $mask_load B1 $mask_hold Y
+  join_pin $mask D $mask_load Y
+} else {
+  set mask_mux [spare configuration sg13g2_mux2_1]
+  set mask_not [inverter configuration]
+  join_signal $mask_mux S $strobe_mask_n
+  join_signal $mask_mux A0 $value_n
+  join_pin $mask_mux A1 {*}[flop_out $mask Q_N]
+  foreach input [inverter_inputs $mask_not] {
+    join_pin $mask_not $input $mask_mux X
+  }
+  join_pin $mask D $mask_not Y
+  puts "change: the configuration group's OR-AND-invert gate is covered, [$mask_mux getName] and\
+    [$mask_not getName] load and hold cfg_irq_mask\[7\]"
+}
 
 # LINK-UP EVENT
 # Each link goes up where the up register's D is 1 and its Q is 0. The events and ev_link_up are
