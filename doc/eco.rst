@@ -188,7 +188,12 @@ these rules:
 - Setup and hold repair runs on extracted parasitics and only on paths
   through new cells or touched nets. It sizes new cells and places new
   buffers in free rows. A start cell whose new loads are too much for it
-  gets a new buffer rather than a larger size.
+  gets a new buffer rather than a larger size. Where an endpoint that met
+  setup at the start misses it after the change, every start gate on its
+  worst path whose output slew is over 1 ns gets a buffer beside it that
+  takes its loads, as in the route ECO, since start cells keep their
+  sizes (from chip_r25's late change, whose two ``stage_select``
+  endpoints missed behind a NOR2B with a single load 130 fF away).
 - The route ECO's antenna rule (a diode beside any SRAM input pin within
   10% of its limit) is applied again to the touched nets. Seal ring and
   fill then go into the ECO's GDS as for the frozen chip.
@@ -488,7 +493,13 @@ base's router may have covered an unused output with another net's Metal2
 (six such outputs stopped the first route). Where a flop's Q is covered
 and its Q_N free, an inverting spare of the group (an inverter, or a NOR2,
 NAND2 or OR-AND-invert gate with its inputs joined) on Q_N gives Q. The
-step ``flow/vtx_chip_metal/access.py`` counts the free places.
+step ``flow/vtx_chip_metal/access.py`` counts the free places. Where the
+configuration group's one OR-AND-invert gate is covered, a ``mux2`` and an
+inverting spare give ``cfg_irq_mask[7]`` the same load and hold,
+D = NOT(strobe_n ? Q_N : value_n). A group with no reachable spare of a
+kind lends from the nearest group that has one; the trial on chip_r25's
+late change that took the OR-AND-invert gate from ``bank45``, 500 um
+away, missed setup by 0.96 ns on 2 mm of wire.
 
 The script ``flow/vtx_chip_metal/change.tcl`` writes these moves for the
 signed-off database. It names each signal by a register pin and joins the

@@ -148,7 +148,8 @@ name = ["u_core.u_bank*.u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM Liberty gives the A_DOUT capacitance limit as 6.4e-14 under a picofarad unit, so the SDC restates it as 0.064 pF, the end of the pin's load table"
 
 # METAL-ONLY TARGETS
-# nets_rerouted is the count of nets whose pins the edits change, from the edit step's log.
+# nets_rerouted is the count of nets whose pins the edits change, from the edit step's log:
+# "metal: 68 edits, 74 nets change their pins" on the late change of eco_r10 (metal_r4).
 
 [[goal]]
 figure = "cells_added"
@@ -168,5 +169,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 65
-max = 65
+min = 74
+max = 74
