@@ -189,11 +189,14 @@ these rules:
   through new cells or touched nets. It sizes new cells and places new
   buffers in free rows. A start cell whose new loads are too much for it
   gets a new buffer rather than a larger size. Where an endpoint that met
-  setup at the start misses it after the change, every start gate on its
-  worst path whose output slew is over 1 ns gets a buffer beside it that
-  takes its loads, as in the route ECO, since start cells keep their
-  sizes (from chip_r25's late change, whose two ``stage_select``
-  endpoints missed behind a NOR2B with a single load 130 fF away).
+  setup at the start misses it after the change, the start gates on its
+  worst path with an output slew over 1 ns, or else the one with the
+  largest slew over 0.5 ns, get a buffer beside them that takes their
+  loads, one round after another, as in the route ECO, since start cells
+  keep their sizes. On chip_r25's late change two ``stage_select``
+  endpoints missed behind a NOR2B with a single load 130 fF away, and with
+  that one buffered, ``stage_select[8]`` still missed by 0.107 ns behind
+  gates of 0.7 ns slew (eco_r10).
 - The route ECO's antenna rule (a diode beside any SRAM input pin within
   10% of its limit) is applied again to the touched nets. Seal ring and
   fill then go into the ECO's GDS as for the frozen chip.

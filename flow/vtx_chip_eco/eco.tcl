@@ -527,7 +527,8 @@ set rerouted [reroute $changed $pins]
 # keeps its size. A new net that a round's repair left over its limit (repair judges it by its
 # global route, the round by its extracted wires) gets a buffer in the next round (eco_r3's
 # u_core.desc_header[89], 609 fF at sign-off against 600). A start net on the path of an endpoint
-# that newly misses setup gets a buffer beside its driver where that driver's slew is over 1 ns.
+# that newly misses setup gets a buffer beside its driver where that driver is the path's weakest
+# (weak_start_nets).
 # Each round routes its changes again.
 set left_over {}
 set buffered {}
@@ -540,7 +541,7 @@ for {set round 1} {1} {incr round} {
   puts "eco: [dict size $missing] endpoints newly below their bound, [dict size $repairable] on new nets:\
     [lrange [dict keys $missing] 0 9]"
   puts "eco: [dict size $electrical] nets newly over a limit: [lrange [dict keys $electrical] 0 9]"
-  set weak [dict filter [weak_start_nets $missing $pins] script {name inst} {expr {![dict exists $buffered $name]}}]
+  set weak [weak_start_nets $missing $pins $buffered]
   puts "eco: [dict size $weak] start nets with a weak driver on those paths: [lrange [dict keys $weak] 0 9]"
   if {(![dict size $repairable] && ![dict size $electrical] && ![dict size $weak]) || $round > 3} {
     break

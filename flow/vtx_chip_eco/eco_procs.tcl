@@ -539,11 +539,14 @@ proc buffer_start_net {net} {
   puts "eco: [$db_net getName] buffered"
 }
 
-# Start nets on the worst path of an endpoint that newly misses setup, whose driver's output slew
-# is over 1.0 ns, as in the route ECO. Repair leaves start cells and nets alone, and on chip_r25's
-# late change two such endpoints stayed below zero (stage_select[0] and [8], -0.92 ns by the
-# ECO's own extraction) behind a NOR2B with a single load 130 fF away.
-proc weak_start_nets {missing start_pins} {
+# Start nets on the worst path of an endpoint that newly misses setup whose driving start gate is
+# weak, as in the route ECO: every one with an output slew over 1.0 ns, or else the one with the
+# largest slew if that is over 0.5 ns, so that each round takes the weakest stage left. Repair
+# leaves start cells and nets alone. On chip_r25's late change two such endpoints stayed below
+# zero (stage_select[0] and [8], -0.92 ns by the ECO's own extraction) behind a NOR2B with a
+# single load 130 fF away, and with that one buffered, stage_select[8] still missed by 0.107 ns
+# at sign-off (eco_r10) behind gates of 0.7 ns slew.
+proc weak_start_nets {missing start_pins done} {
   set nets {}
   dict for {endpoint net} $missing {
     lassign $endpoint delay name
@@ -552,6 +555,8 @@ proc weak_start_nets {missing start_pins} {
       continue
     }
     foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1] {
+      set weakest ""
+      set weakest_slew 0.5
       foreach point [get_property $path_end points] {
         set out [get_property $point pin]
         if {[get_property $out direction] ne "output"} {
@@ -564,12 +569,21 @@ proc weak_start_nets {missing start_pins} {
         set master [[$iterm getInst] getMaster]
         set db_net [$iterm getNet]
         if {[$master isBlock] || [$master isPad] || [$master getType] ne "CORE"
-            || [$db_net getSigType] ne "SIGNAL" || ![dict exists $start_pins [$db_net getName]]} {
+            || [$db_net getSigType] ne "SIGNAL" || ![dict exists $start_pins [$db_net getName]]
+            || [dict exists $done [$db_net getName]]} {
           continue
         }
-        if {[get_property $out slew_max] > 1.0} {
+        set slew [get_property $out slew_max]
+        if {$slew > 1.0} {
           dict set nets [$db_net getName] [$iterm getInst]
         }
+        if {$slew > $weakest_slew} {
+          set weakest [list [$db_net getName] [$iterm getInst]]
+          set weakest_slew $slew
+        }
+      }
+      if {$weakest ne "" && ![dict size $nets]} {
+        dict set nets {*}$weakest
       }
     }
   }
