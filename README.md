@@ -40,11 +40,15 @@ byte-identical to those of the record runs lane_r19, chip_r19 and eco_r4
 record check passed at every level.
 
 The tables give release 1.1's figures. The first spare-cell base (lane_r21
-and lane_r22, chip_r23, eco_r8, `runs/spares_r1.rst`) has its own figures
-in that record: it passed every sign-off check at the lane, and at both
-chips every check but the record, whose figures it moved. Its metal-only
-level did not route. A clone carries no tags, so `runs/releases.rst` names
-each release by its commit.
+and lane_r22, chip_r23, eco_r8, `runs/spares_r1.rst`) passed every
+sign-off check at the lane, and at both chips every check but the record,
+whose figures it moved; its metal-only level did not route. The second
+(chip_r25 on lane_r22, the late change eco_r10, the metal-only chip
+metal_r4, `runs/spares_r2.rst`, commits 8b45e0b to 172f9d4) passed every
+check at the frozen chip and recorded its figures; the late change missed
+setup by 0.107 ns on `stage_select[8]`, and the metal-only chip passed
+every check but that same inherited path (-0.110 ns). A clone carries no
+tags, so `runs/releases.rst` names each release by its commit.
 
 Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
 gaps between the bank pairs were blocked (lane_r18, chip_r18, eco_r2,
@@ -215,22 +219,23 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-`signoff/pending` holds the record checks of the frozen and late-change
-chips, whose figures the spare-cell base moved; they are recorded again
-with the base of release 1.2. No sign-off item is waived.
+`signoff/pending` holds the record check of the late-change chip, whose
+figures the spare-cell base moved; it is recorded again with the late
+change of release 1.2. No sign-off item is waived.
 
 Open:
-- Release 1.2. The metal-only level is not built: on the first spare base
-  its route stopped on six spare outputs that the base's router had
-  covered with other nets' Metal2 (`runs/spares_r1.rst`). Metal2
-  obstructions over the spare outputs stalled the lane's detailed routing
-  and were taken out again, so the base still needs a way to keep spare
-  outputs reachable. Then: the metal-only flow on that base, sign-off of
-  all four levels with `--record`, and the release run.
-- Setup margin on the spare base: +0.027 ns on chip_r23, +0.024 ns on
-  chip_r24 (lane views without driving cells) and +0.006 ns on eco_r8, on a path through a `sg13g2_buf_2` leaf of a fanout tree with
-  eight loads (0.58 ns). The tree step sizes its leaves by load count, not
-  by slack.
+- Release 1.2. The late change on the second spare base misses setup by
+  0.107 ns (eco_r10), and so does the metal-only chip built on it; a third
+  build of the late change, which buffers the weakest start gate of each
+  newly failing path round by round, is the next step, then sign-off of
+  the late change and the metal-only chip with `--record`, and the
+  release run (`runs/spares_r2.rst`).
+- Setup margin on the spare base: +0.026 ns on chip_r25. Repair stops at
+  zero slack, so the base ends a few tens of picoseconds above it (the
+  worst path runs through repair's `sg13g2_buf_1` cells of 0.5 to 0.7 ns
+  each), and the late change, which leaves start cells their size, starts
+  from there. Sizing the fanout trees' leaves by load (chip_r25) moved the
+  worst path but not the figure.
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
