@@ -570,14 +570,23 @@ netlist, beside the frozen and late-change benches in CI.
 Result so far
 -------------
 
-On the first spare base (eco_r8, ``runs/spares_r1.rst``) the change step
-used 25 spares: five flops, eight ``nor2``, three ``nand2``, four ``inv``,
-two ``mux2``, two ``a21o`` and one ``o21ai``, from the status and
-configuration groups, which leaves a flop in each. The edit moved 65 pins,
-so 64 nets change, and chains 17 and 20 grow by two and three flops. The
-route of those 64 nets with every other net held did not converge: six new
-nets from spare outputs met held wires that the base's router had laid over
-those outputs. Metal2 obstructions over the spare outputs, tried as the
-fix, stalled the lane's detailed routing and were taken out. No layout of
-``vtx_chip_metal`` exists yet, so its timing, skew, IR drop and frozen
-comparison are still to be measured.
+The first spare base (eco_r8, ``runs/spares_r1.rst``) stopped the route
+on six spare outputs that the base's router had covered; the access step
+and the Metal2-and-Metal3 route mended that (metal_r2,
+``runs/metal_r2.rst``), and the events then moved beside the links.
+
+On the second base (``runs/spares_r2.rst``) metal_r4, built on the late
+change eco_r10, used 26 spares, edited 68 pins, so that 74 nets change,
+and routed them in 100 s with no violation and no antenna miss. Its
+frozen comparison passed (11 of 11: no cell added, removed, moved or
+resized, ports, outline, pins, placement, base layers, clock tree and the
+four grid layers as they were), the base layers of its GDS were identical
+to the late change's, and it passed every sign-off check but setup, where
+it took over eco_r10's miss on ``stage_select[8]`` (-0.107 ns before,
+-0.110 ns after). Its ``clk_core`` skew was 0.528 ns (0.555 ns with the
+derate; eco_r10's own skew was not measured, eco_r11's is 0.529 ns), and
+its VDD drop summed over both levels was 0.527%, as on eco_r11
+(``tests/power/ir_sum.py``). On eco_r11, which meets
+setup, the same change stopped with one Metal3 short on a scan-enable
+copy that it had joined 350 um from its loads (metal_r5), so the level
+has no signed-off layout yet.

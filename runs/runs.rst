@@ -602,3 +602,80 @@ the runs that decided something are beside this table.
      - 0
      - 474,765 (unchanged)
      - metal_r2.rst
+   * - chip_r25
+     - vtx_chip
+     - 8b45e0b (scheduler's spare group beside the links, leaves sized by load), on lane_r22
+     - filled GDS; every sign-off check passed, record written (pending row taken out)
+     - +0.026 func
+     - 0
+     - +0.049 (shift, fast)
+     - 0
+     - 0
+     - 470,581
+     - spares_r2.rst
+   * - eco_r9
+     - vtx_chip_eco
+     - d8c81f2's late-change script, on chip_r25
+     - filled GDS; flow report -0.235 ns, not signed off
+     - -0.235 func (flow report)
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - spares_r2.rst
+   * - metal_r3 (trial)
+     - vtx_chip_metal
+     - 5fb750f's change step, on eco_r9
+     - filled GDS; SIGNOFF FAIL on slack, goals (74 nets against 65) and record
+     - -0.959 func
+     - -2.005 func
+     - +0.049 (fast)
+     - 0
+     - 0
+     - unchanged
+     - spares_r2.rst
+   * - eco_r10
+     - vtx_chip_eco
+     - 5fb750f (weak start gates buffered), on chip_r25
+     - filled GDS; SIGNOFF FAIL on slack (and the record's pending row)
+     - -0.107 func
+     - -0.107 func
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 476,700
+     - spares_r2.rst
+   * - metal_r4
+     - vtx_chip_metal
+     - 71cfa25's change step, 172f9d4's goal, on eco_r10
+     - filled GDS; SIGNOFF FAIL on slack only (the path of eco_r10)
+     - -0.110 func
+     - -0.110 func
+     - +0.049 (fast)
+     - 0
+     - 0
+     - unchanged
+     - spares_r2.rst
+   * - eco_r11
+     - vtx_chip_eco
+     - 6776aa1 (the weakest start gate of each newly failing path buffered, round by round), on chip_r25
+     - filled GDS; every sign-off check passed, record written (pending row taken out)
+     - +0.027 func
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 476,720
+     - spares_r2.rst
+   * - metal_r5
+     - vtx_chip_metal
+     - c3a1ac2, on eco_r11
+     - edit done (68 edits, 74 nets); route stopped with one Metal3 short
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 1 (router)
+     - unchanged
+     - spares_r2.rst

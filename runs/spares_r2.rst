@@ -78,3 +78,29 @@ took 100 s with no violation and no antenna miss, and the base layers
 compared identical. Sign-off missed only setup, by 0.110 ns on the path
 that it took over from eco_r10 (``stage_select[8]``); no path through a
 spare missed.
+
+eco_r11 and metal_r5
+--------------------
+
+eco_r11 (6776aa1) buffered the weakest start gate of the failing path in
+each round (``_26477_``, an ``sg13g2_a22oi_1`` of 0.72 ns slew, after the
+three start nets of eco_r10) and ended at +0.027 ns by its own extraction,
+the figure it started from. Sign-off (c3a1ac2's checkout, ``--record``):
+every check passed but the record, whose pending row had nothing left to
+hold and was taken out; 403 cells added, 761 nets rerouted, setup
++0.027 ns, hold +0.049 ns (shift, fast), 144.86 mW, 3.233 m of wire.
+
+metal_r5 on eco_r11: the change step took 26 spares (five flops, eight
+NOR2, four inverters, three multiplexers, two NAND2, two AND-OR, one
+OR-AND-invert and one buffer: five in the configuration group, thirteen in
+the scheduler's, eight in the status group), which leaves 186 spares and
+16 flops, at least one in every group; 68 edits, 74 nets change their
+pins. The route of the 74 nets with 24,514 nets held stopped with one
+Metal3 short, at (1,710.1, 1,224.2) um, between ``net15840`` and the held
+``u_core.lane_rd_data[89]``. ``net15840`` is a copy of the scan enable:
+its loads are three buffers near (1,720, 1,200) um and its driver stands
+at (2,216, 1,142) um, and the change joined it at the status group's flop
+``spare_status_1``, 350 um away, as the nearest copy with a load to spare,
+so the whole 850 um net was routed again. Routing that net again among
+the others, now routed, gave the same short twice; that retry was not
+kept. The level therefore has no layout on this base either.

@@ -43,11 +43,14 @@ The tables give release 1.1's figures. The first spare-cell base (lane_r21
 and lane_r22, chip_r23, eco_r8, `runs/spares_r1.rst`) passed every
 sign-off check at the lane, and at both chips every check but the record,
 whose figures it moved; its metal-only level did not route. The second
-(chip_r25 on lane_r22, the late change eco_r10, the metal-only chip
-metal_r4, `runs/spares_r2.rst`, commits 8b45e0b to 172f9d4) passed every
-check at the frozen chip and recorded its figures; the late change missed
-setup by 0.107 ns on `stage_select[8]`, and the metal-only chip passed
-every check but that same inherited path (-0.110 ns). A clone carries no
+(`runs/spares_r2.rst`, commits 8b45e0b to c3a1ac2) passed every sign-off
+check at the frozen chip (chip_r25, on lane_r22, which signed off again)
+and at the late change (eco_r11), and both recorded their figures in
+`runs/signoff.csv`: setup +0.026 and +0.027 ns, hold +0.049 ns (shift,
+fast), 144.39 and 144.86 mW. Its metal-only level was built once on an
+earlier late change (metal_r4 on eco_r10) and passed every check but a
+setup miss that it took over from that late change; on eco_r11 its route
+stopped on one Metal3 short (metal_r5). A clone carries no
 tags, so `runs/releases.rst` names each release by its commit.
 
 Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
@@ -143,11 +146,11 @@ Closed:
   test-mode run `+test=shift` among them, and twelve at the metal-only
   change, with `+test=link_up` in place of `+test=shift` (signoff takes at
   most twelve runs); 12.7 s, 13.4 s and 16.1 s of RTL simulation in CI on
-  3bf864d. They pass at RTL and, at the frozen chip and the late change,
-  from every start state on the netlists (the metal-only chip has no
-  netlist yet); mutants and
-  coverage meet their bars at every level, and CI runs them for the frozen
-  chip, the lane and the late change.
+  3bf864d. They pass at RTL and from every start state on the netlists
+  (the metal-only chip's netlist of metal_r4, sign-off's gate-level runs,
+  24 of 24); mutants and coverage meet their bars at every level, and CI
+  runs them for the frozen chip, the lane, the late change and the
+  metal-only change.
 - Both levels to GDS by `make`, with the planned `clk_core` trunk, the
   lane's placed tree, bank read-register trees placed by script, scan
   stitched after placement and the routed-chip repair stage
@@ -179,13 +182,17 @@ Closed:
   seven steps passed on that build, and on release 1.1's build (40 cases,
   exit 0, `runs/release_2.rst`).
 - Spare cells in the base of both levels (specification, section Spare
-  cells): eleven groups and 204 cells at the top, three groups and 54
+  cells): eleven groups and 212 cells at the top, three groups and 54
   cells in the lane, inputs tied, outputs open, flops on their domain's
-  ungated clock before the tree is built, and the scheduler's group 150 um
-  from the descriptor header registers. The floorplan check holds each
-  group's mix, ties, clock and place, in CI on the placed lane and, since
-  this change, on the placed chip. The late change's `clk_core` skew on
-  the first spare base is 0.443 ns (0.465 ns with the derate).
+  ungated clock before the tree is built, and the scheduler's group beside
+  the link units and 150 um from the descriptor header registers. The
+  floorplan check holds each group's mix, ties, clock and place, in CI on
+  the placed lane and on the placed chip. The late change's `clk_core`
+  skew is 0.443 ns (0.465 ns with the derate) on the first spare base and
+  0.529 ns (0.555 ns) on the second (eco_r11, `tests/timing`).
+- The late change buffers, beside their drivers, the weakest start gates
+  on paths that it makes miss setup, since it keeps start cells their
+  size (eco_r11 against eco_r9's -0.235 ns).
 - Findings of the review of release 1.1: placement's fanout ladders are
   rebuilt as balanced trees before repair (`runs/ladder_trial.rst`; the
   longest buffer chain is 8 on chip_r23, 11 on chip_r20); the lane's
@@ -202,10 +209,16 @@ Closed:
   specification and the plan), the interface specification's FLAGS bit 7,
   the RTL, model and bench patches in `eco/metal/` (bench, coverage and
   mutants in CI), and the flow (`flow/vtx_chip_metal`, `make chip-metal`):
+  an access step that counts the free Via1 places over each spare output,
   a change step that writes the pin moves for the signed-off late-change
-  database, the edit, a route of the changed nets alone with every other
-  net held as special wiring, the splice back and the base-layer
-  comparison.
+  database from reachable spares only, the edit, a route of the changed
+  nets alone on Metal2 and Metal3 with every other net held as special
+  wiring, the splice back and the base-layer comparison (identical on
+  metal_r4, since the fill now keeps its device layers away from cells
+  with device layers only, not from via cells). On metal_r4 the level
+  passed every sign-off check and the own checks (scan flush through its
+  new chain links, four-state runs, pad list, routed layers, IR and
+  current density) but the setup path that it took over from eco_r10.
 - Hand-off views by `make handoff` and the integration notes
   (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
   against both chip databases by the own checks.
@@ -219,17 +232,20 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-`signoff/pending` holds the record check of the late-change chip, whose
-figures the spare-cell base moved; it is recorded again with the late
-change of release 1.2. No sign-off item is waived.
+`signoff/pending` is empty: the frozen and late-change chips' records were
+written again from chip_r25 and eco_r11. The metal-only level has no
+record yet. No sign-off item is waived.
 
 Open:
-- Release 1.2. The late change on the second spare base misses setup by
-  0.107 ns (eco_r10), and so does the metal-only chip built on it; a third
-  build of the late change, which buffers the weakest start gate of each
-  newly failing path round by round, is the next step, then sign-off of
-  the late change and the metal-only chip with `--record`, and the
-  release run (`runs/spares_r2.rst`).
+- Release 1.2. The metal-only level does not yet route on eco_r11: one
+  Metal3 short between a scan-enable copy that the change joined 350 um
+  away (`net15840`, 850 um in all, routed again whole) and a held wire.
+  The next step is to give a used spare flop's scan enable from a copy in
+  its own group (a spare buffer of the group, as the change step already
+  does for a signal whose copies are all full) so that no long net is
+  routed again; then the metal-only flow, sign-off of that level with
+  `--record`, and the release run of all four levels
+  (`runs/spares_r2.rst`).
 - Setup margin on the spare base: +0.026 ns on chip_r25. Repair stops at
   zero slack, so the base ends a few tens of picoseconds above it (the
   worst path runs through repair's `sg13g2_buf_1` cells of 0.5 to 0.7 ns
