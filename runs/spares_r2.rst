@@ -104,3 +104,17 @@ at (2,216, 1,142) um, and the change joined it at the status group's flop
 so the whole 850 um net was routed again. Routing that net again among
 the others, now routed, gave the same short twice; that retry was not
 kept. The level therefore has no layout on this base either.
+
+Own checks
+----------
+
+``tests/own_checks.sh`` passed on chip_r25 (10 of 10) and on eco_r11
+(``eco``, 7 of 7), and on metal_r4 (``metal``) every step but the flat
+timing, which found the setup miss taken over from eco_r10 (6 of 7; the
+scan flush through the new chain links and the four-state runs passed).
+The ``clk_core`` skew over both levels is 0.529 ns on chip_r25 (0.556 ns
+with the derate), 0.529 ns on eco_r11 and 0.528 ns on metal_r4, against
+0.442 ns on chip_r23: the late change and the metal change add none, but
+the second base's tree spreads 87 ps more than the first's, which was not
+traced. The summed VDD drop is 0.521% on chip_r25 and 0.527% on eco_r11
+and metal_r4.

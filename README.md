@@ -252,6 +252,9 @@ Open:
   each), and the late change, which leaves start cells their size, starts
   from there. Sizing the fanout trees' leaves by load (chip_r25) moved the
   worst path but not the figure.
+- `clk_core` skew on the second spare base: 0.529 ns over both levels on
+  chip_r25 and eco_r11 (0.556 ns with the derate, limit 0.6 ns), against
+  0.442 ns on chip_r23; not traced (`runs/spares_r2.rst`).
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
