@@ -68,27 +68,27 @@ TopVia2: 396 cells added, none moved, resized or removed.
 
 | Target | Requirement | Frozen chip (chip_r20, lane_r20) | ECO chip (eco_r5) | Metal-only chip (`vtx_chip_metal`) |
 |---|---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) | not built (`runs/spares_r1.rst`) |
-| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | not built (`runs/spares_r1.rst`) |
-| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | not built (`runs/spares_r1.rst`) |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) | not built (`runs/spares_r1.rst`) |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not built (`runs/spares_r1.rst`) |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns | not built (`runs/spares_r1.rst`) |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) | not built (`runs/spares_r1.rst`) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns | not built (`runs/spares_r1.rst`) |
-| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not built (`runs/spares_r1.rst`) |
-| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not built (`runs/spares_r1.rst`) |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
 | Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same | the same |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 3bf864d) |
-| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not built (`runs/spares_r1.rst`) |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not built (`runs/spares_r1.rst`) |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not built (`runs/spares_r1.rst`) |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% | not built (`runs/spares_r1.rst`) |
-| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) | not built (`runs/spares_r1.rst`) |
-| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads | not built (`runs/spares_r1.rst`) |
-| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not built (`runs/spares_r1.rst`) |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not built (`runs/spares_r1.rst`) |
-| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) | not built (`runs/spares_r1.rst`) |
+| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
 | Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% | 98.7% and 97.1% (CI on 3bf864d) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 (CI on 3bf864d; chip 10 and 21 survive) |
 
@@ -334,7 +334,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (6 min 28 s on a clean clone of 3bf864d): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (8 min 51 s with an empty HOME on a clean clone of 233e260): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
