@@ -70,7 +70,16 @@ set_false_path -hold -through $read_pointer -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.695 -through $fifo_words -to [get_clocks clk_link]
 # No hold check across the asynchronous clocks.
 set_false_path -hold -through $fifo_words -to [get_clocks clk_link]
-# The part reset and link_lr are clk_core registers at the top and enter two-flop synchronizers on clk_link.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_part_n link_lr}] -to [get_clocks clk_link]
+# link_lr is a clk_core register at the top and enters a two-flop synchronizer on clk_link.
+set_max_delay -ignore_clock_latency 8.695 -from [get_ports link_lr] -to [get_clocks clk_link]
 # No hold check across the asynchronous clocks.
-set_false_path -hold -from [get_ports {rst_part_n link_lr}] -to [get_clocks clk_link]
+set_false_path -hold -from [get_ports link_lr] -to [get_clocks clk_link]
+# The lane reset request and the flush state answer each other through two-flop synchronizers.
+set part_request [get_nets -of_objects [get_pins -hierarchical *u_part_sync*stage1*/D]]
+set flush_state [get_nets -of_objects [get_pins -hierarchical *u_flush_sync*stage1*/D]]
+set_max_delay -ignore_clock_latency 8.695 -through $part_request -to [get_clocks clk_link]
+# No hold check across the asynchronous clocks.
+set_false_path -hold -through $part_request -to [get_clocks clk_link]
+set_max_delay -ignore_clock_latency 8.695 -through $flush_state -to [get_clocks clk_core]
+# No hold check across the asynchronous clocks.
+set_false_path -hold -through $flush_state -to [get_clocks clk_core]

@@ -70,6 +70,14 @@ set_false_path -hold -through $read_pointer -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 8.695 -through $fifo_words -to [get_clocks clk_link]
 # No hold check, because every flop loads SCD in shift and the crossing carries nothing.
 set_false_path -hold -through $fifo_words -to [get_clocks clk_link]
-# The part reset and link_lr keep no bound of their own here. In shift both
-# lane clocks come from the one tester clock, so their path into the
-# clk_link synchronizers is timed as an ordinary port path.
+# link_lr keeps no bound of its own here. In shift both lane clocks come from
+# the one tester clock, so its path into the clk_link synchronizer is timed as
+# an ordinary port path.
+set part_request [get_nets -of_objects [get_pins -hierarchical *u_part_sync*stage1*/D]]
+set flush_state [get_nets -of_objects [get_pins -hierarchical *u_flush_sync*stage1*/D]]
+set_max_delay -ignore_clock_latency 8.695 -through $part_request -to [get_clocks clk_link]
+# No hold check, because every flop loads SCD in shift and the crossing carries nothing.
+set_false_path -hold -through $part_request -to [get_clocks clk_link]
+set_max_delay -ignore_clock_latency 8.695 -through $flush_state -to [get_clocks clk_core]
+# No hold check, because every flop loads SCD in shift and the crossing carries nothing.
+set_false_path -hold -through $flush_state -to [get_clocks clk_core]

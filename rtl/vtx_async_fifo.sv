@@ -11,7 +11,6 @@ module vtx_async_fifo #(
   output logic [$clog2(DEPTH):0] wr_space,
   input  logic                   rd_clk,
   input  logic                   rd_rst_n,
-  input  logic                   rd_clear,
   input  logic                   rd_en,
   output logic [WIDTH-1:0]       rd_data,
   output logic                   rd_empty,
@@ -119,9 +118,9 @@ module vtx_async_fifo #(
   logic     rd_pop;
 
   assign rd_level = to_binary(wr_gray_sync) - rd_binary;
-  assign rd_empty = rd_clear | (rd_gray == wr_gray_sync);
+  assign rd_empty = (rd_gray == wr_gray_sync);
   assign rd_pop = rd_en & ~rd_empty;
-  assign rd_binary_next = rd_clear ? '0 : rd_binary + pointer_t'(rd_pop);
+  assign rd_binary_next = rd_binary + pointer_t'(rd_pop);
   assign rd_gray_next = to_gray(rd_binary_next);
   assign rd_data = storage[rd_binary[ADDRESS-1:0]];
 
@@ -134,17 +133,13 @@ module vtx_async_fifo #(
       rd_gray <= rd_gray_next;
 
       // one-bit rule at the launching register
-      if (!rd_clear) begin
-        assert ($countones(rd_gray_next ^ rd_gray) <= 1)
-          else $error("read Gray pointer changed by more than one bit");
-        assert (rd_level <= pointer_t'(DEPTH))
-          else $error("read side sees more than DEPTH entries");
-      end
+      assert ($countones(rd_gray_next ^ rd_gray) <= 1)
+        else $error("read Gray pointer changed by more than one bit");
+      assert (rd_level <= pointer_t'(DEPTH))
+        else $error("read side sees more than DEPTH entries");
     end
   end
 
-  // The clear does not gate the synchronizer, because the write side is in
-  // reset whenever it is used and the stages settle at zero by themselves.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_gray_capture <= '0;

@@ -164,7 +164,6 @@ module vtx_core (
     .wr_space (),
     .rd_clk   (core_clock),
     .rd_rst_n (rst_pixc_n),
-    .rd_clear (1'b0),
     .rd_en    (pf_valid),
     .rd_data  (pf_entry),
     .rd_empty (pf_empty),

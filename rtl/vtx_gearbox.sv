@@ -3,6 +3,7 @@ module vtx_gearbox (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        part_reset,
+  output logic        flush,
   input  logic        link_lr,
 
   input  logic [66:0] fifo_rd_data,
@@ -65,6 +66,17 @@ module vtx_gearbox (
   assign head_word = fifo_rd_data[63:0];
   assign head_sof = (head_tag == TAG_SOF_INIT) || (head_tag == TAG_SOF_NORMAL);
 
+  // LANE RESET
+  // A lane reset ends the frame, then empties the FIFO while the link idles.
+  // The flush outlasts the reset until the FIFO is empty, and the framer
+  // stays in reset until it ends.
+  logic in_reset;
+  logic flush_pop;
+
+  assign in_reset = part_reset | flush;
+  assign flush_pop = in_reset && !fifo_rd_empty
+                     && ((unit == UNIT_IDLE) || (unit == UNIT_LR) || (unit == UNIT_EOF));
+
   // NEXT UNIT
   // Units are four bytes long and a word takes two, so a part reset always
   // meets a four-byte boundary within four cycles.
@@ -80,13 +92,13 @@ module vtx_gearbox (
       case (unit)
         UNIT_SOF,
         UNIT_WORD_LOW: begin
-          unit_next = part_reset ? UNIT_EOF : ((unit == UNIT_SOF) ? UNIT_WORD_LOW : UNIT_WORD_HIGH);
+          unit_next = in_reset ? UNIT_EOF : ((unit == UNIT_SOF) ? UNIT_WORD_LOW : UNIT_WORD_HIGH);
           form_next = FORM_ABORT;
         end
         UNIT_WORD_HIGH: begin
           unit_next = UNIT_EOF;
           form_next = FORM_ABORT;
-          if (!part_reset && !fifo_rd_empty) begin
+          if (!in_reset && !fifo_rd_empty) begin
             case (head_tag)
               TAG_DATA: begin
                 unit_next = UNIT_WORD_LOW;
@@ -110,16 +122,16 @@ module vtx_gearbox (
         end
         UNIT_CRC: begin
           unit_next = UNIT_EOF;
-          if (part_reset) begin
+          if (in_reset) begin
             form_next = FORM_ABORT;
           end
         end
         default: begin
-          if (!part_reset && !fifo_rd_empty && head_sof && (fill_sets == FILL_SETS)) begin
+          if (!in_reset && !fifo_rd_empty && head_sof && (fill_sets == FILL_SETS)) begin
             unit_next = UNIT_SOF;
             form_next = (head_tag == TAG_SOF_INIT) ? FORM_INITIAL : FORM_NORMAL;
           end else begin
-            unit_next = (link_lr && !part_reset) ? UNIT_LR : UNIT_IDLE;
+            unit_next = (link_lr && !in_reset) ? UNIT_LR : UNIT_IDLE;
             discard = !fifo_rd_empty && !head_sof;
           end
         end
@@ -128,7 +140,8 @@ module vtx_gearbox (
   end
 
   // Words leave the FIFO after their last byte, an abort or a stray entry at once.
-  assign fifo_rd_en = discard || ((byte_phase == 2'd3) && ((unit == UNIT_WORD_HIGH) || (unit == UNIT_CRC)));
+  assign fifo_rd_en = discard || flush_pop
+                      || ((byte_phase == 2'd3) && ((unit == UNIT_WORD_HIGH) || (unit == UNIT_CRC)));
 
   // BYTE SELECT
   logic [7:0] word_byte;
@@ -193,10 +206,12 @@ module vtx_gearbox (
       form <= FORM_NORMAL;
       fill_sets <= '0;
       disparity <= 1'b0;
+      flush <= 1'b0;
       link_data <= '0;
       link_k <= 1'b0;
     end else begin
       byte_phase <= byte_phase + 2'd1;
+      flush <= part_reset | (flush & !fifo_rd_empty);
       unit <= unit_next;
       form <= form_next;
       link_data <= byte_value;

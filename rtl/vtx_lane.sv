@@ -43,19 +43,21 @@ module vtx_lane #(
   assign scan_out = '0;
 
   // RESETS
+  logic chip_core_rst_n;
   logic core_rst_n;
   logic link_rst_n;
+  logic part_request;
   logic part_link;
+  logic flush_link;
+  logic flush_core;
   logic link_lr_sync;
 
-  // The part reset is masked in test mode, so that a scan flop at the top
-  // cannot reset this synchronizer's own flops while a chain shifts.
-  vtx_reset_sync u_core_reset (
+  vtx_reset_sync u_chip_reset (
     .clk        (clk_core),
-    .arst_n     (rst_n & (rst_part_n | test_mode)),
+    .arst_n     (rst_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_n      (core_rst_n)
+    .rst_n      (chip_core_rst_n)
   );
 
   vtx_reset_sync u_link_reset (
@@ -66,10 +68,39 @@ module vtx_lane #(
     .rst_n      (link_rst_n)
   );
 
+  // LANE RESET HANDSHAKE
+  // The request is held until the link side answers, so a pulse of any length
+  // reaches the gearbox. The link FIFO keeps its pointers and words, and the
+  // gearbox empties it, so the read side never sees the write side change
+  // under it. The framer stays in reset until the link side is done.
+  always_ff @(posedge clk_core or negedge chip_core_rst_n) begin
+    if (!chip_core_rst_n) begin
+      part_request <= 1'b0;
+    end else begin
+      part_request <= (~rst_part_n & ~test_mode) | (part_request & ~flush_core);
+    end
+  end
+
   vtx_sync u_part_sync (
     .clk (clk_link),
-    .d   (~rst_part_n),
+    .d   (part_request),
     .q   (part_link)
+  );
+
+  vtx_sync u_flush_sync (
+    .clk (clk_core),
+    .d   (flush_link),
+    .q   (flush_core)
+  );
+
+  // Scan flops drive every term but rst_n, so test_mode masks them, or shifted
+  // data would reset this synchronizer's own flops.
+  vtx_reset_sync u_core_reset (
+    .clk        (clk_core),
+    .arst_n     (rst_n & ((rst_part_n & ~part_request & ~flush_core) | test_mode)),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (core_rst_n)
   );
 
   vtx_sync u_lr_sync (
@@ -130,14 +161,13 @@ module vtx_lane #(
     .DEPTH (LINK_FIFO_DEPTH)
   ) u_fifo (
     .wr_clk   (clk_core),
-    .wr_rst_n (core_rst_n),
+    .wr_rst_n (chip_core_rst_n),
     .wr_en    (fifo_wr_en),
     .wr_data  (fifo_wr_data),
     .wr_full  (fifo_wr_full),
     .wr_space (fifo_space),
     .rd_clk   (clk_link),
     .rd_rst_n (link_rst_n),
-    .rd_clear (part_link),
     .rd_en    (fifo_rd_en),
     .rd_data  (fifo_rd_data),
     .rd_empty (fifo_rd_empty),
@@ -149,6 +179,7 @@ module vtx_lane #(
     .clk           (clk_link),
     .rst_n         (link_rst_n),
     .part_reset    (part_link),
+    .flush         (flush_link),
     .link_lr       (link_lr_sync),
     .fifo_rd_data  (fifo_rd_data),
     .fifo_rd_empty (fifo_rd_empty),

@@ -211,7 +211,17 @@ module vtx_sched (
   end
 
   assign link_up = up;
-  assign link_lr = quiet;
+
+  // LINK RESET REQUESTS
+  // Registered and cleared by the datapath reset, so that no lane sees
+  // link_lr during the pulse, whatever its own synchronizers do.
+  always_ff @(posedge clk_core or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      link_lr <= 4'd0;
+    end else begin
+      link_lr <= quiet;
+    end
+  end
 
   // EVENT SELECTION
   // One table event a cycle: credit return, then timeout or lane reset, then

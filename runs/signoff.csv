@@ -28,16 +28,16 @@ vtx_chip_eco,synth_cells,17993
 vtx_chip_eco,timed_endpoints,21700
 vtx_chip_eco,wire_length_um,3.23338e+06
 vtx_lane,bench_two_link_fps,81.58
-vtx_lane,cell_area_um2,110720
+vtx_lane,cell_area_um2,111825
 vtx_lane,core_area_um2,193212
 vtx_lane,die_area_um2,212503
-vtx_lane,excepted_endpoints,2178
-vtx_lane,exceptions,26
-vtx_lane,hold_slack_ns,0.065186
+vtx_lane,excepted_endpoints,2198
+vtx_lane,exceptions,34
+vtx_lane,hold_slack_ns,0.044112
 vtx_lane,max_delays_ns,8.695
 vtx_lane,period_ns,8.695
-vtx_lane,power_mw,2.51775
-vtx_lane,setup_slack_ns,0.616115
-vtx_lane,synth_cells,4754
-vtx_lane,timed_endpoints,6148
-vtx_lane,wire_length_um,231072
+vtx_lane,power_mw,2.5791
+vtx_lane,setup_slack_ns,0.492414
+vtx_lane,synth_cells,4641
+vtx_lane,timed_endpoints,6179
+vtx_lane,wire_length_um,232209

@@ -57,7 +57,7 @@ gds = "$lane/6_final.gds"
 lib = { slow = "$lane/vtx_lane_slow.lib", typical = "$lane/vtx_lane_typ.lib", fast = "$lane/vtx_lane_fast.lib" }
 
 # CROSSINGS
-# Each lane synchronizes its chip reset, part reset, link_lr and credit inputs in its own
+# Each lane synchronizes its chip reset, link_lr and credit inputs in its own
 # two-flop synchronizers, which the lane's sign-off checks. At the top these pins end on the
 # lane's outline, so they are listed ahead of the top's own crossings.
 
@@ -70,13 +70,7 @@ reason = "the chip reset enters each lane's own reset synchronizer, checked at t
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_reset_ctl.lane_rst_part_n"]
-to = ["u_core.u_lane*.rst_part_n"]
-reason = "the lane part reset, a clk_core register, enters the lane's clk_link reset synchronizer, checked at the lane's level"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_sched.g_link[*].u_link.quiet"]
+from = ["u_core.u_sched.link_lr"]
 to = ["u_core.u_lane*.link_lr"]
 reason = "link_lr, a clk_core register, enters the lane's clk_link two-flop synchronizer, checked at the lane's level"
 

@@ -76,8 +76,13 @@ reason = "link FIFO words are written on clk_core and read on clk_link only once
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_part_n"]
-reason = "the lane part reset, a clk_core register at the top, enters a two-flop synchronizer on clk_link"
+from = ["part_request"]
+reason = "the lane reset request, a clk_core register held until the link side answers, enters a two-flop synchronizer on clk_link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gearbox/flush"]
+reason = "the gearbox's flush state, a clk_link register, returns through a two-flop synchronizer on clk_core to hold the framer in reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -97,12 +97,17 @@ module vtx_chip_tb;
     .pix_vsync (pix_vsync)
   );
 
-  // In test mode link_data carries the scan outputs, so the receivers hold their decoders in reset.
+  // In test mode link_data carries the scan outputs, so the receivers hold their decoders in reset. A blind
+  // receiver instead takes a zero data byte on each forwarded clock edge, which keeps a frame whose bytes there
+  // are known to be zero running through a spell of test mode.
+  logic [3:0] rx_blind = 4'd0;
+
   vtx_link_receiver #(.LINK(0)) rx0 (
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[7:0]),
     .link_k       (link_k[0]),
-    .chip_reset   (!rst_n || test_mode),
+    .chip_reset   (!rst_n || (test_mode && !rx_blind[0])),
+    .blind        (test_mode && rx_blind[0]),
     .credit       (link_credit[0])
   );
 
@@ -110,7 +115,8 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[15:8]),
     .link_k       (link_k[1]),
-    .chip_reset   (!rst_n || test_mode),
+    .chip_reset   (!rst_n || (test_mode && !rx_blind[1])),
+    .blind        (test_mode && rx_blind[1]),
     .credit       (link_credit[1])
   );
 
@@ -118,7 +124,8 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[23:16]),
     .link_k       (link_k[2]),
-    .chip_reset   (!rst_n || test_mode),
+    .chip_reset   (!rst_n || (test_mode && !rx_blind[2])),
+    .blind        (test_mode && rx_blind[2]),
     .credit       (link_credit[2])
   );
 
@@ -126,7 +133,8 @@ module vtx_chip_tb;
     .link_clk_fwd (link_clk_fwd),
     .link_data    (link_data[31:24]),
     .link_k       (link_k[3]),
-    .chip_reset   (!rst_n || test_mode),
+    .chip_reset   (!rst_n || (test_mode && !rx_blind[3])),
+    .blind        (test_mode && rx_blind[3]),
     .credit       (link_credit[3])
   );
 
@@ -216,6 +224,15 @@ module vtx_chip_tb;
       1:       return rx1.owed();
       2:       return rx2.owed();
       default: return rx3.owed();
+    endcase
+  endfunction
+
+  function automatic void rx_resync(int link);
+    case (link)
+      0:       rx0.resync = 1'b1;
+      1:       rx1.resync = 1'b1;
+      2:       rx2.resync = 1'b1;
+      default: rx3.resync = 1'b1;
     endcase
   endfunction
 
@@ -721,9 +738,9 @@ module vtx_chip_tb;
   localparam realtime TIMEOUT_PULSE_NS = 39.0;
   localparam realtime RESTART_PULSE_NS = 12.0;
 
-  // A lane reset sends EOFa 32 to 66 ns after its pulse, and the receiver takes the set on the forwarded
+  // A lane reset sends EOFa 38.7 to 78.7 ns after its pulse, and the receiver takes the set on the forwarded
   // clock three and a half bytes after the K28.5.
-  localparam realtime EOFA_AFTER_PULSE_NS = 66.0 + 35.0;
+  localparam realtime EOFA_AFTER_PULSE_NS = 78.7 + 35.0;
 
   // A credit edge at the pin is taken by the scheduler about this much later.
   localparam realtime CREDIT_TAKEN_NS = 42.0;
@@ -1690,6 +1707,7 @@ module vtx_chip_tb;
         end
       end
     end
+    datapath_reset_idle_links();
     write_register(REG_TIMEOUT, 16'd4);
     lines(2, 300, 3);
     drain(200000.0);
@@ -1780,6 +1798,7 @@ module vtx_chip_tb;
     model_up_mask = 4'hF;
     lines(3, 300, 3);
     drain(200000.0);
+    datapath_reset_in_test_mode();
     final_snapshot();
   endtask
 
@@ -2123,6 +2142,229 @@ module vtx_chip_tb;
     end
   endtask
 
+  // RESTART AT THE CRC
+  // A RESTART of the link that carries a frame, aimed at points from before its CRC unit to the last CRC bytes at
+  // the pins. Ancillary frames and frame 0 of video lines take turns. Each frame must end in EOFa, or else whole with
+  // its CRC, which the receiver checks. The sweep must reach both outcomes for each kind, so that it spans the end
+  // of the frame. The lane's reset falls 7 to 23 ns ahead of the aim, as the packet lands on a pixel clock edge, so
+  // the steps put it from about 70 ns to 20 ns before the EOF's K28.5 leaves the pins.
+  localparam int      CRC_STEPS      = 10;
+  localparam realtime CRC_FIRST_NS   = -48.0;
+  localparam realtime CRC_STEP_NS    = 4.0;
+  localparam realtime HEADER_SEEN_NS = 400.0;   // after the SOF is taken, the receiver holds the header
+
+  task automatic restart_at_crc();
+    logic [23:0] writes[$];
+    int          counts[LINK_COUNT];
+    int          link;
+    int          aborts;
+    int          good;
+    int          outcomes[2][3];
+    bit          anc;
+    line_entry   entry;
+    realtime     start;
+    realtime     sof_at;
+    realtime     eof_at;
+    realtime     aim;
+    realtime     restarted_at[LINK_COUNT];
+    bit          all_up;
+    string       kinds[2] = '{"video", "ancillary"};
+    string       ending;
+
+    watchdog_ns          = $realtime + 1000000.0;
+    source.anc_mandatory = 1'b1;
+    restarted_at         = '{default: 0.0};
+    outcomes             = '{default: '{default: 0}};
+    write_register(REG_TIMEOUT, 16'd2);
+    for (int step = 0; step < 2 * CRC_STEPS; step++) begin
+      anc = (step % 2 == 0);
+      aim = CRC_FIRST_NS + (step / 2) * CRC_STEP_NS;
+
+      // A copy sent again from an earlier step also starts frames, so the frame is known by its header.
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        counts[n] = anc ? rx_sof_count[n] - rx_video_count[n] : rx_video_count[n];
+      end
+      frame_start();
+      source.line(8, 3);
+      entry = anc ? source.last_anc : last_line();
+      start = $realtime;
+      link  = -1;
+      while (link < 0 && $realtime - start < 100000.0) begin
+        #20.0;
+        for (int n = 0; n < LINK_COUNT; n++) begin
+          if ((anc ? rx_sof_count[n] - rx_video_count[n] : rx_video_count[n]) > counts[n]) begin
+            counts[n]++;
+            sof_at = rx_last_sof[n];
+            aborts = rx_abort_count[n];
+            good   = frames_seen[n];
+            #(HEADER_SEEN_NS);
+            if (field(n, 4, 4) == entry.container && field(n, 8, 2) == entry.line && frame_buffer[n][3][0] == 1'b0) begin
+              link = n;
+              break;
+            end
+          end
+        end
+      end
+      if (link < 0) begin
+        fail($sformatf("no %s frame of container %0d within 100 us for a RESTART at its CRC", kinds[anc],
+                       entry.container));
+        return;
+      end
+
+      // The SOF is taken three and a half bytes after its K28.5 leaves the pins. A whole first copy must count as
+      // received before the link goes down, so the down is noted once the frame has ended.
+      eof_at = sof_at - 3.5 * link_period + ((anc ? ANC_BODY : VIDEO_BODY) + 4) * link_period;
+      aborts_allowed[link] = 1'b1;
+      writes = '{write_word(REG_RESTART, 16'(1 << link))};
+      send_packet_at(writes, eof_at + aim - RESTART_PULSE_NS, "a RESTART at the CRC");
+      restarted_at[link] = $realtime;
+      while (rx_last_eof[link] < sof_at && $realtime < eof_at + 2000.0) begin
+        #20.0;
+      end
+      link_down_event(link);
+      if (rx_abort_count[link] != aborts) begin
+        outcomes[anc][0]++;
+        ending = "EOFa";
+      end else if (frames_seen[link] != good) begin
+        outcomes[anc][1]++;
+        ending = "whole";
+      end else begin
+        outcomes[anc][2]++;
+        ending = "neither EOFa nor whole";
+      end
+      note($sformatf("RESTART of link %0d aimed %0.1f ns from the EOF of the %s frame of container %0d: %s", link,
+                     aim, kinds[anc], entry.container, ending));
+
+      // The snapshot goes out again before the next container, or that container would find it held.
+      if (anc) begin
+        start = $realtime;
+        while (entry.copies[0] < ((ending == "whole") ? 2 : 1) && $realtime - start < 40000.0) begin
+          #100.0;
+        end
+        #2000.0;
+      end
+    end
+
+    // Every restarted link comes up again before the lines are drained.
+    start  = $realtime;
+    all_up = 1'b0;
+    while (!all_up && $realtime - start < 100000.0) begin
+      #1000.0;
+      all_up = 1'b1;
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        all_up &= (rx_up_at[n] > restarted_at[n]);
+      end
+    end
+    if (!all_up) begin
+      fail("links restarted at the CRC did not all come up");
+    end
+    write_register(REG_TIMEOUT, 16'd4);
+    drain(200000.0);
+
+    for (int kind = 0; kind < 2; kind++) begin
+      if (outcomes[kind][2] != 0 || outcomes[kind][0] == 0 || outcomes[kind][1] == 0) begin
+        fail($sformatf("RESTART at the CRC of %s frames: %0d ended in EOFa, %0d whole and %0d neither", kinds[kind],
+                       outcomes[kind][0], outcomes[kind][1], outcomes[kind][2]));
+      end else begin
+        note($sformatf("PASS RESTART at the CRC of %s frames: %0d ended in EOFa and %0d whole", kinds[kind],
+                       outcomes[kind][0], outcomes[kind][1]));
+      end
+    end
+  endtask
+
+  // LINK RESET DURING A DATAPATH RESET
+  // Datapath resets at random phases with every link up and idle, and TIMEOUT 1 in force. Each link must send IDLE
+  // through the pulse and start LR only once the pulse has ended, so the receiver sees exactly one LR run, which
+  // starts after the pulse.
+  localparam int IDLE_RESETS = 24;
+
+  task automatic datapath_reset_idle_links();
+    logic [23:0] writes[$];
+    int          runs[LINK_COUNT];
+    realtime     pulse_at;
+    realtime     pulse_end;
+    int          misses;
+
+    misses = 0;
+    writes = '{write_word(REG_RESET, 16'h0002)};
+    for (int i = 0; i < IDLE_RESETS; i++) begin
+      wait_credited(50000.0);
+      #(1000.0 + $urandom_range(0, 999) / 10.0);
+      mark_links();
+      runs      = rx_lr_count;
+      pulse_at  = $realtime + 6.0 * pix_period + PACKET_LEAD_NS + $urandom_range(0, 99) / 10.0;
+      pulse_end = pulse_at + 64.0 * core_period;
+      send_packet_at(writes, pulse_at - RESTART_PULSE_NS, "a datapath reset with idle links");
+      datapath_reset_model();
+      wait_up(4'hF, 50000.0, "a datapath reset with idle links");
+      model_up_mask = 4'hF;
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        if (rx_lr_count[n] - runs[n] != 1 || rx_lr_start[n] < pulse_end) begin
+          misses++;
+          fail($sformatf("link %0d: %0d LR runs after a datapath reset, the last taken %0.1f ns after the pulse began",
+                         n, rx_lr_count[n] - runs[n], rx_lr_start[n] - pulse_at));
+        end
+      end
+    end
+    if (misses == 0) begin
+      note($sformatf("PASS datapath resets with idle links: %0d resets, IDLE on every link until each pulse ended",
+                     IDLE_RESETS));
+    end
+  endtask
+
+  // DATAPATH RESET IN TEST MODE
+  // With test_mode high and scan_en low the clocks run from their pads, and the part resets are masked. A datapath
+  // reset packet there still pulses each lane's rst_part_n, which the lanes must ignore. It lands in the zero
+  // payload of a short line's frame 0, so the receiver can follow the frame through test mode.
+  task automatic datapath_reset_in_test_mode();
+    logic [23:0] writes[$];
+    int          counts[LINK_COUNT];
+    int          link;
+    int          aborts;
+    int          good;
+    realtime     start;
+
+    wait_credited(50000.0);
+    counts = rx_video_count;
+    source.line(8, 3);
+    next_video_link(counts, 20000.0, "a line for a datapath reset in test mode", link);
+    aborts = rx_abort_count[link];
+    good   = frames_seen[link];
+    #2000.0;
+
+    // The test pins change with the clocks stopped.
+    stop_clocks();
+    rx_blind  = 4'(1 << link);
+    test_mode = 1'b1;
+    #1.0;
+    start_clocks();
+    writes = '{write_word(REG_RESET, 16'h0002)};
+    send_packet(writes);
+    #(64.0 * core_period + 400.0);
+    stop_clocks();
+    test_mode = 1'b0;
+    #1.0;
+    rx_blind = 4'd0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (n != link) begin
+        rx_resync(n);
+      end
+    end
+    start_clocks();
+
+    start = $realtime;
+    while (rx_abort_count[link] == aborts && frames_seen[link] == good && $realtime - start < 20000.0) begin
+      #100.0;
+    end
+    if (rx_abort_count[link] != aborts || frames_seen[link] != good + 1) begin
+      fail($sformatf("link %0d: frame 0 of a line, %s after a datapath reset in test mode", link,
+                     (rx_abort_count[link] != aborts) ? "ended in EOFa" : "not received whole"));
+    end else begin
+      note($sformatf("PASS datapath reset in test mode: frame 0 on link %0d arrived whole", link));
+    end
+    drain(100000.0);
+  endtask
+
   // SCHEDULER SCENARIOS
   // Named cases selected by +scenario=NAME,NAME.
   task automatic scenario_simultaneous_credits();
@@ -2287,7 +2529,22 @@ module vtx_chip_tb;
       "overflow":      test_overflow();
       "link_down":     test_link_down();
       "resets_core":   test_resets_core();
-      "resets_lanes":  test_resets_lanes();
+      "resets_lanes":  begin
+        test_resets_lanes();
+        restart_at_crc();
+      end
+      "resets_crc":       begin
+        start(16'd4, 8'h63);
+        restart_at_crc();
+      end
+      "resets_idle_lr":   begin
+        start(16'd1, 8'h56);
+        datapath_reset_idle_links();
+      end
+      "resets_test_mode": begin
+        start(16'd4, 8'h57);
+        datapath_reset_in_test_mode();
+      end
       "credit_hold":   test_credit_hold();
       "scenarios":     test_scenarios();
       "shift":         test_shift();

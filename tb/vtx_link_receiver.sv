@@ -7,6 +7,7 @@ module vtx_link_receiver #(
   input  logic [7:0] link_data,
   input  logic       link_k,
   input  logic       chip_reset,
+  input  logic       blind,        // zero data bytes taken in place of the pins
   output logic       credit
 );
 
@@ -310,6 +311,8 @@ module vtx_link_receiver #(
       in_frame  = 1'b0;
       lr_active = 1'b0;
       fill_sets = 0;
+    end else if (blind) begin
+      take_byte(8'h00, 1'b0);
     end else begin
       take_byte(link_data, link_k);
     end
