@@ -162,9 +162,11 @@ The capture samples the pixel pins on the rising edge of ``clk_pix``. A run
 of ``pix_de`` high while ``pix_vsync`` is low is a line. A run of
 ``pix_de`` high while ``pix_vsync`` is high is a configuration packet, one
 entry per pixel. The frame start is the first line after a falling edge of
-``pix_vsync``. Runs are delimited by ``pix_de`` alone, and ``pix_hsync`` is
-not used. The level of ``pix_vsync`` at the first pixel of a run decides its
-kind, and a change of ``pix_vsync`` inside a run does not split it.
+``pix_vsync``. A line whose first pixel is sampled together with the fall
+counts as after it. Runs are delimited by ``pix_de`` alone, and
+``pix_hsync`` is not used. The level of ``pix_vsync`` at the first pixel of
+a run decides its kind, and a change of ``pix_vsync`` inside a run does not
+split it.
 
 Pixel p of a line contributes ``pix_rgb[7:0]``, ``pix_rgb[15:8]`` and
 ``pix_rgb[23:16]``, in that order, to the line's byte stream. Byte 8k+j of
@@ -185,8 +187,9 @@ until the next frame start.
   counted in lines dropped at its first word, and never as short or long.
 - Words past the 384th are dropped, and the line is stored as long (more
   than 1,024 pixels).
-- A line of fewer than 384 words (at most 1,021 pixels) is stored as short,
-  and the frames carry zero bytes past its last word.
+- A line that keeps fewer than 384 words, one cut by a full pixel FIFO
+  included, is stored as short, and the frames carry zero bytes past its
+  last word.
 - Once an entry of a run is lost to a full pixel FIFO, the rest of the run
   is dropped, and a line keeps the words stored before the loss and carries
   the overflow flag. A run that loses its first word is seen neither as a
@@ -279,7 +282,7 @@ Bit    Set when
 3      a bad configuration packet ends
 4      a link goes down from up
 5      a credit arrives on an up link with no frame owed
-6      a container gets no ancillary frame
+6      a container's snapshot is skipped
 7      a link goes up from quiet (``vtx_chip_metal`` only, see below)
 =====  ==============================================================
 
@@ -336,7 +339,10 @@ Word   Bits        Field
 =====  ==========  =========================================================
 
 Containers started counts the current container only after its snapshot,
-so container c's snapshot shows c modulo 65,536. Frames sent, lines
+so container c's snapshot shows c modulo 65,536. If no line of container c
+is stored, c's snapshot goes out ahead of the next stored line, with that
+line's container count in its header and c in containers started, and the
+next container's own snapshot is skipped (FLAGS bit 6). Frames sent, lines
 reissued, link-up mask and, in ``vtx_chip_metal``, FLAGS bit 7 depend on
 timing, and a testbench should compare them by range rather than by value.
 
@@ -385,13 +391,14 @@ Stream rules
   four-byte boundary after its SOF entry reaches the head of the link FIFO,
   however long the link has been idle.
 - Between frames the link sends IDLE, or LR while it is quiet. While its
-  lane is in reset it sends IDLE.
+  lane is in reset, and until its link FIFO has been emptied after the
+  reset, it sends IDLE.
 - A frame that cannot be finished ends with EOFa, followed by idles. On a
   timeout the lane stops reading, and the link sends the words already
   queued and then EOFa. On a lane reset, a restart or a datapath reset the
-  link sends EOFa at the next four-byte boundary, 32 to 66 ns after the
-  lane's ``rst_part_n`` falls, and the last four-byte unit before it can
-  carry zero bytes.
+  link sends EOFa at the next four-byte boundary, 38.7 to 78.7 ns after the
+  lane's ``rst_part_n`` falls. A frame whose EOF is sent before that
+  boundary ends whole.
 - Outside normal operation, a link FIFO that runs empty inside a frame
   ends the frame with EOFa at once, since a word boundary is also a
   four-byte boundary. The core side is not told.
@@ -459,6 +466,8 @@ Bit    Flags byte
 7:5    zero
 =====  ==================================================
 
+The ancillary frame's flags byte is 0x02.
+
 Link state byte
 ~~~~~~~~~~~~~~~
 
@@ -521,10 +530,17 @@ EOF.
 - A link that is up starts with four credits. Each frame issued takes one.
 - Credits retire the link's owed frames oldest first. A credit with no
   frame owed is dropped, counted as a credit error, and sets FLAGS bit 5.
-- The timeout count of a link runs while it owes frames and restarts at
-  each credit taken. The link goes down 1024 x ``TIMEOUT`` + 3
-  ``clk_core`` cycles after the credit or issue that last restarted the
-  count, or later if credit events on any link hold the scheduler.
+- The timeout count of a link runs while it owes frames. The count starts
+  at the issue that makes the list non-empty and restarts at each credit
+  taken. Other issues do not restart it. The link goes down
+  1024 x ``TIMEOUT`` + 3 ``clk_core`` cycles after the issue or credit that
+  last started the count, or later if credit events on any link hold the
+  scheduler.
+- Counting the first ``clk_core`` edge that samples a rising
+  ``link_credit[n]`` high as edge 1, the credit is taken in the cycle that
+  begins at edge 3, or later while credits of lower links wait. The
+  timeout counts from that cycle, and the quiet count follows the
+  synchronized level, two edges behind the pin.
 - When a link goes down, a frame that its lane is still building ends with
   EOFa, and its owed lines are sent again on the other links with their
   link number changed.
@@ -616,6 +632,11 @@ Where requests meet
        writes in consecutive cycles of one packet give 65 cycles
    * - ``RESET`` lane n and ``RESTART`` n, in one packet or during one pulse
      - link n is quiet after the pulse, whatever the order
+   * - ``RESET`` lane n during a datapath pulse
+     - link n is quiet after the datapath reset if the lane pulse ends at
+       most two cycles after the datapath pulse. Otherwise the link goes
+       down, or is quiet after the lane pulse if ``RESTART`` n was written
+       in it.
    * - A ``RESET`` write with bit 1 and later writes in the same packet
      - the later writes are still applied, because the apply sequencer is
        reset only by the chip reset. A write to ``IRQ_CLEAR`` then meets
@@ -702,7 +723,10 @@ Lane partition
 and is instantiated without an override. Every ``desc_*``, ``rd_data``,
 ``abort_req`` and ``link_lr`` input is registered inside the lane, and
 every output except ``credit_edge``, ``credit_level`` and ``scan_out`` comes
-from a register.
+from a register. Inside the lane, ``clk_core`` and ``clk_link`` meet only at
+the link FIFO and at three ``vtx_sync``: ``link_lr`` and the lane reset
+request (``part_request``) into ``clk_link``, and the gearbox's flush state
+back into ``clk_core``. ``rst_part_n`` is used on ``clk_core`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -733,7 +757,8 @@ from a register.
      - 1
      - core
      - lane or datapath part reset, low during the pulse and during the
-       chip reset, ignored in test mode
+       chip reset, ignored in test mode. Low for at least two ``clk_core``
+       cycles.
    * - ``test_mode``
      - in
      - 1
@@ -875,8 +900,9 @@ f held within 0 to 192. The ancillary frame has ``desc_bank`` = 8,
 - Payload word i is bank word ``desc_base`` + i for i below ``desc_fill``,
   and zero otherwise, without a read.
 - ``rd_en`` first rises on the fourth ``clk_core`` edge after the edge
-  that samples ``desc_valid``. The bank's owner register needs at least
-  two.
+  that samples ``desc_valid`` if the link FIFO then has room for the three
+  header words and the first read. Otherwise each word waits for a free
+  entry. The bank's owner register needs at least two.
 - The word addressed at edge 0 is on ``rd_data`` at edge 3 and in the link
   FIFO at edge 5, exactly, because the pipeline never stalls.
 - The lane reads at most one word per cycle, and only while the link FIFO
@@ -1028,7 +1054,6 @@ open. The wrappers ``vtx_sync`` (``clk``, ``d``, ``q``), ``vtx_reset_sync``
 asynchronous FIFO ``vtx_async_fifo`` has the parameters ``WIDTH`` and
 ``DEPTH`` and the ports ``wr_clk``, ``wr_rst_n``, ``wr_en``, ``wr_data``,
 ``wr_full``, ``wr_space`` (free entries seen by the write side), ``rd_clk``,
-``rd_rst_n``, ``rd_clear`` (synchronous hold of the read pointer at zero,
-with ``rd_empty`` forced), ``rd_en``, ``rd_data`` (first-word
-fall-through), ``rd_empty`` and ``scan_en``. It keeps its storage in the write domain with one clock gate
-per entry.
+``rd_rst_n``, ``rd_en``, ``rd_data`` (first-word fall-through),
+``rd_empty`` and ``scan_en``. It keeps its storage in the write domain with
+one clock gate per entry.

@@ -216,12 +216,13 @@ another. The rules below are the scheduler's side.
 - A down link returns only through ``RESTART`` or a datapath or chip
   reset. Any ``RESTART`` of a lane during its reset pulse makes the link
   quiet when the pulse ends, and otherwise the link stays down. A ``RESET`` or ``RESTART`` of a link that
-  is not up takes it through the same path without a link-down event. The
-  link drives ``link_lr`` only while quiet, never during the pulse or while
-  down.
+  is not up takes it through the same path without a link-down event.
+  ``link_lr`` is a register that follows the link's quiet state one cycle
+  later. The datapath reset clears it, so it is low through a datapath
+  reset and rises one cycle after that reset ends.
 - The ancillary frame is held until credited and reissued like a line. If
-  the snapshot is still held when a container starts, the container has no
-  ancillary frame and FLAGS bit 6 is set.
+  the snapshot is still held when a container starts, that container's
+  snapshot is skipped and FLAGS bit 6 is set.
 
 The timeout must exceed two frame times (31.9 us), so ``TIMEOUT`` should be
 at least 4 (35.6 us). The reset value 16 gives 142 us.
@@ -449,12 +450,12 @@ Modes
 25 MHz with ``test_mode`` and ``scan_en`` high. The two test multiplexers
 then feed ``clk_core`` into the pixel and link domains, every clock gate is
 forced open, and every reset synchronizer output follows ``rst_n``. Inside
-the lane, ``rst_part_n`` is masked by ``test_mode`` ahead of the core reset
-synchronizer (reset input ``rst_n & (rst_part_n | test_mode)``), because
-``rst_part_n`` comes from a top register that is a scan flop and would
-otherwise reset the synchronizer's own flops while a chain shifts. The
-top's datapath and pixel part-reset requests are masked the same way
-ahead of their synchronizers.
+the lane, ``test_mode`` masks ``rst_part_n`` at the request register
+``part_request`` and ahead of the framer's reset synchronizer (reset input
+``rst_n & ((rst_part_n & ~part_request & ~flush_core) | test_mode)``),
+because these terms come from scan flops and would otherwise reset the
+synchronizer's own flops while a chain shifts. The top's datapath and pixel
+part-reset requests are masked the same way ahead of their synchronizers.
 
 The multiplexers select ``clk_core`` only when ``test_mode`` and
 ``scan_en`` are both high. For capture, ``scan_en`` falls with the clocks
@@ -471,8 +472,8 @@ own clock). The configuration can also reset one part while the rest runs.
 Each part reset is a self-clearing pulse from a register in ``vtx_cfg``. A
 part reset covers both sides of every FIFO inside it, because a Gray pointer
 reset on one side only makes the other side read stale entries. Each side of
-the pixel FIFO has its own reset synchronizer, and the read side of a lane's
-link FIFO is held at its reset state synchronously.
+the pixel FIFO has its own reset synchronizer. A lane reset leaves the link
+FIFO's pointers and words alone, and the gearbox empties it instead.
 
 No clock domain is reset alone. The pixel domain is reset only with the
 pixel path, which also resets the pixel FIFO's read side in the core
@@ -502,20 +503,24 @@ a lane reset acts on its link side synchronously, as described below.
      - the writer, which frees a partly written bank and waits for the next
        line start
    * - lane n
-     - framer and link FIFO write side asynchronously, link FIFO read side
-       and gearbox framing synchronously
-     - byte output register, byte phase counter, running disparity and idle
-       generator
+     - framer, asynchronously and until the gearbox has emptied the link
+       FIFO
+     - link FIFO pointers and words, byte output register, byte phase
+       counter, running disparity and idle generator
 
-A lane reset reaches the link side through a ``vtx_sync``. The gearbox then
-finishes its four-byte unit, sends EOFa if it was inside a frame, and sends
-IDLE sets until the reset ends, even while ``link_lr`` is high (as it is
-during a datapath reset). The link output therefore stays a legal byte
-stream and changes only on ``clk_link``. The FIFO's write side is reset at
-once, about two link cycles before the gearbox sees the reset, so the last
-four-byte unit before the EOFa can carry zero bytes. The frame is aborted
-anyway. A ``RESTART`` pulses the same lane reset, and the link is quiet
-after it.
+A low ``rst_part_n`` sets the lane's request register ``part_request``,
+which holds until the link side answers, so a pulse of two ``clk_core``
+cycles is enough. The request reaches the link side through a ``vtx_sync``.
+The gearbox then finishes its four-byte unit, sends EOFa if it was inside a
+frame, and empties the link FIFO one entry per cycle. It sends IDLE sets
+until the request has ended and the FIFO is empty, even while ``link_lr`` is
+high. The flush state returns to ``clk_core`` through a second ``vtx_sync``.
+The framer stays in reset from the fall of ``rst_part_n`` until the flush has
+ended, and takes a descriptor again on the eighth or ninth ``clk_core`` edge
+after ``rst_part_n`` rises, or at most 23 edges after the fall of a pulse
+shorter than 13 cycles. The link output therefore stays a legal byte stream
+and changes only on ``clk_link``. A ``RESTART`` pulses the same lane reset,
+and the link is quiet after it.
 
 Timing budgets
 ==============

@@ -78,7 +78,7 @@ TopVia2: 396 cells added, none moved, resized or removed.
 | Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
 | Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
 | Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Bank read latency | at most 6 core cycles | 5 cycles by construction, RTL assertion in every bench run | the same | the same |
+| Bank read latency | at most 6 core cycles | 5 cycles, fixed by a pipeline that never stalls. The lane takes `rd_data` at one fixed edge, so any other latency would corrupt every payload that the bench checks | the same | the same |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 3bf864d) |
 | Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
