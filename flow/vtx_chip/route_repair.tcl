@@ -135,7 +135,14 @@ if {$mode eq "func"} {
     }
   }
   foreach name [dict keys $leaves] {
+    # STA gives bus brackets plain, and the database keeps them escaped.
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route repair: no net $name in the database"
+    }
     set driver [[$net getFirstOutput] getInst]
     set xs {}
     set ys {}
@@ -153,6 +160,17 @@ if {$mode eq "func"} {
     set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
     set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
     lassign [$driver getLocation] driver_x driver_y
+    # A middle that falls on a macro is left alone: legalizing from there put leaves up to 130 um
+    # away in the bank channels, whose ends then overflowed in global route.
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]
+          && $y >= [$box yMin] && $y <= [$box yMax]} {
+        puts "clock leaf $name: middle on [$inst getName], kept"
+        set macros 1
+        break
+      }
+    }
     if {$macros == 0 && abs($x - $driver_x) + abs($y - $driver_y) > 50 * [$block getDbUnitsPerMicron]} {
       puts "clock leaf $name: [$driver getName] from $driver_x $driver_y to $x $y"
       $driver setLocation $x $y

@@ -111,66 +111,127 @@ proc net_cost {net x y} {
   return [expr {$near + 0.5 * (($x1 - $x0) + ($y1 - $y0))}]
 }
 
-# Moves INST/PIN to the nearest copy of NET with a free load. Where every copy is full, a spare
-# buffer of a nearby group makes one more: it takes the copy's load nearest to it, and the pin
-# joins its output.
+proc near_pin {net x y} {
+  set near ""
+  foreach iterm [$net getITerms] {
+    lassign [place_of [$iterm getInst]] px py
+    set span [expr {abs($px - $x) + abs($py - $y)}]
+    if {$near eq "" || $span < $near} {
+      set near $span
+    }
+  }
+  return $near
+}
+
+# Moves INST/PIN to the nearest copy of NET with a free load and a pin within reach. Where there
+# is none, a spare buffer of the nearest group makes a local copy, which later pins join too. A
+# far copy would lose its wire and be routed again whole among held wires, and such a net of
+# 850 um met a held wire on Metal3.
+set ::join_reach [expr {100 * $dbu}]
+set ::local_copies {}
 proc join_signal {inst pin net} {
   lassign [place_of $inst] x y
+  set root [[lindex [copies $net] 0] getName]
   set best ""
+  set far ""
   foreach copy [copies $net] {
     set driver [driver_of $copy]
     if {$driver eq "NULL" || [load_count $copy] >= 8} {
       continue
     }
     set span [net_cost $copy $x $y]
+    if {[near_pin $copy $x $y] > $::join_reach} {
+      if {$far eq "" || $span < $far_span} {
+        set far $driver
+        set far_span $span
+      }
+      continue
+    }
     if {$best eq "" || $span < $best_span} {
-      set best $driver
+      set best [list $driver [[$driver getNet] getName]]
       set best_span $span
     }
   }
-  if {$best eq ""} {
-    set best [spare_copy $net]
-  } else {
-    dict incr ::added [[$best getNet] getName]
+  set index 0
+  foreach local $::local_copies {
+    lassign $local local_root buffer loads
+    lassign [place_of $buffer] bx by
+    set span [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$local_root eq $root && $loads < 8 && $span <= $::join_reach && ($best eq "" || $span < $best_span)} {
+      set best [list [$buffer findITerm X] [list local $index]]
+      set best_span $span
+    }
+    incr index
   }
-  lappend ::moves [list [$inst getName] $pin [[$best getInst] getName] [[$best getMTerm] getName]]
+  if {$best eq ""} {
+    set made [spare_copy $net $root $pin $x $y]
+    if {$made ne ""} {
+      set best [list $made [list local [expr {[llength $::local_copies] - 1}]]]
+    } elseif {$far ne ""} {
+      puts "change: no copy of $root within reach of [$inst getName]/$pin and no spare buffer, [[$far getNet] getName] serves"
+      set best [list $far [[$far getNet] getName]]
+    } else {
+      error "change: no copy of $root has a load to spare, and no spare buffer is left"
+    }
+  }
+  lassign $best driver key
+  if {[lindex $key 0] eq "local"} {
+    set index [lindex $key 1]
+    lset ::local_copies $index 2 [expr {[lindex $::local_copies $index 2] + 1}]
+  } else {
+    dict incr ::added $key
+  }
+  lappend ::moves [list [$inst getName] $pin [[$driver getInst] getName] [[$driver getMTerm] getName]]
 }
 
-proc spare_copy {net} {
-  set root [lindex [copies $net] 0]
+# A spare buffer of the group nearest to X Y, fed from the copy of NET whose load lies nearest to
+# it. It takes that load, so the copy keeps its count, and returns its output pin.
+proc spare_copy {net root pin x y} {
+  set groups {}
+  foreach group {scheduler status configuration writer crossbar bank01 bank23 bank45 bank67} {
+    lassign [group_place $group] gx gy
+    lappend groups [list [expr {abs($gx - $x) + abs($gy - $y)}] $group]
+  }
   set buffer ""
-  foreach group {scheduler status crossbar writer} {
-    if {![catch {spare $group sg13g2_buf_2} buffer]} {
+  foreach pair [lsort -integer -index 0 $groups] {
+    set buffer [spare_in [lindex $pair 1] sg13g2_buf_2 {}]
+    if {$buffer ne ""} {
       break
     }
-    set buffer ""
   }
   if {$buffer eq ""} {
-    error "change: no copy of [$net getName] has a load to spare, and no spare buffer is left"
+    return ""
   }
   lassign [place_of $buffer] x y
   set moved ""
-  foreach iterm [$root getITerms] {
-    set load [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$load getMaster] getName]]
-        || [is_plain_buffer $load] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+  foreach copy [copies $net] {
+    if {[driver_of $copy] eq "NULL"} {
       continue
     }
-    lassign [place_of $load] lx ly
-    set span [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$moved eq "" || $span < $moved_span} {
-      set moved $iterm
-      set moved_span $span
+    foreach iterm [$copy getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$load getMaster] getName]]
+          || [is_plain_buffer $load] || [[$iterm getMTerm] getName] in {CLK SCD}} {
+        continue
+      }
+      lassign [place_of $load] lx ly
+      set span [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$moved eq "" || $span < $moved_span} {
+        set moved $iterm
+        set moved_span $span
+        set source $copy
+      }
     }
   }
   if {$moved eq ""} {
-    error "change: [$root getName] has no load that a spare buffer could take"
+    error "change: no copy of $root has a load that a spare buffer could take"
   }
-  set driver [driver_of $root]
+  set driver [driver_of $source]
   lappend ::moves [list [$buffer getName] A [[$driver getInst] getName] [[$driver getMTerm] getName]]
   lappend ::moves [list [[$moved getInst] getName] [[$moved getMTerm] getName] [$buffer getName] X]
-  dict incr ::added [$root getName] 0
-  puts "change: [$buffer getName] copies [$root getName] and takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
+  dict incr ::added [$source getName] 0
+  lappend ::local_copies [list $root $buffer 1]
+  puts "change: [$buffer getName] copies [$source getName] for $pin and takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
   return [$buffer findITerm X]
 }
 
