@@ -679,3 +679,25 @@ the runs that decided something are beside this table.
      - 1 (router)
      - unchanged
      - spares_r2.rst
+   * - lane_r23
+     - vtx_lane
+     - 4e7a758 (lane reset by handshake)
+     - GDS and views; SIGNOFF PASS, record written
+     - +0.492 func
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 111,825
+     - reset_r1.rst
+   * - chip_r26
+     - vtx_chip
+     - b24b948 and the route repair after it, on lane_r23
+     - detailed route clean; routed-chip repair stopped in its antenna reroute (30,238 violations after the first pass); not signed off
+     - -1.70 func before repair, -0.158 after its first setup repair
+     - -88.09 before repair
+     - -0.05 before repair
+     - 0 (after the capacity change; 50 before)
+     - 0 after the full reroute, before the antenna reroute
+     - not read
+     - reset_r1.rst

@@ -210,7 +210,15 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+# The incremental router counts the wires read back against its held-back capacity and runs no
+# congestion iterations, so at the bank channels' ends it can stop on overflow that the detailed
+# router never met. A full global route then serves, with the antenna repair that the flow's own
+# global route stage runs after it: without that, 170 nets broke the antenna rules after routing.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt} message]} {
+  puts "route repair: incremental global route stopped ($message), routing globally again"
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+}
 route
 
 # CLOSURE

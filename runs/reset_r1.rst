@@ -1,0 +1,126 @@
+Lane reset by handshake: lane_r23 and chip_r26
+==============================================
+
+A lane reset cleared the link FIFO's write side at once, while the
+``clk_link`` side read its head word combinationally. A frame cut in its
+CRC unit then left with zero bytes and a normal EOF, the write pointer
+jumped back by several Gray bits, and the gearbox's data and disparity
+registers could take the change at any phase. A datapath reset could also
+send one LR set at the start of its pulse, and in test mode the lane's link
+side still took ``rst_part_n``.
+
+The repair (4e7a758) keeps the link FIFO's pointers and words through a
+lane reset. ``rst_part_n`` sets ``part_request`` on ``clk_core``, which
+holds until the link side answers. The gearbox ends the frame with EOFa at
+the next four-byte boundary, then pops every entry while it sends IDLE,
+and its flush state returns through a second synchronizer to hold the
+framer in reset until the FIFO is empty. ``link_lr`` is now a register in
+``vtx_sched``, cleared by the datapath reset. Test mode masks the request.
+
+Bench
+-----
+
+Three checks were added to existing runs (sign-off takes at most twelve).
+Each failed on 174df55 and passes on the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - 174df55
+     - 4e7a758
+   * - RESTART aimed into the CRC unit, video and ancillary (``resets_lanes``)
+     - ``link 2: CRC 005fdd9f, expected c65fdd9f`` and three more
+     - video 3 EOFa and 7 whole, ancillary 5 and 5, every CRC right
+   * - 24 datapath resets of idle links (``resets_core``)
+     - ``link 0: 2 LR runs after a datapath reset`` on every link
+     - no LR before the pulse ends
+   * - datapath reset in test mode during a frame (``resets_core``)
+     - ``link 1: IDLE inside a frame``
+     - frame whole, CRC right
+
+A probe of the lane alone, not committed, sent 25,000 resets at 25 phase
+offsets of the two clocks: EOFa's K28.5 left ``link_data`` 28.7 to 68.7 ns
+after the fall of ``rst_part_n`` (38.7 to 78.7 ns at the pins), with no
+zero or wrong byte before it in 19,700 aborted frames, and every pulse of
+one cycle reached the link side. On 174df55 the same probe gave 20.0 to
+60.0 ns and about 2,500 zero bytes per 1,000 resets.
+
+Mutants that survive the repaired bench in the new logic: chip, late change
+and metal-only 4 (the flush ends with the request even if entries are
+left) and lane 108 (the request does not hold for the answer). Both differ
+only for a lane pulse shorter than the round trip through the two
+synchronizers, and the top always gives 64 cycles.
+
+lane_r23
+--------
+
+``make lane-abstract`` and ``signoff --record`` on 4e7a758: SIGNOFF PASS,
+27 passed. Crossings now list ``part_request`` into ``clk_link`` and
+``u_gearbox/flush`` into ``clk_core`` as synchronisers (11 of 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane_r22
+     - lane_r23
+   * - setup, hold (ns)
+     - +0.616, +0.065
+     - +0.492, +0.044
+   * - synthesized cells, cell area
+     - 4,754, 110,720 um2
+     - 4,641, 111,825 um2
+   * - power
+     - 2.518 mW
+     - 2.579 mW
+
+chip_r26
+--------
+
+Global route on the first placement ended with 50 overflows, all
+horizontal (Metal3 14, Metal5 34), at both ends of the channel between
+banks 4 and 5, where capacity was 20 tracks a tile and usage 21 to 23, at
+11.8% use overall::
+
+   Metal3          901543        149679           16.60%             2 /  0 / 14
+   Metal5         1532012        122399            7.99%             3 /  0 / 34
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A region adjustment of the four bank channels made it worse (4,685
+overflows after 20 iterations), since a region adjustment takes capacity
+away on top of the layer's. The horizontal layers are now held back less
+(Metal3 0.4 in place of 0.5, Metal5 0.05 in place of 0.15), which routed
+with no overflow at 10.0% use and 3.83 m of global wire.
+
+The routed-chip repair then stopped three times:
+
+- A clock leaf net with bus brackets in its name was looked up unescaped.
+- The full reroute's incremental global route stopped on GRT-0232, with
+  and without the clock leaves moved. The incremental router counts the
+  detailed wires it reads back against its held-back capacity and runs no
+  congestion iterations. With ``-allow_congestion`` the detailed router
+  took the guides once and then refused them after the antenna repair
+  (DRT-0352).
+- A full global route in its place left 170 nets over the antenna limit
+  after detailed routing (431 diodes, and the next detailed route stalled
+  near 200 violations), because it skipped the antenna repair that the
+  flow's own global route stage runs. With that repair added, 209 diodes
+  went in before detailed routing and 11 nets were left after it. The
+  antenna repair's second detailed route then started from 30,238
+  violations, as it had from 29,549 without the repair, and the run was
+  stopped. A ratio margin of 20 on the global route's repair left the
+  same 11 nets.
+
+Before repair the routed chip read setup -1.70 ns (TNS -88.09 ns) and hold
+-0.05 ns, and the repair's first setup round left -0.158 ns; the paths
+behind these figures were not read. chip_r26 therefore has no repaired
+database and no sign-off. In the flow's
+own detail route stage the same second route, after 25 diodes, started
+from 570 violations and ended clean, so the cause lies in what the repair
+session's router keeps between its two routes; it was not found. The late
+change and the metal-only change were not run on this base.
+
+Clock leaves whose registers' middle falls on an SRAM are no longer moved
+there (24 leaves of the pixel FIFO and the north trunk on this placement),
+since legalization had put them up to 130 um away.

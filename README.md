@@ -24,6 +24,12 @@ change on the late-change chip with spare cells and metal only: FLAGS bit 7
 tells the host that a link went up from quiet. Release 1.2 is not built
 yet; see Status.
 
+A lane reset now reaches the link side by a handshake that leaves the link
+FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
+was rebuilt on it and signed off (lane_r23); the three chip levels are not
+yet rebuilt on that lane, so their figures below come from the unrepaired
+design.
+
 ![Routed chip, run chip_r19, whose netlist the release run chip_r20 rebuilt byte for byte](runs/chip_r19_routed.png)
 
 ## Targets and results
@@ -150,7 +156,10 @@ Closed:
   (the metal-only chip's netlist of metal_r4, sign-off's gate-level runs,
   24 of 24); mutants and coverage meet their bars at every level, and CI
   runs them for the frozen chip, the lane, the late change and the
-  metal-only change.
+  metal-only change. `resets_lanes` aims `RESTART` into the CRC unit of
+  video and ancillary frames, and `resets_core` fails on any LR set during
+  a datapath reset of idle links and on a frame cut by a lane reset in test
+  mode; each of these failed on 174df55 (`runs/reset_r1.rst`).
 - Both levels to GDS by `make`, with the planned `clk_core` trunk, the
   lane's placed tree, bank read-register trees placed by script, scan
   stitched after placement and the routed-chip repair stage
@@ -232,20 +241,29 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-`signoff/pending` is empty: the frozen and late-change chips' records were
-written again from chip_r25 and eco_r11. The metal-only level has no
+`signoff/pending` is empty: the lane's record was written again from
+lane_r23, and the frozen and late-change chips' from chip_r25 and eco_r11,
+which were built on the unrepaired lane. The metal-only level has no
 record yet. No sign-off item is waived.
 
 Open:
-- Release 1.2. The metal-only level does not yet route on eco_r11: one
-  Metal3 short between a scan-enable copy that the change joined 350 um
-  away (`net15840`, 850 um in all, routed again whole) and a held wire.
-  The next step is to give a used spare flop's scan enable from a copy in
-  its own group (a spare buffer of the group, as the change step already
-  does for a signal whose copies are all full) so that no long net is
-  routed again; then the metal-only flow, sign-off of that level with
-  `--record`, and the release run of all four levels
-  (`runs/spares_r2.rst`).
+- The chip levels on the repaired lane. lane_r23 signed off (SIGNOFF PASS,
+  setup +0.492 ns, hold +0.044 ns). chip_r26 needed less held-back
+  capacity on Metal3 and Metal5 to route globally, and its routed-chip
+  repair stopped on the full reroute's global route and then on the
+  antenna repair's second detailed route (`runs/reset_r1.rst`); it has not
+  reached sign-off. The late change and the metal-only change, and their
+  sign-off with `--record`, follow it. Their scripts and patches are
+  unchanged and apply to the repaired sources (`make eco-src metal-src`,
+  and the bench, coverage and mutants of all four levels in CI).
+- Release 1.2. The metal-only level did not route on eco_r11: one Metal3
+  short between a scan-enable copy that the change joined 350 um away
+  (`net15840`, 850 um in all, routed again whole) and a held wire. The
+  change step now joins a signal only to a copy with a pin within 100 um of
+  the spare, and otherwise makes a local copy with a spare buffer of the
+  nearest group, which later pins share (b24b948); this has not been run
+  yet. Then the metal-only flow, sign-off of that level with `--record`,
+  and the release run of all four levels (`runs/spares_r2.rst`).
 - Setup margin on the spare base: +0.026 ns on chip_r25. Repair stops at
   zero slack, so the base ends a few tens of picoseconds above it (the
   worst path runs through repair's `sg13g2_buf_1` cells of 0.5 to 0.7 ns
@@ -307,18 +325,24 @@ Weaknesses found and left, none of them failing a check:
     it aside, by rule and without a proof, as changing only RAM reads
     that no output uses. In an earlier run on a loaded machine that
     analysis did not finish, and the mutant counted as a survivor.
-  - Lane 16 (`token_kind` without reset) and lane 24 (`wr_gray_sync`
+  - Lane 17 (`token_kind` without reset) and lane 24 (`wr_gray_sync`
     without reset): each value is written before it is used.
   - Lane 23, the framer's `rd_en` pulsing while it waits for link FIFO
     room: the extra reads reload a bank word that the next real read
     overwrites before use, so no link byte changes. The rule that a lane
     reads only when its FIFO has room shows only at the lane's edge,
     which the bench does not probe.
-  - Lane 98, the lane's core reset synchronizer stage without reset: the
+  - Lane 97, the lane's core reset synchronizer stage without reset: the
     lane's core reset asserts one edge late and releases on time.
-  - Lane 101 and 102, the framer's abort handshake: a longer or second
+  - Lane 103 and 104, the framer's abort handshake: a longer or second
     `abort_ack`, which the scheduler ignores as the specification
     requires, and the framer is reset before any later abort.
+  - Chip, late change and metal-only 4 (the gearbox's flush ends with the
+    lane reset request even if entries are left) and lane 108 (the request
+    does not hold for the link side's answer): each differs only for a
+    lane pulse shorter than the round trip through the two synchronizers,
+    and the top always gives 64 cycles. The lane numbers above are those
+    of the repaired lane's mutant run (lane_r23).
   - ECO chip (eco_r5, as eco_r4 and eco_r2): the same chip 10 and chip 21, for the same
     reasons; here the analysis did not set mutant 10 aside, so it counts
     as a survivor (28 of 30). Mutant 94 of eco_r1 (bank 5's saturation
