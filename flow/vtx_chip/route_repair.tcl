@@ -121,7 +121,13 @@ if {$mode eq "check"} {
 
 set placed [record_placement]
 set pins [net_pins]
-global_route -start_incremental
+# The functional round routes every net again from a full global route, so only the shift round
+# keeps the global routes up to date while it repairs. An incremental global route that stops
+# leaves the router's state behind: on chip_r26 the antenna repair after the detailed route then
+# wrote 20,000 fewer guides, and the second detailed route started from 30,000 violations.
+if {$mode eq "shift"} {
+  global_route -start_incremental
+}
 
 if {$mode eq "func"} {
   # CLOCK LEAVES
@@ -196,7 +202,6 @@ if {$mode eq "shift"} {
 }
 
 if {[llength $changed] == 0 && [design_is_routed]} {
-  global_route -end_incremental
   puts "route repair: nothing to change, 5_2_route_repair.odb kept"
   exit
 }
@@ -211,14 +216,12 @@ foreach net [$block getNets] {
   }
 }
 # The incremental router counts the wires read back against its held-back capacity and runs no
-# congestion iterations, so at the bank channels' ends it can stop on overflow that the detailed
-# router never met. A full global route then serves, with the antenna repair that the flow's own
-# global route stage runs after it: without that, 170 nets broke the antenna rules after routing.
-if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt} message]} {
-  puts "route repair: incremental global route stopped ($message), routing globally again"
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-}
+# congestion iterations, so at the bank channels' ends it stopped on chip_r26 on overflow that the
+# detailed router never met (GRT-0232). A full global route serves, with the antenna repair that
+# the flow's own global route stage runs after it: without that, 170 nets broke the antenna rules
+# after routing.
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 route
 
 # CLOSURE
