@@ -59,7 +59,11 @@ gives the figures of the latest release, each with its run.
 ``rst_n`` is asynchronous and active low. It asserts every reset at once,
 and each clock domain leaves reset on the second edge of its own clock after
 ``rst_n`` rises, so every clock must run for its domain to come out of
-reset.
+reset. The lanes' framers are the exception: the lane resets are still low
+when a lane's own chip reset ends, so each lane first runs one lane-reset
+handshake with its link side, and its framer leaves reset on the 14th to
+16th ``clk_core`` edge after ``rst_n`` rises (RTL simulation at five phase
+relations of ``clk_core`` and ``clk_link``).
 
 =========================  ===================================================================
 Output                     In the chip reset and after it

@@ -147,7 +147,9 @@ Port timing
      - asynchronous, each level held at least 20 ns
    * - ``rst_n``
      - asserts every reset at once. Each domain leaves reset on the second
-       edge of its own clock after ``rst_n`` rises.
+       edge of its own clock after ``rst_n`` rises, but for the lanes'
+       framers, which wait for one lane-reset handshake and leave reset on
+       the 14th to 16th ``clk_core`` edge.
    * - ``irq``
      - driven by a ``clk_core`` register, asynchronous to the board
    * - ``test_mode``, ``scan_en``

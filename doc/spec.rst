@@ -611,9 +611,10 @@ Chain            Flops of                   Scan input          Scan output
 26               top                        ``pix_vsync``       ``link_data[26]``
 ===============  =========================  ==================  ========================
 
-The lanes' ``clk_link`` chains hold 45 flops each, so the four run in series
-as one chain of 180 flops. That leaves 14 chains for the top's 2,456
-``clk_core``, 1,208 ``clk_pix`` and 38 ``clk_link`` flops, which need 12.
+The lanes' ``clk_link`` chains hold 46 flops each, so the four run in series
+as one chain of 184 flops. That leaves 14 chains for the top's 2,500
+``clk_core``, 1,208 ``clk_pix`` and 38 ``clk_link`` flops, which need 12
+(counts of the stitching step on lane_r23 and chip_r27).
 
 The lane declares its four chains in RTL, ties ``scan_out`` to zero, and
 the flow stitches them inside the partition. ``link_data[31:27]`` and
