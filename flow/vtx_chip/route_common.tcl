@@ -17,11 +17,15 @@ proc read_extraction {name} {
   set file [open $spef]
   set text [read $file]
   close $file
-  # After a detailed route in the session, the resizer stops on parasitics that were read with no
-  # estimate before them (EST-0104, "inconsistent parasitics state"). An estimate first leaves the
-  # estimator consistent, and the extraction read after it replaces it on every net: on chip_r26's
-  # routed database the worst slack read the same with and without it.
-  estimate_parasitics -placement
+  # After a full global route and a detailed route in one session, the resizer stopped on
+  # parasitics that were read with no estimate before them (EST-0104, "inconsistent parasitics
+  # state"). An estimate first leaves the estimator consistent, and the extraction read after it
+  # replaces it on every net: on chip_r26's routed database the worst slack read the same with
+  # and without it. After an incremental route the estimate itself stops with EST-0104, and the
+  # resizer then takes the extraction alone, so the stop is reported and passed over.
+  if {[catch {estimate_parasitics -placement} message]} {
+    puts "route repair: no placement estimate before extraction $name ($message)"
+  }
   foreach corner $::env(CORNERS) {
     set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
     set file [open $spef.$corner w]

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(ROUTE_REPAIR_MODE)
-load_design 5_2_route_repair.odb [dict get {shift 4_shift.sdc func 5_1_grt.sdc check 4_shift.sdc} $mode]
+load_design 5_2_route_repair.odb [dict get {shift 4_shift.sdc func 5_1_grt.sdc pass 5_1_grt.sdc check 4_shift.sdc} $mode]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -83,7 +83,7 @@ proc repair {mode} {
   set frozen [freeze_nets]
   set status 0
   set message ""
-  if {$mode eq "func"} {
+  if {$mode in {func pass}} {
     set status [catch {
       repair_design_helper
       repair_leftovers
@@ -104,7 +104,11 @@ proc repair {mode} {
 }
 
 # FIRST REPAIR
-read_extraction 5_2_route_repair_${mode}_0
+set stem 5_2_route_repair_${mode}
+if {$mode eq "pass"} {
+  append stem _$::env(ROUTE_REPAIR_PASS)
+}
+read_extraction ${stem}_0
 report_state "$mode, before"
 
 # SHIFT CHECK
@@ -125,7 +129,7 @@ set pins [net_pins]
 # keeps the global routes up to date while it repairs. An incremental global route that stops
 # leaves the router's state behind: on chip_r26 the antenna repair after the detailed route then
 # wrote 20,000 fewer guides, and the second detailed route started from 30,000 violations.
-if {$mode eq "shift"} {
+if {$mode in {shift pass}} {
   global_route -start_incremental
 }
 
@@ -190,8 +194,26 @@ if {$stopped} {
 }
 set changed [place_changes $placed]
 
-# SHIFT ROUND
-# Shift hold is repaired first, and the functional round that follows routes its changes.
+# SHIFT ROUND AND CLOSURE PASSES
+# Shift hold is repaired first, and the functional round that follows routes its changes. A
+# closure pass works on the database that the round before it routed and extracted afresh, and
+# routes only the nets that it changed.
+if {$mode eq "pass"} {
+  set status [open $::env(RESULTS_DIR)/5_2_route_repair_pass.status w]
+  puts $status [llength $changed]
+  close $status
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    puts "route repair: pass $::env(ROUTE_REPAIR_PASS) changed nothing"
+    exit
+  }
+  remove_changed_wires $changed $pins
+  global_route -end_incremental
+  route
+  check_antennas -report_file $::env(REPORTS_DIR)/route_repair_${stem}_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
+  exit
+}
 if {$mode eq "shift"} {
   remove_changed_wires $changed $pins
   global_route -end_incremental
@@ -224,34 +246,7 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DI
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 route
 
-# CLOSURE
-# The new wires move slack by up to 0.24 ns on weakly driven paths, so the repair runs again on
-# a fresh extraction. Within this session the router takes its own wires back, so from here on
-# only the nets that changed are routed again.
-set pass 1
-while 1 {
-  read_extraction 5_2_route_repair_${mode}_$pass
-  report_state "$mode, routed, pass $pass"
-  if {$pass > 3} {
-    break
-  }
-  set placed [record_placement]
-  set pins [net_pins]
-  global_route -start_incremental
-  set stopped [catch {repair $mode} message]
-  if {$stopped} {
-    puts "route repair: pass $pass stopped, $message"
-  }
-  set changed [place_changes $placed]
-  if {[llength $changed] == 0} {
-    global_route -end_incremental
-    break
-  }
-  remove_changed_wires $changed $pins
-  global_route -end_incremental
-  route
-  incr pass
-}
-
+# The closure passes run in sessions of their own (route_repair.sh): on chip_r27 the detailed
+# router crashed in pin access (signal 11) when a second pass of one session routed its changes.
 check_antennas -report_file $::env(REPORTS_DIR)/route_repair_${mode}_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair.odb
