@@ -124,3 +124,89 @@ change and the metal-only change were not run on this base.
 Clock leaves whose registers' middle falls on an SRAM are no longer moved
 there (24 leaves of the pixel FIFO and the north trunk on this placement),
 since legalization had put them up to 130 um away.
+
+chip_r27
+--------
+
+The netlist, placement, tree and detailed route of chip_r26 (b24b948's
+flow, on lane_r23), with the routed-chip repair mended in four places
+(c6110e6 and the commit of this record):
+
+- The functional round no longer starts an incremental global route before
+  its repair. On chip_r26 that route stopped on GRT-0232 and left the
+  router's state behind: after the antenna repair, the second detailed
+  route got 217,955 guides against 237,802 before it, and started from
+  30,000 violations. With the full global route and its antenna repair
+  alone, that route got 238,640 guides and went from 338 violations to
+  none, as the flow's own route stage does.
+- After a full global route and a detailed route in one session, the
+  resizer stopped on extracted parasitics (EST-0104, "inconsistent
+  parasitics state"), which ended every closure pass. A probe on the
+  repaired database, with a short detailed route, stopped the same way
+  with and without the antenna repair; a placement estimate before the
+  SPEF cleared it, and the worst slack read the same after the SPEF. After
+  an incremental route the estimate itself stops with EST-0104 (the route
+  ECO's second extraction), so that stop is reported and passed over. In
+  the route ECO's session the estimate also made the first incremental
+  global route stop with EST-0104, so that stage reads its extractions
+  without it, as it did on chip_r26.
+- The closure passes routed their changes in the session of the full
+  route, and the detailed router crashed in pin access (signal 11) in the
+  second pass. Each pass now runs in a session of its own and routes the
+  nets that it changed, as the route ECO does; the passes stop after three
+  or at one that changes nothing.
+- A stopped repair had removed the stamp that tells ``route_repair.sh``
+  which routed database it wrote, so the next run took the last repaired
+  output for a new detailed route. The hash of the database that it wrote
+  now stays until it writes another; the detailed route was run again.
+
+Setup on the repair's own extractions (slow corner, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - WNS (ns)
+     - TNS (ns)
+     - Cells changed
+   * - functional round, before repair
+     - -1.70
+     - -88.09
+     - 143
+   * - closure pass 1
+     - -0.51
+     - -10.69
+     - 68
+   * - closure pass 2
+     - -0.07
+     - -0.32
+     - 10
+   * - closure pass 3 (its setup repair stopped on RSZ-0074)
+     - -0.07
+     - -0.08
+     - 2
+   * - route ECO, before and after its round
+     - -0.07
+     - -0.08, -0.09
+     - 1
+
+The flow's final report, one corner and mode a session, read setup +0.009
+(func) and +7.282 ns (shift) at the slow corner, and hold +0.130 and
++0.106 ns at the fast one. The routes report counts 130 detoured nets
+(51 on chip_r19), 3.312 m of signal and clock wire, a longest buffer chain
+of 7 and a longest string of single-load buffers of 3.
+
+A sign-off run of the timing checks alone (``--only`` lock, design, slack,
+clocks, constrained, exceptions, sdc, electrical, parasitics) failed two:
+
+- slack: setup -0.064 ns at the slow corner, two of 5,059 endpoints, from
+  ``g_link[3].u_link.units[6]`` to ``units[12]``. Eight
+  ``sg13g2_dlygate4sd3_1`` hold cells of 0.61 to 0.68 ns each lie on that
+  path. Hold is +0.108 ns.
+- clocks: ``clk_core`` slew of 214.7 ps at 27 of 3,767 clock pins in
+  the typical corner (limit 150 ps), at pixel FIFO entries. Their leaf
+  buffers were not moved, since the middle of their registers lies on
+  bank 7's SRAM (b24b948).
+
+chip_r27 is not signed off, and the late change and the metal-only change
+were not run on it.

@@ -701,3 +701,14 @@ the runs that decided something are beside this table.
      - 0 after the full reroute, before the antenna reroute
      - not read
      - reset_r1.rst
+   * - chip_r27
+     - vtx_chip
+     - this row's commit (8bed684 with the route ECO's extractions read alone), on lane_r23
+     - final database; timing checks of sign-off only: setup and clock slew fail
+     - -0.064 sign-off func (2 endpoints); +0.009 flow's final report
+     - -0.086 sign-off
+     - +0.108 sign-off
+     - 0
+     - 0 (router)
+     - not read
+     - reset_r1.rst

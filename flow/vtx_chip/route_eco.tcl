@@ -5,6 +5,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] route_common.tcl]
 
+# EXTRACTIONS
+# read_extraction puts a placement estimate before the SPEF, which the repair rounds need after a
+# full route in their session. In this stage the estimate made the first incremental global route
+# stop (EST-0104 on chip_r27), and the stage ran without it on chip_r26, so its extractions are
+# read alone, scaled per corner as read_extraction does.
+proc read_extraction_alone {name} {
+  set copy $::env(OBJECTS_DIR)/$name.odb
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_init -exit $::extract_script \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
+  file delete $copy
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set file [open $spef.$corner w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+    read_spef -corner $corner $spef.$corner
+  }
+  est::set_parasitics_src placement
+}
+
 # ROUTE ECO
 # The repair rounds judge the nets that they change by placement, and a net that must go round
 # an SRAM is routed up to three times as long. This stage mends the paths whose slack on the
@@ -168,7 +193,7 @@ proc eco_round {} {
   return $edits
 }
 
-read_extraction 5_2_route_eco_0
+read_extraction_alone 5_2_route_eco_0
 report_state "eco, before"
 for {set round 1} {$round <= $::rounds} {incr round} {
   if {[sta::worst_slack_cmd max] >= $::eco_margin * 1e-9} {
@@ -187,7 +212,7 @@ for {set round 1} {$round <= $::rounds} {incr round} {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   route
-  read_extraction 5_2_route_eco_$round
+  read_extraction_alone 5_2_route_eco_$round
   report_state "eco, round $round"
 }
 
@@ -257,7 +282,7 @@ if {[dict size $near] > 0} {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   route
-  read_extraction 5_2_route_eco_antenna
+  read_extraction_alone 5_2_route_eco_antenna
   report_state "eco, antenna diodes"
 }
 
@@ -306,7 +331,7 @@ if {[dict size $open] > 0} {
   remove_changed_wires $changed $pins
   global_route -end_incremental
   route
-  read_extraction 5_2_route_eco_open
+  read_extraction_alone 5_2_route_eco_open
   report_state "eco, open extractions routed again"
   set open [open_nets]
   if {[dict size $open] > 0} {

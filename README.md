@@ -26,8 +26,10 @@ yet; see Status.
 
 A lane reset now reaches the link side by a handshake that leaves the link
 FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
-was rebuilt on it and signed off (lane_r23); the three chip levels are not
-yet rebuilt on that lane, so their figures below come from the unrepaired
+was rebuilt on it and signed off (lane_r23). The frozen chip was rebuilt on
+that lane to its final database (chip_r27), but its setup is not yet closed
+and it is not signed off, and the late change and the metal-only change are
+not yet rebuilt on it, so the chip figures below come from the unrepaired
 design.
 
 ![Routed chip, run chip_r19, whose netlist the release run chip_r20 rebuilt byte for byte](runs/chip_r19_routed.png)
@@ -163,7 +165,9 @@ Closed:
 - Both levels to GDS by `make`, with the planned `clk_core` trunk, the
   lane's placed tree, bank read-register trees placed by script, scan
   stitched after placement and the routed-chip repair stage
-  (`flow/vtx_chip/route_repair.sh`). That stage cuts each string of
+  (`flow/vtx_chip/route_repair.sh`), which repairs on the extracted routed
+  chip, routes every net again, then runs up to three closure passes, each
+  in a session of its own, and a route ECO for weak drivers. That stage cuts each string of
   single-load repair buffers back to its first buffer after every setup
   repair, so the longest such string on chip_r19 is 3 (5 on chip_r18, 20
   on chip_r16).
@@ -250,12 +254,24 @@ Open:
 - The chip levels on the repaired lane. lane_r23 signed off (SIGNOFF PASS,
   setup +0.492 ns, hold +0.044 ns). chip_r26 needed less held-back
   capacity on Metal3 and Metal5 to route globally, and its routed-chip
-  repair stopped on the full reroute's global route and then on the
-  antenna repair's second detailed route (`runs/reset_r1.rst`); it has not
-  reached sign-off. The late change and the metal-only change, and their
-  sign-off with `--record`, follow it. Their scripts and patches are
-  unchanged and apply to the repaired sources (`make eco-src metal-src`,
-  and the bench, coverage and mutants of all four levels in CI).
+  repair stopped. With that stage mended (chip_r27: no incremental global
+  route before the full reroute, an estimate before each extraction,
+  closure passes in sessions of their own, a stamp that survives a stopped
+  repair; `runs/reset_r1.rst`), the chip reached its final database, with
+  setup at -0.07 ns on the repair's last extraction and +0.009 ns in the
+  flow's final report. A sign-off run of the timing checks alone failed
+  two of them: setup -0.064 ns at two of 5,059 endpoints (the link 3
+  scheduler's `units[12]`, behind eight hold delay cells of about 0.62 ns
+  each), and `clk_core` slew 214.7 ps at 27 pixel FIFO clock pins (limit
+  150 ps), whose leaf buffers the repair no longer moves because the middle
+  of their registers lies on bank 7's SRAM (b24b948). The flow counts 130
+  detoured nets against 51 on chip_r19. It is not signed off. Next: mend
+  those two items by the route ECO, sign off with `--record`, then the
+  late change and the metal-only change and their sign-off with
+  `--record`.
+  Their scripts and patches are unchanged and apply to the repaired
+  sources (`make eco-src metal-src`, and the bench, coverage and mutants of
+  all four levels in CI).
 - Release 1.2. The metal-only level did not route on eco_r11: one Metal3
   short between a scan-enable copy that the change joined 350 um away
   (`net15840`, 850 um in all, routed again whole) and a held wire. The
@@ -358,7 +374,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (11 min 21 s with an empty HOME on a clean clone of 8c6bd27): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (15 min 2 s with an empty HOME on a clean clone of 8bed684, beside a chip route repair): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
