@@ -374,7 +374,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (15 min 2 s with an empty HOME on a clean clone of 8bed684, beside a chip route repair): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (13 min 52 s with an empty HOME on a clean clone of c0acdd1): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
