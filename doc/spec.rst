@@ -516,9 +516,9 @@ frame, and empties the link FIFO one entry per cycle. It sends IDLE sets
 until the request has ended and the FIFO is empty, even while ``link_lr`` is
 high. The flush state returns to ``clk_core`` through a second ``vtx_sync``.
 The framer stays in reset from the fall of ``rst_part_n`` until the flush has
-ended, and takes a descriptor again on the eighth or ninth ``clk_core`` edge
-after ``rst_part_n`` rises, or at most 23 edges after the fall of a pulse
-shorter than 13 cycles. The link output therefore stays a legal byte stream
+ended, and takes a descriptor again no later than the ninth ``clk_core``
+edge after ``rst_part_n`` rises or the 23rd edge after it falls (the 32nd at
+``LINK_FIFO_DEPTH`` 16), whichever comes later. The link output therefore stays a legal byte stream
 and changes only on ``clk_link``. A ``RESTART`` pulses the same lane reset,
 and the link is quiet after it.
 
