@@ -42,12 +42,25 @@ proc read_extraction_alone {name} {
 #     from the run's driver to its load is spread along that line. The clock stage puts bank read
 #     registers back into their row, but the repeaters that placement gave their data nets stay:
 #     on chip_r13 bank 7's dout[28] ran 1.1 mm from its SRAM pin to a register 20 um away.
+#   - A delay cell on such a path is made faster (sg13g2_buf_1 first, then the shorter delay
+#     gates) where the worst hold path through it keeps ::trim_hold ns of slack, one cell at a
+#     time along the endpoint's worst path until it reaches the margin. Hold repair in earlier
+#     stages judged other extractions: on chip_r27 the path from link 3's units[6] to units[12]
+#     missed setup by 0.064 ns through eight sg13g2_dlygate4sd3_1 of about 0.62 ns each, while
+#     hold through each of them had 0.58 to 1.02 ns of slack in both modes.
+#   - In the first round, a clock leaf whose register clock pins exceed ::clock_slew gets a
+#     second leaf for its far registers (see CLOCK LEAVES).
 # Hold repair follows, then only the changed nets are routed again, and the round repeats on a
-# new extraction while such paths remain and something was changed.
+# new extraction while such paths or hold misses remain and something was changed.
 set ::eco_margin 0.1
 set ::weak_slew 1.0
 set ::detour 200
 set ::rounds 3
+# Rerouting a changed cell's two nets moves hold by a few ps, well inside this.
+set ::trim_hold 0.2
+set ::faster {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::clock_slew 0.150
+set ::leaf_cell sg13g2_buf_8
 
 # The forwarded clock's outputs are kept out, as in the repair rounds.
 set_false_path -to [get_clocks clk_link_fwd]
@@ -151,11 +164,196 @@ proc eco_edits {} {
   return [list $drivers $moves]
 }
 
-proc eco_round {} {
+# DELAY CELLS
+# Worst slacks in ns over the loaded corners, as the path reports give them. A pin with no hold
+# path reads as a miss, so that its cell is kept.
+proc hold_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -through [get_pins $pin]] 0]
+  if {$path_end eq ""} {
+    return -1e30
+  }
+  return [get_property $path_end slack]
+}
+proc worst_setup_path {pin} {
+  return [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
+}
+
+proc delay_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+  }
+  return $cells
+}
+
+proc trim_hold_cells {} {
   set block [ord::get_db_block]
-  lassign [eco_edits] drivers moves
-  set frozen [freeze_nets]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::eco_margin] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  set tried {}
   set edits 0
+  foreach endpoint $endpoints {
+    while 1 {
+      set path_end [worst_setup_path $endpoint]
+      if {[get_property $path_end slack] >= $::eco_margin} break
+      set name ""
+      foreach cell [delay_cells $path_end] {
+        if {![dict exists $tried $cell]} {
+          set name $cell
+          break
+        }
+      }
+      if {$name eq ""} break
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      set old [[$inst getMaster] getName]
+      foreach candidate $::faster {
+        if {$candidate eq $old} break
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set hold [hold_slack $name/X]
+        if {$hold >= $::trim_hold} {
+          puts "route eco: $name made $candidate, hold slack [format %.3f $hold] ns,\
+            setup at $endpoint [format %.3f [get_property [worst_setup_path $endpoint] slack]] ns"
+          incr edits
+          break
+        }
+        $inst swapMaster [[ord::get_db] findMaster $old]
+      }
+    }
+  }
+  return $edits
+}
+
+# CLOCK LEAVES
+# The route repair moves a leaf buffer to the middle of its registers, unless that middle lies on
+# an SRAM. CTS gave some leaves of the pixel FIFO's entry clocks and of the writer's registers
+# loads on both sides of bank 7, so on chip_r27 27 pixel FIFO clock pins had up to 215 ps of slew
+# at the typical corner (limit 150 ps). Such a leaf's loads are split in two groups around the
+# leaf and its farthest load, and the far group, with its diodes, gets a leaf of its own beside
+# it, driven from the same parent net. Leaves into macros and leaves of other cells are kept.
+proc find_db_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "route eco: no net $name in the database"
+  }
+  return $net
+}
+
+proc slow_clock_leaves {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew} {
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $leaves]
+}
+
+proc split_clock_leaves {} {
+  set block [ord::get_db_block]
+  set edits 0
+  foreach name [slow_clock_leaves] {
+    set net [find_db_net $name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+        [lsearch -exact [lmap pin $loads {[[$pin getInst] getMaster] isBlock}] 1] >= 0} {
+      puts "clock leaf $name: driven by [[$driver getMaster] getName] or into a macro, kept"
+      continue
+    }
+    set here [$driver getLocation]
+    set far_seed $here
+    foreach pin $loads {
+      set there [[$pin getInst] getLocation]
+      if {[distance $here $there] > [distance $here $far_seed]} {
+        set far_seed $there
+      }
+    }
+    # Two passes of nearest-seed assignment: the far seed is first the farthest load, then the
+    # middle of the loads that went to it.
+    for {set pass 0} {$pass < 2} {incr pass} {
+      set near {}
+      set far {}
+      set sum_x 0
+      set sum_y 0
+      foreach pin $loads {
+        set there [[$pin getInst] getLocation]
+        if {[distance $there $far_seed] < [distance $there $here]} {
+          lappend far $pin
+          incr sum_x [lindex $there 0]
+          incr sum_y [lindex $there 1]
+        } else {
+          lappend near $pin
+        }
+      }
+      set size [expr {max(1, [llength $far])}]
+      set far_seed [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    }
+    set registers {}
+    foreach pin $far {
+      if {[[[$pin getInst] getMaster] isSequential]} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers] == 0 || [llength $near] == 0} {
+      puts "clock leaf $name: no separate far group, kept"
+      continue
+    }
+    # The new leaf stands at the far register nearest the middle of the group, which is never on
+    # a macro.
+    set spot [[[lindex $registers 0] getInst] getLocation]
+    foreach pin $registers {
+      set there [[$pin getInst] getLocation]
+      if {[distance $there $far_seed] < [distance $spot $far_seed]} {
+        set spot $there
+      }
+    }
+    set count 0
+    while {[$block findInst clkleaf_split_$count] ne "NULL"} {
+      incr count
+    }
+    set master [[ord::get_db] findMaster $::leaf_cell]
+    set leaf [odb::dbInst_create $block $master clkleaf_split_$count]
+    set leaf_net [odb::dbNet_create $block clknet_split_$count]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm X] connect $leaf_net
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    $leaf setLocation {*}$spot
+    $leaf setPlacementStatus PLACED
+    puts "clock leaf $name: [llength $far] of [llength $loads] loads moved to\
+      clkleaf_split_$count at $spot"
+    incr edits
+  }
+  return $edits
+}
+
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set edits 0
+  # The split keeps every diode with its pin, so it runs before the resizer's nets are frozen.
+  if {$round == 1} {
+    incr edits [split_clock_leaves]
+  }
+  set frozen [freeze_nets]
+  incr edits [trim_hold_cells]
+  lassign [eco_edits] drivers moves
   dict for {name location} $moves {
     set inst [$block findInst $name]
     puts "route eco: $name moved from [$inst getLocation] to $location"
@@ -196,13 +394,14 @@ proc eco_round {} {
 read_extraction_alone 5_2_route_eco_0
 report_state "eco, before"
 for {set round 1} {$round <= $::rounds} {incr round} {
-  if {[sta::worst_slack_cmd max] >= $::eco_margin * 1e-9} {
+  if {[sta::worst_slack_cmd max] >= $::eco_margin * 1e-9 && [sta::worst_slack_cmd min] >= 0
+      && ($round > 1 || [llength [slow_clock_leaves]] == 0)} {
     break
   }
   set placed [record_placement]
   set pins [net_pins]
   global_route -start_incremental
-  set edits [eco_round]
+  set edits [eco_round $round]
   set changed [place_changes $placed]
   if {$edits == 0 && [llength $changed] == 0} {
     global_route -end_incremental
