@@ -210,3 +210,57 @@ clocks, constrained, exceptions, sdc, electrical, parasitics) failed two:
 
 chip_r27 is not signed off, and the late change and the metal-only change
 were not run on it.
+
+chip_r28
+--------
+
+chip_r27's netlist, placement, tree and detailed route, with the route ECO
+given two more edits (34f6576):
+
+- A delay cell on a path under the ECO's 0.1 ns margin is made faster
+  (``sg13g2_buf_1`` first, then the shorter delay gates), one at a time
+  along the endpoint's worst path, where the worst hold path through it
+  keeps 0.2 ns of slack. Nine ``sg13g2_dlygate4sd3_1`` became
+  ``sg13g2_buf_1``; their hold paths kept 0.41 to 1.05 ns.
+- In the first round, a clock leaf with a register clock pin over 150 ps
+  gets a second ``sg13g2_buf_8`` leaf at its far group of loads, driven
+  from the same parent. 26 leaves were split, 24 of them pixel FIFO entry
+  clocks and the writer's leaves on both sides of bank 7; the link clock
+  leaf into lanes 1 and 2 was kept (macro loads).
+
+The split moved hold to +0.07 ns on the ECO's extraction, and round 2's
+hold repair added 22 cells (+0.10 ns). Setup on the ECO's extractions went
+from -0.07 to +0.10 ns. The flow's final report read setup +0.252 (func)
+and +7.282 ns (shift) at the slow corner, and hold +0.112 and +0.097 ns at
+the fast one; 122 detoured nets, 3.310 m of wire, longest buffer chain 7.
+
+Sign-off (``--record``): SIGNOFF PASS, 30 checks passed, record written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - chip_r28
+     - chip_r25 (unrepaired lane)
+   * - setup, func slow (ns)
+     - +0.103
+     - +0.026
+   * - hold, worst (ns)
+     - +0.101 (shift, fast)
+     - +0.049 (shift, fast)
+   * - ``clk_core`` slew, typical (ps)
+     - 109.5
+     - not recorded
+   * - power (mW)
+     - 144.46
+     - 144.39
+   * - wire (m)
+     - 3.297
+     - 3.157
+   * - cell area (um2)
+     - 479,484
+     - 470,581
+
+``chip_r28_routed.png`` is the flow's ``final_all`` picture of chip_r28,
+scaled to 600 px (``convert final_all.webp.png -resize 600x600 -alpha off
+-colors 128``).

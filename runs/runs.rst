@@ -712,3 +712,14 @@ the runs that decided something are beside this table.
      - 0 (router)
      - not read
      - reset_r1.rst
+   * - chip_r28
+     - vtx_chip
+     - 34f6576 (route ECO: faster delay cells where hold allows, split clock leaves), on lane_r23
+     - GDS with fill; SIGNOFF PASS, record written
+     - +0.103 sign-off func
+     - 0
+     - +0.101 sign-off (shift, fast)
+     - 0
+     - 0
+     - 479,484
+     - reset_r1.rst
