@@ -59,9 +59,9 @@ puts "skipped set_disable_timing on the lane instances: $skipped_disables"
 if {[info exists ::env(EXTRA_SDC)]} { source $::env(EXTRA_SDC) }
 
 # LANE CROSSINGS
-# These are the link FIFO bounds of the lane's own SDC, for each instance. They end at the D pins
-# of the receiving registers, because in shift every lane register is on clk_core and the scan
-# path through the same nets must keep its checks.
+# These are the link FIFO and lane reset handshake bounds of the lane's own SDC, for each
+# instance. They end at the D pins of the receiving registers, because in shift every lane
+# register is on clk_core and the scan path through the same nets must keep its checks.
 proc inside {prefix pins} {
   set kept {}
   foreach pin $pins {
@@ -82,8 +82,13 @@ foreach lane $lanes {
       lappend read_side {*}[get_pins -quiet $name/D]
     }
   }
+  set part_request [inside $prefix [get_pins -hierarchical *u_part_sync*stage1*/D]]
+  set flush_state [inside $prefix [get_pins -hierarchical *u_flush_sync*stage1*/D]]
   if {![llength $write_capture] || ![llength $read_capture] || ![llength $fifo_words]} {
     error "the link FIFO crossing of $prefix is not found"
+  }
+  if {![llength $part_request] || ![llength $flush_state]} {
+    error "the lane reset handshake of $prefix is not found"
   }
 
   # Gray write pointer into clk_link, skew bounded by one core period
@@ -98,6 +103,14 @@ foreach lane $lanes {
   set_max_delay -ignore_clock_latency 8.695 -through $fifo_words -to $read_side
   # No hold check across the asynchronous clocks.
   set_false_path -hold -through $fifo_words -to $read_side
+  # The lane reset request into clk_link and the flush state back into clk_core, each into a
+  # two-flop synchronizer
+  set_max_delay -ignore_clock_latency 8.695 -to $part_request
+  # No hold check across the asynchronous clocks.
+  set_false_path -hold -to $part_request
+  set_max_delay -ignore_clock_latency 8.695 -to $flush_state
+  # No hold check across the asynchronous clocks.
+  set_false_path -hold -to $flush_state
 }
 
 # ANALYSIS
