@@ -26,13 +26,12 @@ yet; see Status.
 
 A lane reset now reaches the link side by a handshake that leaves the link
 FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
-was rebuilt on it and signed off (lane_r23). The frozen chip was rebuilt on
-that lane to its final database (chip_r27), but its setup is not yet closed
-and it is not signed off, and the late change and the metal-only change are
-not yet rebuilt on it, so the chip figures below come from the unrepaired
-design.
+was rebuilt on it and signed off (lane_r23), and so was the frozen chip on
+that lane (chip_r28, SIGNOFF PASS with its record written, 34f6576's flow).
+The late change and the metal-only change are not yet rebuilt on it, so the
+tables below still give release 1.1's figures.
 
-![Routed chip, run chip_r19, whose netlist the release run chip_r20 rebuilt byte for byte](runs/chip_r19_routed.png)
+![Routed chip, run chip_r28, the frozen chip on the repaired lane (the flow's final picture, with the supply grid)](runs/chip_r28_routed.png)
 
 ## Targets and results
 
@@ -246,29 +245,25 @@ Closed:
   (`runs/release_2.rst`).
 
 `signoff/pending` is empty: the lane's record was written again from
-lane_r23, and the frozen and late-change chips' from chip_r25 and eco_r11,
-which were built on the unrepaired lane. The metal-only level has no
+lane_r23 and the frozen chip's from chip_r28, both on the repaired lane; the
+late-change chip's is still eco_r11's, built on the unrepaired lane. The metal-only level has no
 record yet. No sign-off item is waived.
 
 Open:
 - The chip levels on the repaired lane. lane_r23 signed off (SIGNOFF PASS,
-  setup +0.492 ns, hold +0.044 ns). chip_r26 needed less held-back
-  capacity on Metal3 and Metal5 to route globally, and its routed-chip
-  repair stopped. With that stage mended (chip_r27: no incremental global
-  route before the full reroute, an estimate before each extraction,
-  closure passes in sessions of their own, a stamp that survives a stopped
-  repair; `runs/reset_r1.rst`), the chip reached its final database, with
-  setup at -0.07 ns on the repair's last extraction and +0.009 ns in the
-  flow's final report. A sign-off run of the timing checks alone failed
-  two of them: setup -0.064 ns at two of 5,059 endpoints (the link 3
-  scheduler's `units[12]`, behind eight hold delay cells of about 0.62 ns
-  each), and `clk_core` slew 214.7 ps at 27 pixel FIFO clock pins (limit
-  150 ps), whose leaf buffers the repair no longer moves because the middle
-  of their registers lies on bank 7's SRAM (b24b948). The flow counts 130
-  detoured nets against 51 on chip_r19. It is not signed off. Next: mend
-  those two items by the route ECO, sign off with `--record`, then the
-  late change and the metal-only change and their sign-off with
-  `--record`.
+  setup +0.492 ns, hold +0.044 ns). The frozen chip on it, chip_r28, signed
+  off with its record written: setup +0.103 ns (func, slow), hold +0.101 ns
+  (shift, fast), `clk_core` slew 109.5 ps, 144.46 mW. Its route ECO now
+  makes delay cells on paths under its margin faster where hold keeps
+  0.2 ns, and gives a clock leaf whose loads lie on both sides of an SRAM a
+  second leaf at its far loads (34f6576); chip_r27 had missed setup by
+  0.064 ns behind eight hold delay cells and had 214.7 ps of clock slew at
+  27 pixel FIFO pins (`runs/reset_r1.rst`). The own checks' flat timing
+  now bounds the lane reset handshake's crossings as the lane's SDC does
+  (9c7dbc2): func setup +0.103 ns, hold +0.101 ns, `clk_core` skew
+  0.557 ns (0.585 ns with the derates, limit 0.6 ns); all ten own checks
+  passed on chip_r28 (`tests/own_checks.sh`). Next: the late change
+  and the metal-only change on chip_r28 and their sign-off with `--record`.
   Their scripts and patches are unchanged and apply to the repaired
   sources (`make eco-src metal-src`, and the bench, coverage and mutants of
   all four levels in CI).
