@@ -560,7 +560,7 @@ all below the 10 pF board load, but its delay and transition tables reach
 extrapolated. At 10 pF and the slow corner the pad takes 4.15 ns to a rising
 and 3.91 ns to a falling output, and the output edge itself takes 2.44 ns
 rising and 2.54 ns falling (from the kit's slow Liberty with a 0.2 ns input
-edge). chip_r16's sign-off timing gives the same 2.44 ns rising edge at
+edge). chip_r28's sign-off timing gives the same 2.44 ns rising edge at
 the ``link_data[0]`` and ``link_clk_fwd`` pads. The window still holds because the forwarded clock leaves through
 the same pad cell into the same load, so the pad's delay and its slow edge
 appear on both sides of the serializer's check. What is left is the
@@ -736,7 +736,7 @@ Figures from synthesis and layout
 =================================
 
 The figures below rest on synthesis, placement and routing, and are taken
-from chip_r16 and lane_r16, the sign-off run of one clean checkout. Cell
+from the sign-off runs chip_r28 and lane_r23 and the own checks on them. Cell
 counts leave buffers and ties aside, as the sign-off size check does.
 Figures that rest on a typical-only or abstract SRAM model are marked as
 estimates.
@@ -744,21 +744,21 @@ estimates.
 =============================================  ==============  ==========================
 Figure                                         Plan            Measured
 =============================================  ==============  ==========================
-cells, top's own logic                         11,000          15,635
-cells, one lane                                4,500           4,465
-cells, whole chip                              about 32,000    33,495
+cells, top's own logic                         11,000          15,647
+cells, one lane                                4,500           4,344
+cells, whole chip                              about 32,000    33,023
 ``LINK_FIFO_DEPTH``                            4, 8 or 16      8
-longest scan chain (flops)                     at most 400     357
-core utilization                               about 32%       40.9%
-``clk_core`` insertion, top and lane (ns)      2.5 and 1.0     2.57 flat, lane tree 0.85
-``clk_core`` skew (ns)                         0.6             0.49
-link output setup and hold margin (ns)         2.6 and 3.6     slack 1.81 and 2.41
-static IR drop, top and lane                   2.0% and 1.0%   0.51% and 0.05%
+longest scan chain (flops)                     at most 400     358
+core utilization                               about 32%       41.2%
+``clk_core`` insertion, top and lane (ns)      2.5 and 1.0     2.68 flat, lane tree 0.85
+``clk_core`` skew (ns)                         0.6             0.56
+link output setup and hold margin (ns)         2.6 and 3.6     slack 1.78 and 2.46
+static IR drop, top and lane                   2.0% and 1.0%   0.53% and 0.05%
 sustained rate of two links (containers/s)     81.6            81.58
 =============================================  ==============  ==========================
 
-The top's own logic came out 42% above the plan and the lane 1% below it,
-so the whole chip is 5% above the planned 32,000 cells. Core utilization follows from the cell area, since
+The top's own logic came out 42% above the plan and the lane 3.5% below it,
+so the whole chip is 3% above the planned 32,000 cells. Core utilization follows from the cell area, since
 the pad ring fixes the core.
 
 Spare cells
