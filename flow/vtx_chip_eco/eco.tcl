@@ -282,6 +282,12 @@ foreach entry $order {
   if {![llength $best] || [lindex $best 0] > 100 * $micron} {
     set best [list 0 [new_leaf [tap_candidates $index] $position]]
     dict lappend ::tap_nets $index [lindex $best 1]
+    # The new leaf is a load of its parent, whose count may already be held from an earlier pin:
+    # on eco_r12 a later flop joined such a parent as its ninth load.
+    set parent [[[[[lindex $best 1] getFirstOutput] getInst] findITerm A] getNet]
+    if {[dict exists $loads $parent]} {
+      dict incr loads $parent
+    }
   }
   $iterm connect [lindex $best 1]
   dict incr loads [lindex $best 1]
