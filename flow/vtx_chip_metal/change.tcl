@@ -184,17 +184,32 @@ proc join_signal {inst pin net} {
   lappend ::moves [list [$inst getName] $pin [[$driver getInst] getName] [[$driver getMTerm] getName]]
 }
 
-# A spare buffer of the group nearest to X Y, fed from the copy of NET whose load lies nearest to
-# it. It takes that load, so the copy keeps its count, and returns its output pin.
+# A spare that passes one input, of the group nearest to X Y, fed from the copy of NET whose load
+# lies nearest to it. It takes that load, so the copy keeps its count, and returns its output pin.
+# Only groups within ::copy_reach of the pin serve, and in each a buffer goes first, then an
+# AND-OR by its OR input, a multiplexer by the input that its low select passes, or a delay cell:
+# a spare's other inputs stay tied low. On chip_r28's late change the scheduler group's two
+# buffers were gone after two of the eight up-register nets, and the rest came from the bank
+# groups 600 to 1,100 um away: a 382 fF net behind an sg13g2_buf_1 and setup missed by 6.98 ns.
+set ::copy_reach [expr {250 * $dbu}]
+set ::moved_loads {}
 proc spare_copy {net root pin x y} {
   set groups {}
   foreach group {scheduler status configuration writer crossbar bank01 bank23 bank45 bank67} {
     lassign [group_place $group] gx gy
-    lappend groups [list [expr {abs($gx - $x) + abs($gy - $y)}] $group]
+    set span [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$span <= $::copy_reach} {
+      lappend groups [list $span $group]
+    }
   }
   set buffer ""
   foreach pair [lsort -integer -index 0 $groups] {
-    set buffer [spare_in [lindex $pair 1] sg13g2_buf_2 {}]
+    foreach {master input} {sg13g2_buf_2 A sg13g2_a21o_1 B1 sg13g2_mux2_1 A0 sg13g2_dlygate4sd3_1 A} {
+      set buffer [spare_in [lindex $pair 1] $master {}]
+      if {$buffer ne ""} {
+        break
+      }
+    }
     if {$buffer ne ""} {
       break
     }
@@ -202,36 +217,53 @@ proc spare_copy {net root pin x y} {
   if {$buffer eq ""} {
     return ""
   }
+  # A load is taken once.
+  set inputs [list $input]
   lassign [place_of $buffer] x y
-  set moved ""
+  set best ""
   foreach copy [copies $net] {
     if {[driver_of $copy] eq "NULL"} {
       continue
     }
+    set loads {}
     foreach iterm [$copy getITerms] {
       set load [$iterm getInst]
       if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[$load getMaster] getName]]
-          || [is_plain_buffer $load] || [[$iterm getMTerm] getName] in {CLK SCD}} {
+          || [is_plain_buffer $load] || [[$iterm getMTerm] getName] in {CLK SCD}
+          || "[$load getName] [[$iterm getMTerm] getName]" in $::moved_loads} {
         continue
       }
       lassign [place_of $load] lx ly
-      set span [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$moved eq "" || $span < $moved_span} {
-        set moved $iterm
-        set moved_span $span
-        set source $copy
-      }
+      lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm]
+    }
+    if {[llength $loads] < [llength $inputs]} {
+      continue
+    }
+    set loads [lrange [lsort -integer -index 0 $loads] 0 [expr {[llength $inputs] - 1}]]
+    set span [lindex $loads end 0]
+    if {$best eq "" || $span < $best_span} {
+      set best [list $copy [lmap pair $loads {lindex $pair 1}]]
+      set best_span $span
     }
   }
-  if {$moved eq ""} {
-    error "change: no copy of $root has a load that a spare buffer could take"
+  if {$best eq ""} {
+    set ::taken [lsearch -all -inline -not -exact $::taken [$buffer getName]]
+    puts "change: no copy of $root has [llength $inputs] loads that [$buffer getName] could take"
+    return ""
   }
+  lassign $best source moved
   set driver [driver_of $source]
-  lappend ::moves [list [$buffer getName] A [[$driver getInst] getName] [[$driver getMTerm] getName]]
-  lappend ::moves [list [[$moved getInst] getName] [[$moved getMTerm] getName] [$buffer getName] X]
+  foreach input $inputs {
+    lappend ::moves [list [$buffer getName] $input [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  }
+  foreach iterm $moved {
+    lappend ::moves [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] X]
+    lappend ::moved_loads "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  }
   dict incr ::added [$source getName] 0
-  lappend ::local_copies [list $root $buffer 1]
-  puts "change: [$buffer getName] copies [$source getName] for $pin and takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
+  lappend ::local_copies [list $root $buffer [llength $moved]]
+  puts "change: [$buffer getName] copies [$source getName] for $pin and takes\
+    [join [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
   return [$buffer findITerm X]
 }
 
