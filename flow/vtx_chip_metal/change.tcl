@@ -4,9 +4,18 @@
 # signal is named by a register pin of the logic, and each move takes the copy of that signal,
 # behind the repair buffers, that is nearest to the pin and has a load to spare, so the change
 # keeps the fanout limit of 8.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(METAL_START_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# START TIMING
+# The start database's own extraction ranks the loads that a local copy may take.
+read_sdc $::env(METAL_START_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(METAL_START_SPEF)
 set ::moves {}
 set ::added {}
 
@@ -187,12 +196,15 @@ proc join_signal {inst pin net} {
 # A spare that passes one input, of the group nearest to X Y, fed from the copy of NET whose load
 # lies nearest to it. It takes that load, so the copy keeps its count, and returns its output pin.
 # Only groups within ::copy_reach of the pin serve, and in each a buffer goes first, then an
-# AND-OR by its OR input, a multiplexer by the input that its low select passes, or a delay cell:
-# a spare's other inputs stay tied low. On chip_r28's late change the scheduler group's two
+# AND-OR by its OR input, a multiplexer by the input that its low select passes, an XOR or a
+# delay cell: a spare's other inputs stay tied low. On chip_r28's late change the scheduler group's two
 # buffers were gone after two of the eight up-register nets, and the rest came from the bank
 # groups 600 to 1,100 um away: a 382 fF net behind an sg13g2_buf_1 and setup missed by 6.98 ns.
 set ::copy_reach [expr {250 * $dbu}]
 set ::moved_loads {}
+# A copy adds a gate and two nets to the group and back to the load's paths: on metal_r11 an
+# AND-OR copy took a load with at least 0.8 ns of slack and left its path at -0.16 ns.
+set ::copy_slack 1.5
 proc spare_copy {net root pin x y} {
   set groups {}
   foreach group {scheduler status configuration writer crossbar bank01 bank23 bank45 bank67} {
@@ -204,7 +216,8 @@ proc spare_copy {net root pin x y} {
   }
   set buffer ""
   foreach pair [lsort -integer -index 0 $groups] {
-    foreach {master input} {sg13g2_buf_2 A sg13g2_a21o_1 B1 sg13g2_mux2_1 A0 sg13g2_dlygate4sd3_1 A} {
+    foreach {master input} {sg13g2_buf_2 A sg13g2_a21o_1 B1 sg13g2_mux2_1 A0 sg13g2_xor2_1 A
+                            sg13g2_dlygate4sd3_1 A} {
       set buffer [spare_in [lindex $pair 1] $master {}]
       if {$buffer ne ""} {
         break
@@ -234,16 +247,31 @@ proc spare_copy {net root pin x y} {
         continue
       }
       lassign [place_of $load] lx ly
-      lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm]
+      set slack [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slack_max]
+      # A load far from the copy would hang a long new net on it, which the route of the changed
+      # nets, on Metal2 and Metal3 only, left over the antenna limit on metal_r13.
+      if {$slack < $::copy_slack || abs($lx - $x) + abs($ly - $y) > $::copy_reach} {
+        continue
+      }
+      lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm $slack]
     }
     if {[llength $loads] < [llength $inputs]} {
       continue
     }
-    set loads [lrange [lsort -integer -index 0 $loads] 0 [expr {[llength $inputs] - 1}]]
+    # Only loads with ::copy_slack go behind the copy, the nearest first: on metal_r10 the copy of
+    # link 3's up register took the nearest load, the first cell of the scheduler's longest path,
+    # and setup missed by 0.42 ns. The copy's new branch slows every path through the source's
+    # driver, so the source is the copy whose driver has the most setup slack: on metal_r12 a
+    # branch on link 3's up register itself, at 0 ns, missed by 0.8 ps.
+    set loads [lsort -integer -index 0 $loads]
+    set loads [lrange $loads 0 [expr {[llength $inputs] - 1}]]
     set span [lindex $loads end 0]
-    if {$best eq "" || $span < $best_span} {
-      set best [list $copy [lmap pair $loads {lindex $pair 1}]]
+    set driver_slack [get_property [get_pins \
+      "[[[driver_of $copy] getInst] getName]/[[[driver_of $copy] getMTerm] getName]"] slack_max]
+    if {$best eq "" || $driver_slack > $best_slack || ($driver_slack == $best_slack && $span < $best_span)} {
+      set best [list $copy [lmap pair $loads {lindex $pair 1}] [lmap pair $loads {lindex $pair 2}]]
       set best_span $span
+      set best_slack $driver_slack
     }
   }
   if {$best eq ""} {
@@ -263,13 +291,34 @@ proc spare_copy {net root pin x y} {
   dict incr ::added [$source getName] 0
   lappend ::local_copies [list $root $buffer [llength $moved]]
   puts "change: [$buffer getName] copies [$source getName] for $pin and takes\
-    [join [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]"
+    [join [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]\
+    (setup slack [lindex $best 2] ns at the load, $best_slack ns at the source)"
   return [$buffer findITerm X]
 }
 
 # Moves INST/PIN to the output of a spare or to an existing driver pin.
 proc join_pin {inst pin driver driver_pin} {
   lappend ::moves [list [$inst getName] $pin [$driver getName] $driver_pin]
+}
+
+# Puts GATE, whose pin OLD_PIN takes the old signal, in front of INST/PIN: in front of the string
+# of single-load plain buffers that ends at the pin, where there is one, so that the base's long
+# net to the pin keeps its wire. On metal_r8 the IRQ register's new gate, in the status group,
+# drove a new 730 um net to the register in place of such a buffer's net, and the route of the
+# changed nets, on Metal2 and Metal3 only, left it over the cumulative antenna limit.
+proc splice_before {inst pin gate old_pin gate_out} {
+  set target [list $inst $pin]
+  set old [driver_of [[$inst findITerm $pin] getNet]]
+  while {[is_plain_buffer [$old getInst]] && [load_count [$old getNet]] == 1} {
+    set target [list [$old getInst] A]
+    set old [driver_of [[[$old getInst] findITerm A] getNet]]
+  }
+  if {[lindex $target 0] ne $inst} {
+    puts "change: [$gate getName] goes in front of [[lindex $target 0] getName], which drives\
+      [$inst getName]/$pin"
+  }
+  join_pin $gate $old_pin [$old getInst] [[$old getMTerm] getName]
+  join_pin {*}$target $gate $gate_out
 }
 
 # SPARE ACCESS
@@ -487,17 +536,25 @@ if {$mask_load ne ""} {
 # Each link goes up where the up register's D is 1 and its Q is 0. The events and ev_link_up are
 # made in the scheduler's group beside the link units, so that the up registers' nets gain short
 # branches, and a spare buffer carries ev_link_up to the status group.
+# The up registers' Q nets feed the scheduler's longest paths, so they are joined first and take
+# the group's local copies before the D nets: on metal_r9 a far join onto link 3's Q net missed
+# setup by 0.058 ns at link 2's list_flat[7].
 set events {}
+set inverters {}
 foreach link {0 1 2 3} {
   set up "u_core.u_sched.g_link\[$link\].u_link.up"
   set inverter [inverter scheduler]
   set event [spare scheduler sg13g2_nor2_1]
-  foreach input [inverter_inputs $inverter] {
-    join_signal $inverter $input [pin_net $up D]
-  }
   join_signal $event A [pin_net $up Q]
   join_pin $event B $inverter Y
   lappend events $event
+  lappend inverters $inverter
+}
+foreach link {0 1 2 3} inverter $inverters {
+  set up "u_core.u_sched.g_link\[$link\].u_link.up"
+  foreach input [inverter_inputs $inverter] {
+    join_signal $inverter $input [pin_net $up D]
+  }
 }
 set low [spare scheduler sg13g2_nor2_1]
 set high [spare scheduler sg13g2_nor2_1]
@@ -525,9 +582,7 @@ set irq [cell {u_core.u_status.irq}]
 set irq_next [spare status sg13g2_a21o_1]
 join_pin $irq_next A1 {*}[flop_out $flag Q]
 join_pin $irq_next A2 {*}[flop_out $mask Q]
-set old [driver_of [[$irq findITerm D] getNet]]
-join_pin $irq_next B1 [$old getInst] [[$old getMTerm] getName]
-join_pin $irq D $irq_next X
+splice_before $irq D $irq_next B1 X
 
 # SNAPSHOT
 # The snapshot's gated clock can gain no sink, so a multiplexer holds the spare flop between
@@ -547,11 +602,9 @@ join_signal $word_nand A [pin_net {u_core.u_status.read_word[0]} Q]
 join_signal $word_nand B [pin_net {u_core.u_status.read_word[1]} Q]
 join_pin $word_three A $word_nand Y
 join_signal $word_three B [pin_net {u_core.u_status.read_zero} Q]
-set old [driver_of [[$dout findITerm D] getNet]]
-join_pin $word_mux A0 [$old getInst] [[$old getMTerm] getName]
 join_pin $word_mux A1 {*}[flop_out $snap Q]
 join_pin $word_mux S $word_three Y
-join_pin $dout D $word_mux X
+splice_before $dout D $word_mux A0 X
 
 # RESETS
 join_signal $clear RESET_B $reset_cfg

@@ -20,6 +20,7 @@ METAL_BASE ?= $(PROJECT)/build/vtx_chip_eco/results/$(PLATFORM)/vtx_chip/base
 METAL_EDITS ?= $(OBJECTS_DIR)/metal.edits
 export METAL_START_ODB  = $(METAL_BASE)/6_final.odb
 export METAL_START_SDC  = $(METAL_BASE)/6_final.sdc
+export METAL_START_SPEF = $(METAL_BASE)/6_final.spef
 export METAL_START_LOGS = $(PROJECT)/build/vtx_chip_eco/logs/$(PLATFORM)/vtx_chip/base
 export METAL_EDITS
 export METAL_ACCESS     = $(OBJECTS_DIR)/spare_access.txt
