@@ -264,3 +264,110 @@ Sign-off (``--record``): SIGNOFF PASS, 30 checks passed, record written.
 ``chip_r28_routed.png`` is the flow's ``final_all`` picture of chip_r28,
 scaled to 600 px (``convert final_all.webp.png -resize 600x600 -alpha off
 -colors 128``).
+
+eco_r12 and eco_r13
+-------------------
+
+The late change on chip_r28. eco_r12 (34f6576's ECO script) passed every
+sign-off check but fanout: ``clkbuf_5_9__f_clktrunk_registers_south_2_clock``
+drove 9 loads (limit 8). The tap step keeps each leaf net's load count from
+the first pin that looks at it, and a new leaf buffer hung on such a net as
+a parent was not added to that count, so a later new flop
+(``u_sched.reissue_table[8]``) joined the same net as its ninth load. With
+the parent's count taking the new leaf (faceab5), eco_r13 passed every
+check with its record written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco_r13
+   * - setup, func slow (ns)
+     - +0.080
+   * - hold, worst (ns)
+     - +0.100 (shift, fast)
+   * - cells added, moved, resized, removed
+     - 407, 0, 0, 0
+   * - power (mW)
+     - 144.93
+   * - IR drop (sign-off)
+     - 0.539%
+   * - mutants
+     - 28 of 30 (4 and 10 survive), 20 of 20
+
+The ECO's own rounds on its extractions read setup -0.95 ns after the
+first route of the patch, +0.08 ns after the second round. The own checks
+passed (seven): flat setup +0.081 ns and hold +0.101 ns (func), skew
+0.559 ns over 6,473 registers (0.587 ns with the derate), IR sum 0.542%,
+current density 0.699 of the limit (Via4).
+
+eco_r12's sign-off was run with ``--record`` and, although it failed, it
+wrote its figures to ``runs/signoff.csv``, and faceab5 carried them;
+eco_r13's replace them (09fdd63).
+
+Metal-only change on the repaired lane: metal_r6 to metal_r14
+-------------------------------------------------------------
+
+The change step of b24b948 and the changes made to it here, on the late
+change of chip_r28. metal_r6 to metal_r10 ran on eco_r12's database as a
+stand-in start (``METAL_BASE``), metal_r11 to metal_r14 on eco_r13. Sign-off runs here
+are own-``--out`` runs without ``--record``; from metal_r7 on they ran the
+timing checks alone (``--only`` lock, design, slack, electrical, clocks,
+parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change step
+     - Result
+   * - metal_r6
+     - b24b948: a local copy from a spare buffer of the nearest group that
+       has one
+     - routed clean; setup -6.98 ns at 328 endpoints: the scheduler
+       group's two buffers served two of the eight up-register nets, and
+       the rest came from the bank and link groups 600 to 1,800 um away
+       (a 382 fF net behind an ``sg13g2_buf_1``); slew and capacitance
+       misses on those nets
+   * - metal_r7
+     - copies only from groups within 250 um; AND-OR, multiplexer and delay
+       spares as buffers, every input on the signal
+     - setup -0.053 ns (4 endpoints); fanout 10 at link 0's up register,
+       since such a copy put two more loads on its source than it took
+   * - metal_r8
+     - a spare's unused inputs are tied low, so an AND-OR passes its OR
+       input and a multiplexer its A0: one input, one load taken
+     - route stopped on one antenna violation: the IRQ register's new
+       gate, in the status group, drove a new 730 um net to the register
+   * - metal_r9
+     - a new gate goes in front of the string of single-load buffers that
+       ends at its pin, so the base's long net keeps its wire
+     - routed clean; setup -0.058 ns (4 endpoints), where a far copy joined
+       link 3's up register
+   * - metal_r10
+     - the up registers' Q nets joined before their D nets; XOR spares as
+       buffers
+     - setup -0.418 ns (49 endpoints): the copy of link 3's Q took its
+       nearest load, the first cell of the scheduler's longest path
+   * - metal_r11
+     - timing read from the start database's SPEF; the copy takes the load
+       with the most setup slack
+     - electrical clean; setup -0.158 ns: that load (at least 0.8 ns) was
+       still on a path that the copy's gate and two long nets slowed by
+       about 1 ns
+   * - metal_r12
+     - only loads with 1.5 ns of setup slack
+     - setup -0.0008 ns at one endpoint, through a branch on link 3's up
+       register itself, whose driver had no slack to spare
+   * - metal_r13
+     - the source is the copy whose driver has the most setup slack
+     - route stopped on one antenna violation: the load taken lay far from
+       the copy
+   * - metal_r14
+     - only loads within 250 um of the copy
+     - routed clean, base layers identical; the timing checks passed
+       (setup +0.054 ns, hold +0.100 ns, electrical and clocks clean). The
+       full sign-off run with ``--record`` had passed lock, design, size,
+       structure, frozen, placement, crossings, equiv, parasitics,
+       electrical and slack when the machine was replaced; its build folder
+       was lost with it, so it gave no verdict and wrote no record

@@ -723,3 +723,124 @@ the runs that decided something are beside this table.
      - 0
      - 479,484
      - reset_r1.rst
+   * - eco_r12
+     - vtx_chip_eco
+     - 34f6576, on chip_r28
+     - GDS with fill; sign-off failed fanout alone (a clock leaf of 9 loads)
+     - +0.105 sign-off func
+     - 0
+     - +0.100 sign-off
+     - 0
+     - 0
+     - 485,602
+     - reset_r1.rst
+   * - eco_r13
+     - vtx_chip_eco
+     - faceab5, on chip_r28
+     - GDS with fill; SIGNOFF PASS, record written
+     - +0.080 sign-off func
+     - 0
+     - +0.100 sign-off (shift, fast)
+     - 0
+     - 0
+     - 485,742
+     - reset_r1.rst
+   * - metal_r6
+     - vtx_chip_metal
+     - b24b948's change step, on eco_r12
+     - GDS; sign-off (no record) failed slack and electrical
+     - -6.98 sign-off func
+     - not read
+     - +0.098 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r7
+     - vtx_chip_metal
+     - change step with spares within 250 um, every input on the signal, on eco_r12
+     - GDS; timing checks: slack and fanout fail
+     - -0.053 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r8
+     - vtx_chip_metal
+     - one input and one load a copy, on eco_r12
+     - route of the changed nets stopped on one antenna violation
+     - not timed
+     - not read
+     - not read
+     - not read
+     - 1 antenna
+     - not read
+     - reset_r1.rst
+   * - metal_r9
+     - vtx_chip_metal
+     - new gates in front of single-load buffer strings, on eco_r12
+     - GDS; timing checks: slack fails
+     - -0.058 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r10
+     - vtx_chip_metal
+     - Q nets first, XOR spares, on eco_r12
+     - GDS; timing checks: slack fails
+     - -0.418 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r11
+     - vtx_chip_metal
+     - loads ranked by setup slack, on eco_r13
+     - GDS; timing checks: slack fails, electrical clean
+     - -0.158 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r12
+     - vtx_chip_metal
+     - only loads with 1.5 ns of slack, on eco_r13
+     - GDS; timing checks: slack fails at one endpoint
+     - -0.0008 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst
+   * - metal_r13
+     - vtx_chip_metal
+     - source by its driver's slack, on eco_r13
+     - route of the changed nets stopped on one antenna violation
+     - not timed
+     - not read
+     - not read
+     - not read
+     - 1 antenna
+     - not read
+     - reset_r1.rst
+   * - metal_r14
+     - vtx_chip_metal
+     - loads within 250 um of the copy, on eco_r13
+     - GDS; timing checks pass; the full sign-off was cut off with the machine (no verdict, no record)
+     - +0.054 sign-off func
+     - not read
+     - +0.100 sign-off
+     - not read
+     - 0 (router)
+     - not read
+     - reset_r1.rst

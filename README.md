@@ -26,43 +26,26 @@ yet; see Status.
 
 A lane reset now reaches the link side by a handshake that leaves the link
 FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
-was rebuilt on it and signed off (lane_r23), and so was the frozen chip on
-that lane (chip_r28, SIGNOFF PASS with its record written, 34f6576's flow).
-The late change and the metal-only change are not yet rebuilt on it, so the
-tables below still give release 1.1's figures.
+was rebuilt on it and signed off (lane_r23), and so were the frozen chip
+on that lane (chip_r28, 34f6576's flow) and the late change on that chip
+(eco_r13, faceab5's ECO script), each SIGNOFF PASS with its record
+written; the tables below give their figures. The metal-only change was
+rebuilt on eco_r13 but is not signed off (see Status).
 
 ![Routed chip, run chip_r28, the frozen chip on the repaired lane (the flow's final picture, with the supply grid)](runs/chip_r28_routed.png)
 
 ## Targets and results
 
-Release 1.1 is commit c52b9c7, tagged `v1.1`. One `make signoff RELEASE=1`
-run of that commit, on a clean checkout with an empty build folder, an
-empty `HOME` and nothing else running, built the lane, the frozen chip and
-the ECO chip from the committed files, gave SIGNOFF PASS with the release
-bars at all three levels (lane_r20, chip_r20, eco_r5) and passed every own
-check on both chips (record `runs/release_2.rst`). Every figure in these
-tables comes from that run unless another run is named. Its netlists are
-byte-identical to those of the record runs lane_r19, chip_r19 and eco_r4
-(`runs/chip_r19.rst`), whose figures `runs/signoff.csv` holds, and its
-record check passed at every level.
-
-The tables give release 1.1's figures. The first spare-cell base (lane_r21
-and lane_r22, chip_r23, eco_r8, `runs/spares_r1.rst`) passed every
-sign-off check at the lane, and at both chips every check but the record,
-whose figures it moved; its metal-only level did not route. The second
-(`runs/spares_r2.rst`, commits 8b45e0b to c3a1ac2) passed every sign-off
-check at the frozen chip (chip_r25, on lane_r22, which signed off again)
-and at the late change (eco_r11), and both recorded their figures in
-`runs/signoff.csv`: setup +0.026 and +0.027 ns, hold +0.049 ns (shift,
-fast), 144.39 and 144.86 mW. Its metal-only level was built once on an
-earlier late change (metal_r4 on eco_r10) and passed every check but a
-setup miss that it took over from that late change; on eco_r11 its route
-stopped on one Metal3 short (metal_r5). A clone carries no
-tags, so `runs/releases.rst` names each release by its commit.
-
-Release 1.0 is commit 60cc71d, tagged `v1.0`, the floorplan before the
-gaps between the bank pairs were blocked (lane_r18, chip_r18, eco_r2,
-record `runs/release_1.rst`, where its figures are kept).
+The tables give the present build, all of it on the repaired lane: the
+lane lane_r23, the frozen chip chip_r28 (34f6576's flow) and the late
+change eco_r13 (faceab5's ECO script). Each was signed off with
+`--record` (SIGNOFF PASS; `runs/signoff.csv`, records in
+`runs/reset_r1.rst`), and the own checks passed on both chips. The
+metal-only level is not signed off (see Status). Release 1.1's figures
+(commit c52b9c7, tagged `v1.1`, lane_r20, chip_r20 and eco_r5) are kept in
+`runs/release_2.rst`, and release 1.0's (commit 60cc71d) in
+`runs/release_1.rst`; a clone carries no tags, so `runs/releases.rst`
+names each release by its commit.
 
 Sign-off figures are the `signoff` command's, at the slow corner with max
 RC unless stated.
@@ -71,33 +54,33 @@ The placement comparison of the ECO chip against the frozen database
 (sign-off's `frozen` check) found no change in ports, outline, pins, pin
 order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
-TopVia2: 396 cells added, none moved, resized or removed.
+TopVia2: 407 cells added, none moved, resized or removed (eco_r13).
 
-| Target | Requirement | Frozen chip (chip_r20, lane_r20) | ECO chip (eco_r5) | Metal-only chip (`vtx_chip_metal`) |
+| Target | Requirement | Frozen chip (chip_r28, lane_r23) | ECO chip (eco_r13) | Metal-only chip (`vtx_chip_metal`) |
 |---|---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.117 ns, hold +0.100 ns (fast); lane: setup +0.616 ns, hold +0.065 ns (fast) | setup +0.117 ns, hold +0.097 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Clock `clk_link` | 100 MHz | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | setup +7.475 ns, hold +0.137 ns (fast), flow's final report | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Clock `clk_pix` | 65 MHz | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | setup +2.424 ns, hold +0.110 ns (fast), flow's final report | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.265 ns, hold +0.100 ns (fast); lane: setup +3.612 ns, hold +0.065 ns (fast) | setup +7.265 ns, hold +0.094 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.401 ns of each other (port skew, slow) | 0.401 ns | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.845 ns, hold +2.407 ns (slow) and +2.782 ns (fast) against `clk_link_fwd` | setup +1.844 ns, hold +2.406 ns (slow) and +2.782 ns (fast) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.481 ns flat over both levels (2.605 ns with the 5% derate); each lane's own tree 0.851 ns (`tests/timing`) | 2.577 ns (2.706 ns with the derate); lanes 0.851 ns | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Core clock skew | at most 0.6 ns | 0.463 ns over 6,372 registers of both levels (0.487 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,416 registers (0.587 ns with the derate); every SRAM within its lead | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Clock slew | 150 ps at the typical corner | 130.0 ps worst | 130.0 ps worst | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.103 ns, hold +0.107 ns (fast); lane: setup +0.492 ns, hold +0.044 ns (fast) | setup +0.080 ns, hold +0.107 ns (fast) | not signed off |
+| Clock `clk_link` | 100 MHz | setup +7.449 ns, hold +0.161 ns (fast), flow's final report | setup +7.447 ns, hold +0.162 ns (fast), flow's final report | not signed off |
+| Clock `clk_pix` | 65 MHz | setup +2.370 ns, hold +0.112 ns (fast), flow's final report | setup +2.370 ns, hold +0.111 ns (fast), flow's final report | not signed off |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.258 ns, hold +0.101 ns (fast); lane: setup +3.706 ns, hold +0.044 ns (fast) | setup +7.257 ns, hold +0.100 ns (fast) | not signed off |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not signed off |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.413 ns of each other (port skew, slow) | 0.413 ns | not signed off |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.782 ns, hold +2.461 ns (slow) and +2.805 ns (fast) against `clk_link_fwd` | setup +1.779 ns, hold +2.460 ns (slow) and +2.804 ns (fast) | not signed off |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.685 ns flat over both levels (2.819 ns with the 5% derate); each lane's own tree 0.846 ns (`tests/timing`) | 2.687 ns (2.821 ns with the derate); lanes 0.846 ns | not signed off |
+| Core clock skew | at most 0.6 ns | 0.557 ns over 6,429 registers of both levels (0.585 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,473 registers (0.587 ns with the derate); every SRAM within its lead | not signed off |
+| Clock slew | 150 ps at the typical corner | 109.5 ps worst | 109.5 ps worst | not signed off |
 | Bank read latency | at most 6 core cycles | 5 cycles, fixed by a pipeline that never stalls. The lane takes `rd_data` at one fixed edge, so any other latency would corrupt every payload that the bench checks | the same | the same |
-| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI on 3bf864d) |
-| Size | about 32,000 cells | 33,495 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,792 cells | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 40.9% of the core used | the same outline; 41.0% used | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.526%, VSS 0.466% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.514%, lane 0.046% | sum VDD 0.533%, VSS 0.473%; sign-off 0.521% | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Electromigration | DC current density within the technology LEF | at most 0.681 of the limit (chip, Via4) and 0.381 (lane, Via1) | 0.691 (Via4) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Power | (workload activity) | 144.09 mW for the chip, 107.36 mW of it in the pads; 2.52 mW a lane | 144.63 mW, 107.38 mW in the pads | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis (3,786 registers) | not signed off (metal_r4 and metal_r5, `runs/spares_r2.rst`) |
-| Coverage | 90% of lines and branches | chip 98.7% and 97.3%, lane 98.9% and 97.8% | 98.7% and 97.1% | 98.7% and 97.1% (CI on 3bf864d) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 29 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 28 of 30 and 20 of 20 (CI on 3bf864d; chip 10 and 21 survive) |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI) |
+| Size | about 32,000 cells | 33,023 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,280 cells | not signed off |
+| Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 41.2% of the core used | the same outline; 41.3% used | the same outline |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not signed off |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.536%, VSS 0.478% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.532%, lane 0.048% | sum VDD 0.542%, VSS 0.483%; sign-off 0.539% | not signed off |
+| Electromigration | DC current density within the technology LEF | at most 0.690 of the limit (chip, Via4) and 0.431 (lane, Via1) | 0.699 (Via4) | not signed off |
+| Power | (workload activity) | 144.46 mW for the chip, 107.37 mW of it in the pads; 2.58 mW a lane | 144.93 mW, 107.38 mW in the pads | not signed off |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not signed off |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not signed off |
+| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis | not signed off |
+| Coverage | 90% of lines and branches | chip 98.9% and 97.5%, lane 99.6% and 98.5% | 98.9% and 97.3% | CI only |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | CI only (chip 10 and 21 survive there) |
 
 The `clk_link` and `clk_pix` rows come from the flow's final report, one
 corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
@@ -109,26 +92,27 @@ own run reads it whole):
 
 | Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold |
 |---|---|---|---|---|---|---|---|
-| func | slow | +0.616 | +0.250 | +0.117 | +0.317 | +0.117 | +0.317 |
-| func | typ | +1.500 | +0.134 | +2.036 | +0.198 | +2.035 | +0.198 |
-| func | fast | +2.005 | +0.065 | +2.114 | +0.100 | +2.114 | +0.097 |
-| shift | slow | +3.612 | +0.250 | +7.265 | +0.317 | +7.265 | +0.317 |
-| shift | typ | +5.591 | +0.134 | +7.776 | +0.198 | +7.776 | +0.196 |
-| shift | fast | +6.710 | +0.065 | +8.080 | +0.100 | +8.079 | +0.094 |
+| func | slow | +0.492 | +0.192 | +0.103 | +0.387 | +0.080 | +0.386 |
+| func | typ | +1.450 | +0.101 | +1.998 | +0.218 | +1.996 | +0.218 |
+| func | fast | +1.989 | +0.044 | +2.095 | +0.107 | +2.094 | +0.107 |
+| shift | slow | +3.706 | +0.192 | +7.258 | +0.322 | +7.257 | +0.322 |
+| shift | typ | +5.688 | +0.101 | +7.770 | +0.189 | +7.770 | +0.187 |
+| shift | fast | +6.774 | +0.044 | +8.077 | +0.101 | +8.077 | +0.100 |
 
 The own flat timing (`tests/timing`, both netlists with their SPEF, slow
-and fast) reads, for the frozen chip, setup +0.117 (func) and +3.612
-(shift, a lane path) at slow and hold +0.100 (func) and +0.090 (shift, a
-path inside lane 0) at fast; for the ECO chip +0.117 and +3.612, and +0.097 and +0.090.
+and fast) reads, for the frozen chip, setup +0.103 (func) and +3.706
+(shift, a lane path) at slow and hold +0.101 (func) and +0.097 (shift) at
+fast; for the ECO chip +0.081 and +3.706, and +0.101 and +0.097.
 
 IR drop, worst static drop per rail with the pads as sources. The summed
 figure adds the chip's worst drop at a lane to the lane's own worst drop
-(`tests/power/ir_sum.py`); the chip's own worst spot lies outside the lanes.
+(`tests/power/ir_sum.py`); the chip's own worst spot lies between lanes 2
+and 3, at a diode of a lane-edge net.
 
 | Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed |
 |---|---|---|---|---|---|
-| VDD | 0.046% | 0.514% | 0.526% | 0.521% | 0.533% |
-| VSS | 0.039% | 0.474% | 0.466% | 0.481% | 0.473% |
+| VDD | 0.048% | 0.532% | 0.536% | 0.539% | 0.542% |
+| VSS | 0.041% | 0.499% | 0.478% | 0.505% | 0.483% |
 
 ## RTL freeze and outline
 
@@ -166,10 +150,13 @@ Closed:
   stitched after placement and the routed-chip repair stage
   (`flow/vtx_chip/route_repair.sh`), which repairs on the extracted routed
   chip, routes every net again, then runs up to three closure passes, each
-  in a session of its own, and a route ECO for weak drivers. That stage cuts each string of
+  in a session of its own, and a route ECO. That stage cuts each string of
   single-load repair buffers back to its first buffer after every setup
   repair, so the longest such string on chip_r19 is 3 (5 on chip_r18, 20
-  on chip_r16).
+  on chip_r16). The route ECO buffers weak drivers, straightens detoured
+  buffer runs, makes delay cells on paths under its margin faster where
+  hold keeps 0.2 ns, and gives a clock leaf whose loads lie on both sides
+  of an SRAM a second leaf at its far loads (34f6576).
 - The flow's final timing is reported one corner and mode a session
   (`reports/6_timing_CORNER_MODE.rpt`), within 0.07 ns of sign-off's.
 - Late change: plan, its review (design review rows 19 to 27), the RTL,
@@ -244,46 +231,38 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
+- The levels on the repaired lane: lane_r23, chip_r28 and eco_r13 signed
+  off with their records written, and the own checks passed on both chips
+  (ten on chip_r28, seven on eco_r13). chip_r27 had missed setup by
+  0.064 ns behind eight hold delay cells and had 214.7 ps of clock slew at
+  27 pixel FIFO pins, which the route ECO's two new edits mended
+  (chip_r28). The late change's first run on it (eco_r12) failed sign-off
+  on one clock leaf's fanout of 9, a new leaf that the tap step had not
+  counted on its parent (faceab5, eco_r13). The own flat timing now bounds
+  the lane reset handshake's crossings as the lane's SDC does (9c7dbc2).
+  Records: `runs/reset_r1.rst`.
+
 `signoff/pending` is empty: the lane's record was written again from
-lane_r23 and the frozen chip's from chip_r28, both on the repaired lane; the
-late-change chip's is still eco_r11's, built on the unrepaired lane. The metal-only level has no
-record yet. No sign-off item is waived.
+lane_r23, the frozen chip's from chip_r28 and the late-change chip's from
+eco_r13, all on the repaired lane. The metal-only level has no record yet.
+No sign-off item is waived.
 
 Open:
-- The chip levels on the repaired lane. lane_r23 signed off (SIGNOFF PASS,
-  setup +0.492 ns, hold +0.044 ns). The frozen chip on it, chip_r28, signed
-  off with its record written: setup +0.103 ns (func, slow), hold +0.101 ns
-  (shift, fast), `clk_core` slew 109.5 ps, 144.46 mW. Its route ECO now
-  makes delay cells on paths under its margin faster where hold keeps
-  0.2 ns, and gives a clock leaf whose loads lie on both sides of an SRAM a
-  second leaf at its far loads (34f6576); chip_r27 had missed setup by
-  0.064 ns behind eight hold delay cells and had 214.7 ps of clock slew at
-  27 pixel FIFO pins (`runs/reset_r1.rst`). The own checks' flat timing
-  now bounds the lane reset handshake's crossings as the lane's SDC does
-  (9c7dbc2): func setup +0.103 ns, hold +0.101 ns, `clk_core` skew
-  0.557 ns (0.585 ns with the derates, limit 0.6 ns); all ten own checks
-  passed on chip_r28 (`tests/own_checks.sh`). Next: the late change
-  and the metal-only change on chip_r28 and their sign-off with `--record`.
-  Their scripts and patches are unchanged and apply to the repaired
-  sources (`make eco-src metal-src`, and the bench, coverage and mutants of
-  all four levels in CI).
-- Release 1.2. The metal-only level did not route on eco_r11: one Metal3
-  short between a scan-enable copy that the change joined 350 um away
-  (`net15840`, 850 um in all, routed again whole) and a held wire. The
-  change step now joins a signal only to a copy with a pin within 100 um of
-  the spare, and otherwise makes a local copy with a spare buffer of the
-  nearest group, which later pins share (b24b948); this has not been run
-  yet. Then the metal-only flow, sign-off of that level with `--record`,
-  and the release run of all four levels (`runs/spares_r2.rst`).
-- Setup margin on the spare base: +0.026 ns on chip_r25. Repair stops at
-  zero slack, so the base ends a few tens of picoseconds above it (the
-  worst path runs through repair's `sg13g2_buf_1` cells of 0.5 to 0.7 ns
-  each), and the late change, which leaves start cells their size, starts
-  from there. Sizing the fanout trees' leaves by load (chip_r25) moved the
-  worst path but not the figure.
-- `clk_core` skew on the second spare base: 0.529 ns over both levels on
-  chip_r25 and eco_r11 (0.556 ns with the derate, limit 0.6 ns), against
-  0.442 ns on chip_r23; not traced (`runs/spares_r2.rst`).
+- The metal-only level (`vtx_chip_metal`) on eco_r13, and with it
+  release 1.2. Its latest run, metal_r14 (857dc90's change step), routed
+  clean with the base layers identical and passed sign-off's timing checks
+  (setup +0.054 ns, hold +0.100 ns); its full sign-off was cut off with the
+  machine, before a verdict. The release run `make signoff RELEASE=1
+  RECORD=1` rebuilds all four levels from 857dc90 and signs each off.
+- Setup margin: +0.103 ns on chip_r28 and +0.080 ns on eco_r13. The route
+  ECO stops at its 0.1 ns margin, and the late change, which leaves start
+  cells their size, starts from there; the metal-only change, which can
+  only add wire, takes what is left.
+- `clk_core` skew: 0.557 ns over both levels on chip_r28 and 0.559 ns on
+  eco_r13 (0.585 and 0.587 ns with the derate, limit 0.6 ns), against
+  0.442 ns on chip_r23. The latest registers are bank 6's and bank 7's
+  `read_issued`, which the route ECO's leaf split put on a leaf of their
+  own on chip_r28; not traced further.
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
@@ -291,7 +270,9 @@ Open:
   with and without a region for the write side, and a narrower region
   stopped global placement; runs/place_trials.rst). The cause is the
   centre column's four banks standing between the writer and the
-  crossbar, with no route across a row; 51 nets are still detoured.
+  crossbar, with no route across a row; 51 nets were detoured on
+  chip_r19 and 122 are on chip_r28 (130 on chip_r27, whose repair routed
+  every net again from a full global route; not traced).
 
 Weaknesses found and left, none of them failing a check:
 - The clock stage puts bank read registers back into their rows but
