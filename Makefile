@@ -180,6 +180,11 @@ SIGNOFF_JOBS   := 8
 # make signoff RELEASE=1 applies the release bars in every level's run, and RECORD=1 writes each
 # level's figures to runs/signoff.csv (after a change that moves them; the file is then committed).
 SIGNOFF_FLAGS  := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+# The release bars compare each level's figures with its record, so the sign-off command refuses
+# to write the record in the same run: RECORD=1 comes first, in a run of its own.
+ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
+$(error RELEASE=1 and RECORD=1 cannot be combined: record with RECORD=1 first, then run RELEASE=1)
+endif
 
 # One level's sign-off, its output in build/signoff/LEVEL.log; its verdict is read afterwards.
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1) \
