@@ -370,4 +370,106 @@ parasitics).
        full sign-off run with ``--record`` had passed lock, design, size,
        structure, frozen, placement, crossings, equiv, parasitics,
        electrical and slack when the machine was replaced; its build folder
-       was lost with it, so it gave no verdict and wrote no record
+       was lost with it, so it gave no verdict and wrote no record. Built
+       again and signed off as metal_r15 (below)
+
+Rebuild of 857dc90 and the metal-only sign-off: lane_r24, chip_r29, eco_r14, metal_r15
+---------------------------------------------------------------------------------------
+
+The build folder of the runs above was lost with the machine while
+metal_r14's full sign-off ran. All four levels were built again from the
+files of 857dc90 by one ``make`` run into an empty build folder (four flow
+threads), started as ``make signoff RELEASE=1 RECORD=1``. The sign-off
+command refuses ``--release`` with ``--record`` ("CI and releases compare
+figures with the record; write it in a run of its own"), so that run's
+sign-off steps wrote nothing; its recipe was stopped once the metal-only
+flow had started, and the flow went on to its end. The Makefile now stops
+at once on that pair of flags (6e54e8f). Each level was then signed off by
+hand into a folder of its own, eight jobs each:
+
+.. code-block:: text
+
+    make (lane to metal-only GDS)           13:20 to 16:27 UTC
+      lane views written                    13:25
+      chip flow to filled GDS               15:16
+      late change to filled GDS             16:15
+      metal-only change to filled GDS       16:27
+    signoff run vtx_lane --release          13:46 to 13:58   SIGNOFF PASS, 28 passed
+    signoff run vtx_chip --release          15:24 to 15:51   SIGNOFF PASS, 31 passed
+    signoff run vtx_chip_eco --release      16:23 to 16:50   SIGNOFF PASS, 32 passed
+    signoff run vtx_chip_metal --record     16:30 to 17:01   SIGNOFF PASS, 31 passed
+    signoff run vtx_chip_metal --release    17:01 to 17:33   SIGNOFF PASS, 32 passed
+
+The lane, the frozen chip and the late change reproduced lane_r23,
+chip_r28 and eco_r13: every figure that ``runs/signoff.csv`` holds for
+them came out equal, which the record check of each ``--release`` run
+compares (16 of 16), and the chip's route report again has 122 detoured
+nets. The metal-only change made the same 88 edits (90 nets change their
+pins) as metal_r14, its base layers compared identical with the late
+change's (30 layers in 173 cells), and its slack equals metal_r14's timing
+run. metal_r15's ``--record`` run wrote the level's first record, and its
+``--release`` run compared with that record (16 of 16).
+
+A ``make -n signoff RELEASE=1``, meant to show the new stop, ran the
+recipe for real from 16:30 to 17:00 (under ``.ONESHELL`` make runs a
+recipe that contains ``$(MAKE)`` even with ``-n``): it signed off the lane
+again with the release bars (SIGNOFF PASS, in ``build/signoff/vtx_lane``)
+and had started the chip's when it was stopped, and its first line deleted
+the sign-off logs beside it. The runs listed above went on to their ends;
+their verdicts are read from each run's ``report.json``.
+
+Figures of metal_r15 (sign-off, ``--record`` run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - metal_r15
+     - eco_r13, for comparison
+   * - setup, func, slow
+     - +0.054 ns (scheduler ``bank_state[5]`` to link 0's ``head_bank[1]``)
+     - +0.080 ns
+   * - hold, func, fast
+     - +0.105 ns
+     - +0.107 ns
+   * - hold, shift, fast
+     - +0.100 ns
+     - +0.100 ns
+   * - clock slew, typical
+     - 110.2 ps
+     - 109.5 ps
+   * - clk_pix port skew, slow
+     - 0.413 ns
+     - 0.413 ns
+   * - link outputs, slow
+     - setup +1.779 ns, hold +2.460 ns
+     - setup +1.779 ns, hold +2.460 ns
+   * - IR drop, VDD and VSS
+     - 0.539% and 0.505%
+     - 0.539% and 0.505%
+   * - power (pads)
+     - 144.94 mW (107.39 mW)
+     - 144.93 mW (107.38 mW)
+   * - cells over both levels
+     - 33,316
+     - 33,280
+   * - nets rerouted
+     - 90
+     - 983
+   * - coverage, lines and branches
+     - 98.9% and 97.3%
+     - 98.9% and 97.3%
+   * - mutants
+     - 27 of 30 (4, 10, 21 survive), 20 of 20
+     - 28 of 30, 20 of 20
+
+Own checks, each with the ``--release`` runs' folders (the metal-only
+chip's with its ``--record`` run's): frozen chip 10 of 10, late change 7
+of 7, metal-only chip 7 of 7. On the metal-only chip the flat timing reads
+setup +0.054 ns (func, slow) and hold +0.101 ns (func, fast) and +0.097 ns
+(shift, fast); ``clk_core`` insertion 2.697 ns (2.832 ns with the derate)
+and skew 0.570 ns over 6,473 registers (0.598 ns with the derate, limit
+0.6 ns), the latest registers again bank 6's and bank 7's
+``read_issued``, 10 ps later than on eco_r13; the IR sum 0.542% (VDD) and
+0.483% (VSS); current density 0.699 of the limit (Via4). The scan flush
+passed every chain of both levels and the four-state runs every output.

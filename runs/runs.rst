@@ -844,3 +844,47 @@ the runs that decided something are beside this table.
      - 0 (router)
      - not read
      - reset_r1.rst
+   * - lane_r24
+     - vtx_lane
+     - 857dc90, rebuild of lane_r23 from an empty build folder
+     - views; SIGNOFF PASS with the release bars, every recorded figure equal
+     - +0.492 sign-off func
+     - 0
+     - +0.044 sign-off (fast)
+     - 0
+     - 0
+     - 111,825
+     - reset_r1.rst
+   * - chip_r29
+     - vtx_chip
+     - 857dc90, rebuild of chip_r28, on lane_r24
+     - GDS with fill; SIGNOFF PASS with the release bars, every recorded figure equal
+     - +0.103 sign-off func
+     - 0
+     - +0.101 sign-off (shift, fast)
+     - 0
+     - 0
+     - 479,484
+     - reset_r1.rst
+   * - eco_r14
+     - vtx_chip_eco
+     - 857dc90, rebuild of eco_r13, on chip_r29
+     - GDS with fill; SIGNOFF PASS with the release bars, every recorded figure equal
+     - +0.080 sign-off func
+     - 0
+     - +0.100 sign-off (shift, fast)
+     - 0
+     - 0
+     - 485,742
+     - reset_r1.rst
+   * - metal_r15
+     - vtx_chip_metal
+     - 857dc90 (metal_r14's change step), on eco_r14
+     - GDS with fill; SIGNOFF PASS, record written, then SIGNOFF PASS with the release bars
+     - +0.054 sign-off func
+     - 0
+     - +0.100 sign-off (shift, fast)
+     - 0
+     - 0
+     - 485,742
+     - reset_r1.rst

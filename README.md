@@ -21,27 +21,31 @@ From release 1.2 on, the base of both levels holds spare cells (about 1%
 of each level's cells, in groups beside the logic that a fix is most likely
 to touch), and a fourth level, `vtx_chip_metal`, makes one functional
 change on the late-change chip with spare cells and metal only: FLAGS bit 7
-tells the host that a link went up from quiet. Release 1.2 is not built
-yet; see Status.
+tells the host that a link went up from quiet. Every level of release
+1.2's design passes sign-off with the release bars, but the release run
+itself has not been made; see Status.
 
 A lane reset now reaches the link side by a handshake that leaves the link
 FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
 was rebuilt on it and signed off (lane_r23), and so were the frozen chip
 on that lane (chip_r28, 34f6576's flow) and the late change on that chip
-(eco_r13, faceab5's ECO script), each SIGNOFF PASS with its record
-written; the tables below give their figures. The metal-only change was
-rebuilt on eco_r13 but is not signed off (see Status).
+(eco_r13, faceab5's ECO script) and the metal-only change on the late
+change (metal_r15, 857dc90's change step), each SIGNOFF PASS with its
+record written; the tables below give their figures.
 
 ![Routed chip, run chip_r28, the frozen chip on the repaired lane (the flow's final picture, with the supply grid)](runs/chip_r28_routed.png)
 
 ## Targets and results
 
 The tables give the present build, all of it on the repaired lane: the
-lane lane_r23, the frozen chip chip_r28 (34f6576's flow) and the late
-change eco_r13 (faceab5's ECO script). Each was signed off with
-`--record` (SIGNOFF PASS; `runs/signoff.csv`, records in
-`runs/reset_r1.rst`), and the own checks passed on both chips. The
-metal-only level is not signed off (see Status). Release 1.1's figures
+lane lane_r23, the frozen chip chip_r28 (34f6576's flow), the late change
+eco_r13 (faceab5's ECO script) and the metal-only change metal_r15
+(857dc90's change step). Each was signed off with `--record` (SIGNOFF
+PASS; `runs/signoff.csv`, records in `runs/reset_r1.rst`). One `make` run
+of 857dc90 from an empty build folder then built all four levels again
+(lane_r24, chip_r29, eco_r14 and metal_r15): each passed sign-off with the
+release bars (`--release`), whose record check found every recorded figure
+equal, and the own checks passed on all three chips. Release 1.1's figures
 (commit c52b9c7, tagged `v1.1`, lane_r20, chip_r20 and eco_r5) are kept in
 `runs/release_2.rst`, and release 1.0's (commit 60cc71d) in
 `runs/release_1.rst`; a clone carries no tags, so `runs/releases.rst`
@@ -56,31 +60,31 @@ order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
 TopVia2: 407 cells added, none moved, resized or removed (eco_r13).
 
-| Target | Requirement | Frozen chip (chip_r28, lane_r23) | ECO chip (eco_r13) | Metal-only chip (`vtx_chip_metal`) |
+| Target | Requirement | Frozen chip (chip_r28, lane_r23) | ECO chip (eco_r13) | Metal-only chip (metal_r15) |
 |---|---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.103 ns, hold +0.107 ns (fast); lane: setup +0.492 ns, hold +0.044 ns (fast) | setup +0.080 ns, hold +0.107 ns (fast) | not signed off |
-| Clock `clk_link` | 100 MHz | setup +7.449 ns, hold +0.161 ns (fast), flow's final report | setup +7.447 ns, hold +0.162 ns (fast), flow's final report | not signed off |
-| Clock `clk_pix` | 65 MHz | setup +2.370 ns, hold +0.112 ns (fast), flow's final report | setup +2.370 ns, hold +0.111 ns (fast), flow's final report | not signed off |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.258 ns, hold +0.101 ns (fast); lane: setup +3.706 ns, hold +0.044 ns (fast) | setup +7.257 ns, hold +0.100 ns (fast) | not signed off |
-| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | not signed off |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.413 ns of each other (port skew, slow) | 0.413 ns | not signed off |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.782 ns, hold +2.461 ns (slow) and +2.805 ns (fast) against `clk_link_fwd` | setup +1.779 ns, hold +2.460 ns (slow) and +2.804 ns (fast) | not signed off |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.685 ns flat over both levels (2.819 ns with the 5% derate); each lane's own tree 0.846 ns (`tests/timing`) | 2.687 ns (2.821 ns with the derate); lanes 0.846 ns | not signed off |
-| Core clock skew | at most 0.6 ns | 0.557 ns over 6,429 registers of both levels (0.585 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,473 registers (0.587 ns with the derate); every SRAM within its lead | not signed off |
-| Clock slew | 150 ps at the typical corner | 109.5 ps worst | 109.5 ps worst | not signed off |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.103 ns, hold +0.107 ns (fast); lane: setup +0.492 ns, hold +0.044 ns (fast) | setup +0.080 ns, hold +0.107 ns (fast) | setup +0.054 ns, hold +0.105 ns (fast) |
+| Clock `clk_link` | 100 MHz | setup +7.449 ns, hold +0.161 ns (fast), flow's final report | setup +7.447 ns, hold +0.162 ns (fast), flow's final report | setup +7.447 ns, hold +0.162 ns (fast), flow's final report |
+| Clock `clk_pix` | 65 MHz | setup +2.370 ns, hold +0.112 ns (fast), flow's final report | setup +2.370 ns, hold +0.111 ns (fast), flow's final report | setup +2.370 ns, hold +0.111 ns (fast), flow's final report |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.258 ns, hold +0.101 ns (fast); lane: setup +3.706 ns, hold +0.044 ns (fast) | setup +7.257 ns, hold +0.100 ns (fast) | setup +7.257 ns, hold +0.100 ns (fast) |
+| Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | the frozen chip's SDC |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.413 ns of each other (port skew, slow) | 0.413 ns | 0.413 ns |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.782 ns, hold +2.461 ns (slow) and +2.805 ns (fast) against `clk_link_fwd` | setup +1.779 ns, hold +2.460 ns (slow) and +2.804 ns (fast) | setup +1.779 ns, hold +2.460 ns (slow) and +2.804 ns (fast) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.685 ns flat over both levels (2.819 ns with the 5% derate); each lane's own tree 0.846 ns (`tests/timing`) | 2.687 ns (2.821 ns with the derate); lanes 0.846 ns | 2.697 ns (2.832 ns with the derate); lanes 0.846 ns |
+| Core clock skew | at most 0.6 ns | 0.557 ns over 6,429 registers of both levels (0.585 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.559 ns over 6,473 registers (0.587 ns with the derate); every SRAM within its lead | 0.570 ns over 6,473 registers (0.598 ns with the derate); every SRAM within its lead |
+| Clock slew | 150 ps at the typical corner | 109.5 ps worst | 109.5 ps worst | 110.2 ps worst |
 | Bank read latency | at most 6 core cycles | 5 cycles, fixed by a pipeline that never stalls. The lane takes `rd_data` at one fixed edge, so any other latency would corrupt every payload that the bench checks | the same | the same |
-| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps (CI) |
-| Size | about 32,000 cells | 33,023 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,280 cells | not signed off |
+| Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps |
+| Size | about 32,000 cells | 33,023 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,280 cells | 33,316 cells |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 41.2% of the core used | the same outline; 41.3% used | the same outline |
-| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | not signed off |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.536%, VSS 0.478% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.532%, lane 0.048% | sum VDD 0.542%, VSS 0.483%; sign-off 0.539% | not signed off |
-| Electromigration | DC current density within the technology LEF | at most 0.690 of the limit (chip, Via4) and 0.431 (lane, Via1) | 0.699 (Via4) | not signed off |
-| Power | (workload activity) | 144.46 mW for the chip, 107.37 mW of it in the pads; 2.58 mW a lane | 144.93 mW, 107.38 mW in the pads | not signed off |
-| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | not signed off |
-| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | not signed off |
-| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis | not signed off |
-| Coverage | 90% of lines and branches | chip 98.9% and 97.5%, lane 99.6% and 98.5% | 98.9% and 97.3% | CI only |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | CI only (chip 10 and 21 survive there) |
+| Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | the same checks pass |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.536%, VSS 0.478% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.532%, lane 0.048% | sum VDD 0.542%, VSS 0.483%; sign-off 0.539% | sum VDD 0.542%, VSS 0.483%; sign-off 0.539% |
+| Electromigration | DC current density within the technology LEF | at most 0.690 of the limit (chip, Via4) and 0.431 (lane, Via1) | 0.699 (Via4) | 0.699 (Via4) |
+| Power | (workload activity) | 144.46 mW for the chip, 107.37 mW of it in the pads; 2.58 mW a lane | 144.93 mW, 107.38 mW in the pads | 144.94 mW, 107.39 mW in the pads |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill | clean | clean |
+| Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | clean |
+| Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis | proved against the metal-only change's synthesis |
+| Coverage | 90% of lines and branches | chip 98.9% and 97.5%, lane 99.6% and 98.5% | 98.9% and 97.3% | 98.9% and 97.3% |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 27 of 30 and 20 of 20 (4, 10 and 21 survive) |
 
 The `clk_link` and `clk_pix` rows come from the flow's final report, one
 corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
@@ -90,29 +94,30 @@ Sign-off slack in each mode and corner (ns, worst over all clocks and the
 outputs; the chip's figures read the lane by its timing views, the lane's
 own run reads it whole):
 
-| Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold |
-|---|---|---|---|---|---|---|---|
-| func | slow | +0.492 | +0.192 | +0.103 | +0.387 | +0.080 | +0.386 |
-| func | typ | +1.450 | +0.101 | +1.998 | +0.218 | +1.996 | +0.218 |
-| func | fast | +1.989 | +0.044 | +2.095 | +0.107 | +2.094 | +0.107 |
-| shift | slow | +3.706 | +0.192 | +7.258 | +0.322 | +7.257 | +0.322 |
-| shift | typ | +5.688 | +0.101 | +7.770 | +0.189 | +7.770 | +0.187 |
-| shift | fast | +6.774 | +0.044 | +8.077 | +0.101 | +8.077 | +0.100 |
+| Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold | Metal-only setup | Metal-only hold |
+|---|---|---|---|---|---|---|---|---|---|
+| func | slow | +0.492 | +0.192 | +0.103 | +0.387 | +0.080 | +0.386 | +0.054 | +0.387 |
+| func | typ | +1.450 | +0.101 | +1.998 | +0.218 | +1.996 | +0.218 | +1.996 | +0.218 |
+| func | fast | +1.989 | +0.044 | +2.095 | +0.107 | +2.094 | +0.107 | +2.094 | +0.105 |
+| shift | slow | +3.706 | +0.192 | +7.258 | +0.322 | +7.257 | +0.322 | +7.257 | +0.322 |
+| shift | typ | +5.688 | +0.101 | +7.770 | +0.189 | +7.770 | +0.187 | +7.770 | +0.187 |
+| shift | fast | +6.774 | +0.044 | +8.077 | +0.101 | +8.077 | +0.100 | +8.077 | +0.100 |
 
 The own flat timing (`tests/timing`, both netlists with their SPEF, slow
 and fast) reads, for the frozen chip, setup +0.103 (func) and +3.706
 (shift, a lane path) at slow and hold +0.101 (func) and +0.097 (shift) at
-fast; for the ECO chip +0.081 and +3.706, and +0.101 and +0.097.
+fast; for the ECO chip +0.081 and +3.706, and +0.101 and +0.097; for the
+metal-only chip +0.054 and +3.706, and +0.101 and +0.097.
 
 IR drop, worst static drop per rail with the pads as sources. The summed
 figure adds the chip's worst drop at a lane to the lane's own worst drop
 (`tests/power/ir_sum.py`); the chip's own worst spot lies between lanes 2
 and 3, at a diode of a lane-edge net.
 
-| Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed |
-|---|---|---|---|---|---|
-| VDD | 0.048% | 0.532% | 0.536% | 0.539% | 0.542% |
-| VSS | 0.041% | 0.499% | 0.478% | 0.505% | 0.483% |
+| Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed | Metal-only chip (sign-off) | Metal-only, summed |
+|---|---|---|---|---|---|---|---|
+| VDD | 0.048% | 0.532% | 0.536% | 0.539% | 0.542% | 0.539% | 0.542% |
+| VSS | 0.041% | 0.499% | 0.478% | 0.505% | 0.483% | 0.505% | 0.483% |
 
 ## RTL freeze and outline
 
@@ -138,8 +143,8 @@ Closed:
   change, with `+test=link_up` in place of `+test=shift` (signoff takes at
   most twelve runs); 12.7 s, 13.4 s and 16.1 s of RTL simulation in CI on
   3bf864d. They pass at RTL and from every start state on the netlists
-  (the metal-only chip's netlist of metal_r4, sign-off's gate-level runs,
-  24 of 24); mutants and coverage meet their bars at every level, and CI
+  (sign-off's gate-level runs, 24 of 24 at each chip level, metal_r15's
+  netlist among them); mutants and coverage meet their bars at every level, and CI
   runs them for the frozen chip, the lane, the late change and the
   metal-only change. `resets_lanes` aims `RESTART` into the CRC unit of
   video and ancillary frames, and `resets_core` fails on any LR set during
@@ -212,12 +217,16 @@ Closed:
   a change step that writes the pin moves for the signed-off late-change
   database from reachable spares only, the edit, a route of the changed
   nets alone on Metal2 and Metal3 with every other net held as special
-  wiring, the splice back and the base-layer comparison (identical on
-  metal_r4, since the fill now keeps its device layers away from cells
-  with device layers only, not from via cells). On metal_r4 the level
-  passed every sign-off check and the own checks (scan flush through its
-  new chain links, four-state runs, pad list, routed layers, IR and
-  current density) but the setup path that it took over from eco_r10.
+  wiring, the splice back and the base-layer comparison (identical since
+  metal_r4, since the fill keeps its device layers away from cells with
+  device layers only, not from via cells). The change step takes a local
+  copy of a signal from a spare within 250 um of the pin, and only for a
+  load within 250 um of the copy with 1.5 ns of setup slack on the start
+  database (857dc90). On eco_r13 the level signed off with its record
+  (metal_r15: 88 edits, 90 nets change their pins, setup +0.054 ns), and
+  the own checks passed (scan flush through its new chain links,
+  four-state runs, pad list, routed layers, flat timing, IR and current
+  density).
 - Hand-off views by `make handoff` and the integration notes
   (`doc/integration.rst`); the pad list (`doc/pad_list.rst`) is checked
   against both chip databases by the own checks.
@@ -231,36 +240,49 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-- The levels on the repaired lane: lane_r23, chip_r28 and eco_r13 signed
-  off with their records written, and the own checks passed on both chips
-  (ten on chip_r28, seven on eco_r13). chip_r27 had missed setup by
+- The levels on the repaired lane: lane_r23, chip_r28, eco_r13 and
+  metal_r15 signed off with their records written, and the own checks
+  passed on the three chips (ten on chip_r28, seven on eco_r13 and seven
+  on metal_r15). A rebuild of 857dc90 from an empty build folder
+  reproduced every recorded figure and passed sign-off with the release
+  bars at all four levels. chip_r27 had missed setup by
   0.064 ns behind eight hold delay cells and had 214.7 ps of clock slew at
   27 pixel FIFO pins, which the route ECO's two new edits mended
   (chip_r28). The late change's first run on it (eco_r12) failed sign-off
   on one clock leaf's fanout of 9, a new leaf that the tap step had not
-  counted on its parent (faceab5, eco_r13). The own flat timing now bounds
+  counted on its parent (faceab5, eco_r13). The metal-only change took
+  nine change-step revisions on the repaired lane (metal_r6 to metal_r14)
+  before its timing passed. The own flat timing now bounds
   the lane reset handshake's crossings as the lane's SDC does (9c7dbc2).
   Records: `runs/reset_r1.rst`.
 
 `signoff/pending` is empty: the lane's record was written again from
-lane_r23, the frozen chip's from chip_r28 and the late-change chip's from
-eco_r13, all on the repaired lane. The metal-only level has no record yet.
-No sign-off item is waived.
+lane_r23, the frozen chip's from chip_r28, the late-change chip's from
+eco_r13 and the metal-only chip's from metal_r15, all on the repaired
+lane. No sign-off item is waived.
+
+CI: `.ci/run` passed on a clean clone of 6e54e8f with an empty `HOME`,
+9 of 9 steps in 12 min 18 s; after that commit only documents and run
+records changed.
 
 Open:
-- The metal-only level (`vtx_chip_metal`) on eco_r13, and with it
-  release 1.2. Its latest run, metal_r14 (857dc90's change step), routed
-  clean with the base layers identical and passed sign-off's timing checks
-  (setup +0.054 ns, hold +0.100 ns); its full sign-off was cut off with the
-  machine, before a verdict. The release run `make signoff RELEASE=1
-  RECORD=1` rebuilds all four levels from 857dc90 and signs each off.
-- Setup margin: +0.103 ns on chip_r28 and +0.080 ns on eco_r13. The route
+- Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
+  an empty build folder, an empty `HOME` and nothing else running, and its
+  record. The rebuild of 857dc90 that passed the release bars was not such
+  a run: `make` (started as `make signoff RELEASE=1 RECORD=1`, which the
+  sign-off command refuses and the Makefile now stops at) built the
+  levels, and each level's `--release` run was then started by hand, with
+  CI and the metal-only `--record` run on the machine beside them.
+- Setup margin: +0.103 ns on chip_r28, +0.080 ns on eco_r13 and
+  +0.054 ns on metal_r15. The route
   ECO stops at its 0.1 ns margin, and the late change, which leaves start
   cells their size, starts from there; the metal-only change, which can
   only add wire, takes what is left.
-- `clk_core` skew: 0.557 ns over both levels on chip_r28 and 0.559 ns on
-  eco_r13 (0.585 and 0.587 ns with the derate, limit 0.6 ns), against
-  0.442 ns on chip_r23. The latest registers are bank 6's and bank 7's
+- `clk_core` skew: 0.557 ns over both levels on chip_r28, 0.559 ns on
+  eco_r13 and 0.570 ns on metal_r15 (0.585, 0.587 and 0.598 ns with the
+  derate, limit 0.6 ns), against 0.442 ns on chip_r23. The metal-only
+  change moves no clock wire, yet the latest arrival grew by 10 ps from
+  eco_r13; not traced. The latest registers are bank 6's and bank 7's
   `read_issued`, which the route ECO's leaf split put on a leaf of their
   own on chip_r28; not traced further.
 - The rest of the detoured nets: four placement trials did not reduce
@@ -350,7 +372,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (13 min 52 s with an empty HOME on a clean clone of c0acdd1): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (12 min 18 s with an empty HOME on a clean clone of 6e54e8f): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
