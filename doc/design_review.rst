@@ -233,8 +233,8 @@ of the metal-only bench (``eco/metal/tb.patch``) are marked as such.
      - New flops join only leaves of the ungated top tree. The ECO script
        takes its candidate leaves from the buffers below the new flops' own
        clock net and follows no clock gate, so no gated leaf can be chosen.
-     - ECO script's choice of leaves (not yet run through the ECO bench on
-       the ECO netlist)
+     - ECO script's choice of leaves; the ECO bench runs on the ECO chip's
+       final netlist in sign-off's gate-level runs (24 of 24 on eco_r13)
    * - 20
      - A new ``issued_last`` register copied ``bank_owner_valid`` one cycle
        late, which is exactly each bank's owner register on the same clock

@@ -507,7 +507,22 @@ away, missed setup by 0.96 ns on 2 mm of wire.
 The script ``flow/vtx_chip_metal/change.tcl`` writes these moves for the
 signed-off database. It names each signal by a register pin and joins the
 copy of it, behind the repair buffers, that stands nearest and has a load
-to spare, so that no net goes over the fanout limit of 8.
+to spare, so that no net goes over the fanout limit of 8. Where no copy
+has a pin within 100 um of the pin to be joined, a spare within 250 um
+makes a local copy: a buffer, or else an AND-OR gate by its OR input, a
+multiplexer by the input that its low select passes, an XOR gate or a
+delay cell, its other inputs tied low. The copy takes one load of the
+signal within 250 um of it, so that the source keeps its count, and only
+a load with at least 1.5 ns of setup slack in the start database's own
+extraction; its source is the copy whose driver has the most setup slack.
+A new gate in front of a register pin goes in front of the string of
+single-load buffers that ends at that pin, so that the base's long net
+keeps its wire. The up registers' Q nets are joined before their D nets. Where
+neither a near copy nor such a spare is found, the nearest far copy
+serves. On metal_r15 that joined link 2's up register, the next-state
+nets of links 2 and 3 and the scan enable of one used flop from afar, and
+one buffer came from the writer's group, 584 um away: the scheduler's
+group has too few spares for all eight up-register nets.
 
 Unused spare flops are on no scan chain, since their outputs stay unloaded
 in the base. The five used flops join a ``clk_core`` chain by metal, so
@@ -567,26 +582,23 @@ snapshot taken as bit 7 sets. The scan flush runs through the chain that
 holds the used spares. It runs on the patched RTL and on the
 netlist, beside the frozen and late-change benches in CI.
 
-Result so far
--------------
+Result
+------
 
 The first spare base (eco_r8, ``runs/spares_r1.rst``) stopped the route
 on six spare outputs that the base's router had covered; the access step
 and the Metal2-and-Metal3 route mended that (metal_r2,
 ``runs/metal_r2.rst``), and the events then moved beside the links.
 
-On the second base (``runs/spares_r2.rst``) metal_r4, built on the late
-change eco_r10, used 26 spares, edited 68 pins, so that 74 nets change,
-and routed them in 100 s with no violation and no antenna miss. Its
-frozen comparison passed (11 of 11: no cell added, removed, moved or
-resized, ports, outline, pins, placement, base layers, clock tree and the
-four grid layers as they were), the base layers of its GDS were identical
-to the late change's, and it passed every sign-off check but setup, where
-it took over eco_r10's miss on ``stage_select[8]`` (-0.107 ns before,
--0.110 ns after). Its ``clk_core`` skew was 0.528 ns (0.555 ns with the
-derate; eco_r10's own skew was not measured, eco_r11's is 0.529 ns), and
-its VDD drop summed over both levels was 0.527%, as on eco_r11
-(``tests/power/ir_sum.py``). On eco_r11, which meets
-setup, the same change stopped with one Metal3 short on a scan-enable
-copy that it had joined 350 um from its loads (metal_r5), so the level
-has no signed-off layout yet.
+On the late change of the frozen chip with the repaired lane (eco_r13)
+the change signed off as metal_r15 (``runs/reset_r1.rst``): 88 edits, so
+that 90 nets change their pins, routed with no violation and no antenna
+miss. Its frozen comparison passed (no cell added, removed, moved or
+resized, and ports, outline, pins, pin order, placement, base layers,
+clock tree and the four grid layers as they were), the base layers of its
+GDS were identical to the late change's, and sign-off gave setup
++0.054 ns (against the late change's +0.080 ns) and hold +0.100 ns. The
+own checks passed: the scan flush through the new chain links, the
+four-state runs, flat timing with ``clk_core`` skew 0.570 ns (0.598 ns
+with the derate, limit 0.6 ns), and a VDD drop of 0.542% summed over
+both levels (``tests/power/ir_sum.py``).
