@@ -2,8 +2,8 @@
 # Writes the pin moves of the FLAGS bit 7 change (the Lingen-VTX late change ECO, section
 # Metal-only change) for the late-change chip's database, in the form that edit.tcl reads. Each
 # signal is named by a register pin of the logic, and each move takes the copy of that signal,
-# behind the repair buffers, that is nearest to the pin and has a load to spare, so the change
-# keeps the fanout limit of 8.
+# behind the repair buffers, that is nearest to the pin and has a load to spare, or a local copy
+# from a spare (join_signal), so the change keeps the fanout limit of 8.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -133,9 +133,10 @@ proc near_pin {net x y} {
 }
 
 # Moves INST/PIN to the nearest copy of NET with a free load and a pin within reach. Where there
-# is none, a spare buffer of the nearest group makes a local copy, which later pins join too. A
-# far copy would lose its wire and be routed again whole among held wires, and such a net of
-# 850 um met a held wire on Metal3.
+# is none, a spare of the nearest group within ::copy_reach that passes one input makes a local
+# copy (spare_copy), which later pins join too, and where there is no such spare either, the
+# cheapest far copy serves. A far copy would lose its wire and be routed again whole among held
+# wires, and such a net of 850 um met a held wire on Metal3.
 set ::join_reach [expr {100 * $dbu}]
 set ::local_copies {}
 proc join_signal {inst pin net} {
