@@ -82,6 +82,8 @@ switch $::env(CASE) {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B}} {
+        # Spare tie nets are dont_touch in the flow.
+        [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         break
       }

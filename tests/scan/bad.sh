@@ -60,7 +60,15 @@ expect() {
 
 expect clean 0 '^4 passed, 0 failed$'
 expect tied 1 '^FAIL chain [0-9].*did not arrive'
-expect bypass 1 '^FAIL chain [0-9].*: 322 flops, expected 323$'
+# The bypassed flop leaves its chain one flop shorter than the clean netlist's count of it.
+bypass_lines=$(sed -n 's/^PASS chain \([0-9]*\) .*: \([0-9]*\) flops as expected.*/\1 \2/p' "$scratch/clean.log" |
+  while read -r chain count; do printf '|^FAIL chain %s .*: %s flops, expected %s$' "$chain" $((count - 1)) "$count"; done)
+if [ -z "$bypass_lines" ]; then
+  failed=$((failed + 1))
+  echo "FAIL bypass: the clean run gave no chain counts (see $scratch/clean.log)"
+else
+  expect bypass 1 "${bypass_lines#|}"
+fi
 
 # CHIP COPIES
 # The first chain of the stitch report loses its scan input. The last one's tap swaps

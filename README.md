@@ -184,7 +184,13 @@ Closed:
   lead of 0.4 to 0.9 ns and the check, which did reject the input, gave
   1.56 ns. The case now takes any lead over the limit; with that, all
   seven steps passed on that build, and on release 1.1's build (40 cases,
-  exit 0, `runs/release_2.rst`).
+  exit 0, `runs/release_2.rst`). On the rebuild of 857dc90 two cases had
+  gone stale: the scan bypass case expected the chain length of the lane
+  before its reset repair (the check rejected the input, with the new
+  counts), and the open spare input case could not build its input, since
+  the flow now keeps the spares' tie nets dont_touch. The bypass case now
+  takes its counts from the clean run and the spare case clears the tie
+  net's dont_touch; all eight steps then passed (57 cases, exit 0).
 - Spare cells in the base of both levels (specification, section Spare
   cells): eleven groups and 212 cells at the top, three groups and 54
   cells in the lane, inputs tied, outputs open, flops on their domain's
