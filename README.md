@@ -315,8 +315,9 @@ Weaknesses found and left, none of them failing a check:
 - The fanout trees leave the datapath reset's leaves weak: 1.21 ns of
   slew at bank 6's read registers on chip_r23, with +3.76 ns of recovery
   slack.
-- The top's own logic is 15,635 cells against 11,000 planned, and the
-  chip is 33,495 cells over both levels against about 32,000.
+- The top's own logic is 15,647 cells against 11,000 planned, and the
+  chip is 33,023 cells over both levels against about 32,000 (chip_r28;
+  33,316 on metal_r15).
 - Release 1.1's lane views counted the flow constraints' driving cells
   into every arc (14 to 50 ps, `runs/views_trial.rst`); the flow now writes
   them without, and chip_r22 was built and signed off with such views but
