@@ -267,9 +267,8 @@ lane_r23, the frozen chip's from chip_r28, the late-change chip's from
 eco_r13 and the metal-only chip's from metal_r15, all on the repaired
 lane. No sign-off item is waived.
 
-CI: `.ci/run` passed on a clean clone of 6e54e8f with an empty `HOME`,
-9 of 9 steps in 12 min 18 s; after that commit only documents and run
-records changed.
+CI: `.ci/run` passed on a clean clone of 0621534 with an empty `HOME`,
+9 of 9 steps in 11 min 12 s; after that commit only the README changed.
 
 Open:
 - Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
@@ -379,7 +378,7 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (12 min 18 s with an empty HOME on a clean clone of 6e54e8f): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (11 min 12 s with an empty HOME on a clean clone of 0621534): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
