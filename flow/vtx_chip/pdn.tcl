@@ -10,9 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring is fed by the four VDD/VSS pad pairs and carries their current round the core.
+# Its two 15 um loops keep 5 um apart: TopMetal2 lines wider than 5 um that run side by side
+# for over 50 um need that space (the kit's recommended rule TM2.bR). The inner loop stands
+# 2 um off the core, which keeps it 5 um from the last TopMetal2 strap at the top.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 2.0 \
-  -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 5.0 \
+  -core_offsets 2.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
