@@ -111,7 +111,7 @@ lane-abstract-placed: lane-place
 LANE_RESULTS := build/vtx_lane/results/ihp-sg13g2/vtx_lane/base
 CHIP_RESULTS := build/vtx_chip/results/ihp-sg13g2/vtx_chip/base
 CHIP_REPORTS := build/vtx_chip/reports/ihp-sg13g2/vtx_chip/base
-CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early ci-chip-checks
+CI_STEPS := ci-lane-flow ci-lane-checks ci-lane-early ci-chip-early ci-chip-checks ci-drc-bad
 FUNCTION_STEPS := ci-chip-function ci-lane-function ci-eco-function ci-metal-function
 
 # The function checks of the three levels run beside the flow steps, each with its own log.
@@ -167,6 +167,10 @@ ci-lane-early: lane-place
 ci-chip-early: lane-abstract-placed
 	$(MAKE) --no-print-directory chip-synth
 	signoff run signoff/vtx_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/ci/chip_early
+
+# The kit's recommended-rule check, fed a layout that breaks TM2.bR, a clean one and none.
+ci-drc-bad:
+	tests/drc/run_bad_inputs.sh build/ci/drc
 
 # The chip is placed on the placed lane's views, for the floorplan and spare groups.
 ci-chip-checks: lane-abstract-placed

@@ -27,6 +27,7 @@ if [ "${1:-}" = eco ]; then
     "env DATABASE=$eco/6_final.odb openroad -exit -no_init tests/routing/wire_layers.tcl"
     "tests/scan/flush.sh chip --netlist $eco/6_final.v --netlist $lane/6_final.v --database $lane/6_final.odb --stitch $eco_logs/3_3_place_gp.log --work build/own_checks/scan_chip_eco"
     "tests/xstate/run.sh chip --netlist $eco/6_final.v --netlist $lane/6_final.v --work build/own_checks/xstate_chip_eco"
+    "tests/drc/recommended.py $eco/6_final_filled.gds --top vtx_chip --work build/own_checks/drc_chip_eco"
   )
 elif [ "${1:-}" = metal ]; then
   # The metal-only chip, with the chain that holds its used spare flops
@@ -38,6 +39,7 @@ elif [ "${1:-}" = metal ]; then
     "env DATABASE=$metal/6_final.odb openroad -exit -no_init tests/routing/wire_layers.tcl"
     "tests/scan/flush.sh chip --netlist $metal/6_final.v --netlist $lane/6_final.v --database $lane/6_final.odb --stitch $metal_logs/3_3_place_gp.log --work build/own_checks/scan_chip_metal"
     "tests/xstate/run.sh chip --netlist $metal/6_final.v --netlist $lane/6_final.v --work build/own_checks/xstate_chip_metal"
+    "tests/drc/recommended.py $metal/6_final_filled.gds --top vtx_chip --work build/own_checks/drc_chip_metal"
   )
 elif [ "${1:-}" = bad ]; then
   steps=(
@@ -49,6 +51,7 @@ elif [ "${1:-}" = bad ]; then
     "tests/scan/bad.sh"
     "tests/xstate/bad.sh"
     "tests/flow/run_bad_inputs.sh"
+    "tests/drc/run_bad_inputs.sh build/tests/drc"
   )
 else
   steps=(
@@ -62,6 +65,8 @@ else
     "tests/scan/flush.sh chip"
     "tests/xstate/run.sh lane"
     "tests/xstate/run.sh chip"
+    "tests/drc/recommended.py $lane/6_final.gds --top vtx_lane --work build/own_checks/drc_lane"
+    "tests/drc/recommended.py $chip/6_final_filled.gds --top vtx_chip --work build/own_checks/drc_chip"
   )
 fi
 
