@@ -728,7 +728,11 @@ Power grid
 
 The grid has Metal1 followpins, TopMetal1 vertical straps and TopMetal2
 horizontal straps, fed by a core ring from the four ``VDD``/``VSS`` pad
-pairs. SRAM supply pins on Metal4 are joined through Metal5 to the grid.
+pairs. The ring's two loops are 15 um wide, with ``VDD`` outside, and
+stand 5 um apart, the inner loop 2 um off the core: on TopMetal2 a line
+wider than 5 um keeps 5 um from any line beside it over a run of more
+than 50 um (the kit's recommended rule TM2.bR), and the inner loop keeps
+5.3 um from the last TopMetal2 strap at the top. SRAM supply pins on Metal4 are joined through Metal5 to the grid.
 The lane has its supply pins on TopMetal1, and the top joins them from
 TopMetal2.
 
