@@ -168,7 +168,8 @@ ci-chip-early: lane-abstract-placed
 	$(MAKE) --no-print-directory chip-synth
 	signoff run signoff/vtx_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/ci/chip_early
 
-# The kit's recommended-rule check, fed a layout that breaks TM2.bR, a clean one and none.
+# The recommended-rule check fed two layouts that break TM2.bR, a clean one and none; the case
+# on the chip's own GDS runs in make own-checks-bad.
 ci-drc-bad:
 	tests/drc/run_bad_inputs.sh build/ci/drc
 

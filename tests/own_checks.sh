@@ -51,7 +51,7 @@ elif [ "${1:-}" = bad ]; then
     "tests/scan/bad.sh"
     "tests/xstate/bad.sh"
     "tests/flow/run_bad_inputs.sh"
-    "tests/drc/run_bad_inputs.sh build/tests/drc"
+    "tests/drc/run_bad_inputs.sh build/tests/drc --chip $chip/6_final_filled.gds"
   )
 else
   steps=(

@@ -7,12 +7,17 @@ on the tables that hold recommended rules, and fails on any marker of one.
 A rule of those tables that is not recommended is left to sign-off and only
 counted here.
 
+The kit's deck reads two wide TopMetal2 lines as shielding each other, so it
+gives no TM2.bR marker where both lines of a pair are wider than 5 um. The
+project's deck tests/drc/tm2_wide_space.drc then checks TM2.bR as the rule is
+stated, with such pairs included, and its markers fail the check as well.
+
     tests/drc/recommended.py GDS --top CELL --work DIR
 
-It fails when the deck does not run, when its report is missing or unreadable,
-or when the deck's log does not show each recommended rule of those tables being run
-(a rule with no marker need not appear in the report: MIM.gR is written only when
-the MIM area is over its bound).
+It fails when a deck does not run, when a report is missing or unreadable,
+or when the kit deck's log does not show each recommended rule of those tables
+being run (a rule with no marker need not appear in the report: MIM.gR is
+written only when the MIM area is over its bound).
 """
 import argparse
 import os
@@ -44,6 +49,26 @@ def marker_place(value):
         return None
     xs, ys = numbers[0::2], numbers[1::2]
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
+
+
+def read_markers(report):
+    """Markers of a KLayout report by rule: a list of marker centres for each rule."""
+    try:
+        root = ET.parse(report).getroot()
+    except (ET.ParseError, OSError) as error:
+        fail(f"{report} can't be read: {error}")
+    items = root.find("items")
+    if items is None:
+        fail(f"{report} has no items section")
+    markers = {}
+    for item in items.findall("item"):
+        rule = (item.findtext("category") or "").strip().strip("'")
+        if not rule:
+            fail(f"{report} has an item without a rule")
+        value = item.find("values/value")
+        place = marker_place(value.text) if value is not None and value.text else None
+        markers.setdefault(rule, []).append(place)
+    return markers
 
 
 def main():
@@ -87,22 +112,9 @@ def main():
     counts = {}
     places = {}
     for report in reports:
-        try:
-            root = ET.parse(report).getroot()
-        except ET.ParseError as error:
-            fail(f"{report} can't be read: {error}")
-        items = root.find("items")
-        if items is None:
-            fail(f"{report} has no items section")
-        for item in items.findall("item"):
-            rule = (item.findtext("category") or "").strip().strip("'")
-            if not rule:
-                fail(f"{report} has an item without a rule")
-            counts[rule] = counts.get(rule, 0) + 1
-            value = item.find("values/value")
-            place = marker_place(value.text) if value is not None and value.text else None
-            if place:
-                places.setdefault(rule, []).append(place)
+        for rule, found in read_markers(report).items():
+            counts[rule] = counts.get(rule, 0) + len(found)
+            places.setdefault(rule, []).extend(place for place in found if place)
 
     wanted = [rule for rules in RECOMMENDED.values() for rule in rules]
     missing = [rule for rule in wanted if rule not in ran]
@@ -115,14 +127,37 @@ def main():
     for rule in wanted:
         count = counts.get(rule, 0)
         where = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in places.get(rule, [])[:8])
-        print(f"recommended: {rule}: {count} markers" + (f" at {where}" if where else ""))
+        print(f"recommended: {rule}, kit's deck: {count} markers" + (f" at {where}" if where else ""))
         failed += count
     others = {rule: count for rule, count in counts.items() if rule not in wanted}
     for rule, count in sorted(others.items()):
         print(f"recommended: {rule} (not recommended, left to sign-off): {count} markers")
+
+    # TM2.bR as stated, pairs of wide lines included. The deck marks such a pair once from
+    # each side, so a pair is counted once, by its place.
+    deck = Path(__file__).resolve().parent / "tm2_wide_space.drc"
+    stated = work / "tm2_wide_space.lyrdb"
+    command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}",
+               "-rd", f"topcell={args.top}", "-rd", f"report={stated}"]
+    print("recommended: " + " ".join(command))
+    with open(work / "tm2_wide_space.log", "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=work).returncode
+    log_text = (work / "tm2_wide_space.log").read_text(errors="replace")
+    ran = re.search(r"TM2.bR as stated: (\d+) markers", log_text)
+    if status != 0 or not ran or not stated.is_file():
+        fail(f"the project's TM2.bR deck did not run to its end (exit {status}); see {work}/tm2_wide_space.log")
+    pairs = sorted({(round(x, 3), round(y, 3)) for x, y in
+                    (place for place in read_markers(stated).get("TM2.bR", []) if place)})
+    if int(ran.group(1)) and not pairs:
+        fail(f"the project's TM2.bR deck counted {ran.group(1)} markers that its report does not place")
+    where = ", ".join(f"({x:.2f}, {y:.2f})" for x, y in pairs[:8])
+    print(f"recommended: TM2.bR as stated, wide pairs included: {len(pairs)} markers"
+          + (f" at {where}" if where else ""))
+    failed += len(pairs)
+
     if failed:
         fail(f"{failed} markers of recommended rules in {args.top}")
-    print(f"recommended: PASS, {len(wanted)} recommended rules, no marker in {args.top}")
+    print(f"recommended: PASS, {len(wanted)} recommended rules and TM2.bR as stated, no marker in {args.top}")
 
 
 if __name__ == "__main__":
