@@ -888,3 +888,25 @@ the runs that decided something are beside this table.
      - 0
      - 485,742
      - reset_r1.rst
+   * - lane_r25
+     - vtx_lane
+     - 0d3134c, rebuild of lane_r23 from an empty build folder
+     - views; SIGNOFF PASS, record written, every figure as recorded before
+     - +0.492 sign-off func
+     - 0
+     - +0.044 sign-off (fast)
+     - 0
+     - 0
+     - 111,825
+     - ring_r1.rst
+   * - chip_r30
+     - vtx_chip
+     - 0d3134c, core ring loops 5 um apart, on lane_r25
+     - GDS with fill; SIGNOFF PASS, record written; recommended rules clean
+     - +0.136 sign-off func
+     - 0
+     - +0.055 sign-off (shift, fast)
+     - 0
+     - 0
+     - 472,586
+     - ring_r1.rst

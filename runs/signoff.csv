@@ -1,18 +1,18 @@
 name,figure,value
 vtx_chip,bench_two_link_fps,81.58
-vtx_chip,cell_area_um2,479484
+vtx_chip,cell_area_um2,472586
 vtx_chip,core_area_um2,6.13944e+06
 vtx_chip,die_area_um2,1.024e+07
-vtx_chip,excepted_endpoints,544
+vtx_chip,excepted_endpoints,542
 vtx_chip,exceptions,26
-vtx_chip,hold_slack_ns,0.101049
+vtx_chip,hold_slack_ns,0.05541
 vtx_chip,max_delays_ns,8.695
 vtx_chip,period_ns,8.695
-vtx_chip,power_mw,144.455
-vtx_chip,setup_slack_ns,0.102998
+vtx_chip,power_mw,144.464
+vtx_chip,setup_slack_ns,0.136479
 vtx_chip,synth_cells,17666
-vtx_chip,timed_endpoints,21436
-vtx_chip,wire_length_um,3.29701e+06
+vtx_chip,timed_endpoints,21435
+vtx_chip,wire_length_um,3.2843e+06
 vtx_chip_eco,bench_two_link_fps,81.58
 vtx_chip_eco,cell_area_um2,485742
 vtx_chip_eco,core_area_um2,6.13944e+06

@@ -1,0 +1,90 @@
+Core ring loops 5 um apart: lane_r25, chip_r30, eco_r15 and metal_r16
+======================================================================
+
+The core ring's two 15 um loops stood 2 um apart. On TopMetal2 their
+lower and upper sides ran side by side over about 2,520 um, and the kit's
+recommended rule TM2.bR asks 5 um beside a line wider than 5 um over a
+parallel run of more than 50 um. The kit's rules with the recommended ones
+on marked each side once, at (1599.84, 342.38) and (1599.84, 2859.28) um,
+in ``vtx_chip`` at all three chip levels. Sign-off runs the kit's main and
+extra rules with the recommended ones off, and did not show it.
+
+Change
+------
+
+``flow/vtx_chip/pdn.tcl`` (0d3134c): ring spacing 5.0 um (was 2.0) and the
+inner loop 2.0 um off the core (was 4.5). The outer loop moves 0.5 um
+outward and stays 5.0 um from the pads' TopMetal1. With the inner loop
+1.5 um off the core it would have come within 4.8 um of the last TopMetal2
+strap at the top, a 4 um line over 2,500 um beside it; at 2.0 um that space
+is 5.3 um. A scan of the floorplan's 214 TopMetal2 grid shapes, not
+committed, found no pair with one line wider than 5 um closer than 5 um
+over a run of more than 50 um.
+
+TopMetal2 near the lower core edge on chip_r30 (um):
+
+====================  ====================  ====================
+Shape                 old (y from, to)      chip_r30 (y from, to)
+====================  ====================  ====================
+outer loop, ``VDD``   326.38, 341.38        325.88, 340.88
+inner loop, ``VSS``   343.38, 358.38        345.88, 360.88
+first strap, ``VSS``  374.48, 378.48        374.48, 378.48
+====================  ====================  ====================
+
+.. image:: chip_r30_ring_corner.png
+
+The picture (``flow/vtx_chip/ring_picture.py`` on chip_r30's filled GDS)
+shows the south-west corner from (300, 300) to (420, 420) um: TopMetal2
+hatched blue, TopMetal1 red, TopVia2 black.
+
+Check
+-----
+
+``tests/drc/recommended.py`` runs the kit's DRC runner, unchanged, on the
+tables that hold its recommended rules (topmetal2, mim, npnsubstratetie)
+with those rules on, and fails on any marker of TM2.bR, MIM.gR or the
+three npn rules. On plain rectangles, and on chip_r30 with a TopMetal2
+strip that brings its lower loops back to 2 um apart, the kit's deck gives
+no TM2.bR marker: it reads two wide lines as shielding each other. The
+check therefore also runs ``tests/drc/tm2_wide_space.drc``, the rule as
+the kit states it with a transparent separation check, which marks that
+copy of chip_r30 once, at (1599.84, 341.88) um.
+
+Bad inputs (``tests/drc/run_bad_inputs.sh``, 5 of 5 as expected on
+chip_r30's GDS): a 4 um line 2 um beside a 10 um one (rejected by both
+decks), two 10 um lines 2 um apart (rejected by the project's deck only),
+the same lines 6 um apart (passes), no file (rejected) and the chip with
+its lower loops 2 um apart (rejected). CI runs the first four.
+
+Runs
+----
+
+All from one ``make signoff RECORD=1`` run of 3078e31 (0d3134c's flow),
+09:29 to 14:09 UTC for the lane and the frozen chip, with CI on the
+machine from 11:46 to 12:08.
+
+lane_r25: the lane rebuilt from an empty build folder, SIGNOFF PASS with
+its record written again; every figure equals lane_r23's, so
+``runs/signoff.csv`` did not change. Recommended rules: no marker.
+
+chip_r30: SIGNOFF PASS, 30 passed, record written. The ring's via stacks
+under the TopMetal1 sides moved 2.5 um, and routing, repair and the route
+ECO came out different from chip_r28:
+
+==========================  ==============  ==============
+Figure                      chip_r28        chip_r30
+==========================  ==============  ==============
+setup, func slow (ns)       +0.103          +0.136
+hold, func fast (ns)        +0.107          +0.080
+hold, shift fast (ns)       +0.101          +0.055
+cell area (um2)             479,484         472,586
+wire length (um)            3,297,010       3,284,296
+power (mW, typ)             144.46          144.46
+IR drop VDD / VSS           0.532 / 0.499%  0.532 / 0.493%
+clock slew (ps, typ)        109.5           112.7
+==========================  ==============  ==============
+
+The worst setup path is ``u_pix_fifo.rd_binary[2]`` to ``u_cfg.slot[33]``,
+and the worst hold, in shift mode at the fast corner, is the scan path
+``u_pix_fifo.g_entry[1].word[41]`` to ``g_entry[5].word[41]``/SCD.
+Recommended rules on the filled GDS: no marker from either deck.

@@ -33,11 +33,25 @@ on that lane (chip_r28, 34f6576's flow) and the late change on that chip
 change (metal_r15, 857dc90's change step), each SIGNOFF PASS with its
 record written; the tables below give their figures.
 
-![Routed chip, run chip_r28, the frozen chip on the repaired lane (the flow's final picture, with the supply grid)](runs/chip_r28_routed.png)
+The core ring's two loops now stand 5 um apart (0d3134c): their TopMetal2
+sides had run 2 um apart along the top and bottom of the core, which
+breaks the kit's recommended rule TM2.bR (a line wider than 5 um keeps
+5 um from any line beside it over a run of more than 50 um). Sign-off
+runs the kit's rules with the recommended ones off, so an own check,
+`tests/drc/recommended.py`, now runs them on each level's GDS. The frozen
+chip was rebuilt on the new ring (chip_r30) and signed off with its record
+written, and the recommended rules find no marker in it. The late change
+and the metal-only change are being rebuilt on it; until they are, their
+columns below give eco_r13 and metal_r15, built on the old ring, whose GDS
+breaks TM2.bR twice each (`runs/ring_r1.rst`).
+
+![Routed chip, run chip_r30, the frozen chip on the new core ring (the flow's final picture, with the supply grid)](runs/chip_r30_routed.png)
 
 ## Targets and results
 
-The tables give the present build, all of it on the repaired lane: the
+The tables give the build before the core ring change, all of it on the
+repaired lane; chip_r30's sign-off figures, on the new ring, are in
+`runs/ring_r1.rst`. The tables' runs are the
 lane lane_r23, the frozen chip chip_r28 (34f6576's flow), the late change
 eco_r13 (faceab5's ECO script) and the metal-only change metal_r15
 (857dc90's change step). Each was signed off with `--record` (SIGNOFF
@@ -133,6 +147,15 @@ outline: a 3,200 um square die and a core from (360, 360) to (2,840,
 ## Status
 
 Closed:
+- Core ring (0d3134c): its loops stand 5 um apart, and the own check
+  `tests/drc/recommended.py` runs the kit's recommended rules, and TM2.bR
+  as the kit states it with pairs of wide lines included, which the kit's
+  deck leaves unmarked. It is seen to reject a narrow line beside a wide
+  one, two wide lines, and the chip with its loops 2 um apart again
+  (`tests/drc/run_bad_inputs.sh`; CI runs the small cases). chip_r30:
+  SIGNOFF PASS with its record written (setup +0.136 ns, hold +0.055 ns
+  in shift mode at the fast corner), no marker of a recommended rule;
+  lane_r25 reproduced lane_r23's record (`runs/ring_r1.rst`).
 - Specification, interface and design review table (`doc/`), reference
   model (`model/vtx_model.py`) and the Murphi models of the link
   scheduler (`model/murphi`, run by `make model`); each of the three
@@ -263,14 +286,21 @@ Closed:
   Records: `runs/reset_r1.rst`.
 
 `signoff/pending` is empty: the lane's record was written again from
-lane_r23, the frozen chip's from chip_r28, the late-change chip's from
-eco_r13 and the metal-only chip's from metal_r15, all on the repaired
-lane. No sign-off item is waived.
+lane_r25 (equal to lane_r23's), the frozen chip's from chip_r30, the
+late-change chip's from eco_r13 and the metal-only chip's from metal_r15.
+No sign-off item is waived.
 
-CI: `.ci/run` passed on a clean clone of 0621534 with an empty `HOME`,
-9 of 9 steps in 11 min 12 s; after that commit only the README changed.
+CI: `.ci/run` passed on a clean clone of 01742be with an empty `HOME`,
+10 of 10 steps in 21 min 39 s, with the chip's flow on the machine beside
+it; after that commit the recommended-rule check gained its own TM2.bR
+deck and bad inputs (63ae9a8), and CI has not run since.
 
 Open:
+- The late change and the metal-only change on the new ring (eco_r15,
+  metal_r16): their rebuild, sign-off with records and the own checks on
+  the three chips had not ended at this commit. Until then the late
+  change's and the metal-only chip's figures are eco_r13's and metal_r15's,
+  on the old ring, whose GDS breaks TM2.bR twice each.
 - Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
   an empty build folder, an empty `HOME` and nothing else running, and its
   record. The rebuild of 857dc90 that passed the release bars was not such
@@ -378,13 +408,13 @@ model` also needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (11 min 12 s with an empty HOME on a clean clone of 0621534): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks |
+| `make ci` | the test command (11 min 12 s with an empty HOME on a clean clone of 0621534, 21 min 39 s on 01742be beside a chip build): bench, coverage and mutants of the frozen chip, the lane and the late change's and metal-only change's patched copies, beside the lane's flow through placement with the flow and floorplan checks, early sign-off of the placed lane and the synthesized top, and the chip placed on the placed lane's views with the floorplan and spare-group checks, and the recommended-rule check fed its small bad inputs |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
 | `make metal-src`, `make metal-synth`, `make chip-metal` | the metal-only change: its patched copy in `build/metal/src`, its synthesis, and the change on the late-change chip's final database in `build/vtx_chip_metal` |
 | `make signoff` | the lane, the frozen chip, the ECO chip and the metal-only chip to GDS, the sign-off command on each and the own checks on the three chips; prints one verdict line per level and per chip's own checks and fails unless all pass (153 minutes for three levels in release 1.1's run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-bad` | the own checks on the frozen chip's, the ECO chip's and the metal-only chip's sign-off runs, and each of them, the flow checks included, fed broken inputs |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-bad` | the own checks on the frozen chip's, the ECO chip's and the metal-only chip's sign-off runs and GDS (the kit's recommended rules among them), and each of them, the flow checks included, fed broken inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
 A stage reruns when the content of its inputs changes, not their dates.
