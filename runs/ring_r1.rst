@@ -88,3 +88,14 @@ The worst setup path is ``u_pix_fifo.rd_binary[2]`` to ``u_cfg.slot[33]``,
 and the worst hold, in shift mode at the fast corner, is the scan path
 ``u_pix_fifo.g_entry[1].word[41]`` to ``g_entry[5].word[41]``/SCD.
 Recommended rules on the filled GDS: no marker from either deck.
+
+Own checks on chip_r30 and lane_r25 (``tests/own_checks.sh``, 63ae9a8,
+9 min 23 s): 12 of 12 passed. Flat timing: setup +0.137 ns (func) and
++3.706 ns (shift, a lane path) at slow, hold +0.080 ns (func) and
++0.055 ns (shift) at fast; ``clk_core`` insertion 2.651 ns (2.784 ns
+with the derate), skew 0.550 ns over 6,429 registers (0.577 ns), each
+lane's tree 0.846 ns. IR summed over both levels: VDD 0.536%, VSS 0.471%.
+Current density: 0.691 of the limit (chip, Via4), 0.431 (lane, Via1).
+Scan flush 25 of 25, four-state runs 9 of 9 (lane) and 4 of 4 (chip),
+pad list and routed layers as the database; recommended rules: no marker
+in the lane or the chip.
