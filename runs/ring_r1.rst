@@ -99,3 +99,20 @@ Current density: 0.691 of the limit (chip, Via4), 0.431 (lane, Via1).
 Scan flush 25 of 25, four-state runs 9 of 9 (lane) and 4 of 4 (chip),
 pad list and routed layers as the database; recommended rules: no marker
 in the lane or the chip.
+
+eco_r15: the late change on chip_r30, by the same ECO script: 408 cells
+added, none moved, resized or removed, 872 nets rerouted. SIGNOFF PASS,
+31 passed, record written: setup +0.135 ns (func, slow), hold +0.055 ns
+(shift, fast), +0.080 ns (func, fast), 144.94 mW, IR drop 0.539% (VDD)
+and 0.499% (VSS), clock slew 112.7 ps; recommended rules: no marker.
+Own checks (``tests/own_checks.sh eco``): ``clk_core`` insertion
+2.652 ns (2.785 ns with the derate), skew 0.551 ns over 6,473 registers
+(0.579 ns), IR summed 0.542% and 0.477%, current density 0.700 of the
+limit (Via4).
+
+metal_r16: the metal-only change on eco_r15, by the same change step:
+91 edits, 93 nets change their pins (88 and 90 on eco_r13), base layers
+identical to eco_r15's; recommended rules on its filled GDS: no marker.
+The sign-off configuration's ``nets_rerouted`` goal is now 93.
+The own checks on eco_r15 passed, 8 of 8 (7 min 31 s), scan flush 26 of
+26 and four-state runs 4 of 4 among them.

@@ -910,3 +910,14 @@ the runs that decided something are beside this table.
      - 0
      - 472,586
      - ring_r1.rst
+   * - eco_r15
+     - vtx_chip_eco
+     - 3078e31 (faceab5's ECO script), on chip_r30
+     - GDS with fill; SIGNOFF PASS, record written; recommended rules clean
+     - +0.135 sign-off func
+     - 0
+     - +0.055 sign-off (shift, fast)
+     - 0
+     - 0
+     - 478,782
+     - ring_r1.rst

@@ -14,19 +14,19 @@ vtx_chip,synth_cells,17666
 vtx_chip,timed_endpoints,21435
 vtx_chip,wire_length_um,3.2843e+06
 vtx_chip_eco,bench_two_link_fps,81.58
-vtx_chip_eco,cell_area_um2,485742
+vtx_chip_eco,cell_area_um2,478782
 vtx_chip_eco,core_area_um2,6.13944e+06
 vtx_chip_eco,die_area_um2,1.024e+07
-vtx_chip_eco,excepted_endpoints,544
+vtx_chip_eco,excepted_endpoints,542
 vtx_chip_eco,exceptions,26
-vtx_chip_eco,hold_slack_ns,0.100057
+vtx_chip_eco,hold_slack_ns,0.055493
 vtx_chip_eco,max_delays_ns,8.695
 vtx_chip_eco,period_ns,8.695
-vtx_chip_eco,power_mw,144.929
-vtx_chip_eco,setup_slack_ns,0.080494
+vtx_chip_eco,power_mw,144.943
+vtx_chip_eco,setup_slack_ns,0.13544
 vtx_chip_eco,synth_cells,17945
-vtx_chip_eco,timed_endpoints,21721
-vtx_chip_eco,wire_length_um,3.37141e+06
+vtx_chip_eco,timed_endpoints,21720
+vtx_chip_eco,wire_length_um,3.36148e+06
 vtx_chip_metal,bench_two_link_fps,81.58
 vtx_chip_metal,cell_area_um2,485742
 vtx_chip_metal,core_area_um2,6.13944e+06

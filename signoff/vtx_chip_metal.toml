@@ -143,7 +143,7 @@ reason = "the SRAM Liberty gives the A_DOUT capacitance limit as 6.4e-14 under a
 
 # METAL-ONLY TARGETS
 # nets_rerouted is the count of nets whose pins the edits change, from the edit step's log:
-# "metal: 88 edits, 90 nets change their pins" on the late change of eco_r13 (metal_r14).
+# "metal: 91 edits, 93 nets change their pins" on the late change of eco_r15 (metal_r16).
 
 [[goal]]
 figure = "cells_added"
@@ -163,5 +163,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 90
-max = 90
+min = 93
+max = 93
