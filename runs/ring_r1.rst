@@ -113,6 +113,17 @@ limit (Via4).
 metal_r16: the metal-only change on eco_r15, by the same change step:
 91 edits, 93 nets change their pins (88 and 90 on eco_r13), base layers
 identical to eco_r15's; recommended rules on its filled GDS: no marker.
-The sign-off configuration's ``nets_rerouted`` goal is now 93.
+The sign-off configuration's ``nets_rerouted`` goal is now 93. SIGNOFF
+PASS, 31 passed, record written: setup +0.136 ns (func, slow; the same
+pixel FIFO to ``u_cfg`` path as chip_r30, where metal_r15 had +0.054 ns),
+hold +0.055 ns (shift, fast), 144.95 mW, 33,316 cells over both levels.
+The sign-off run ended at 16:40 UTC; ``make signoff`` was then stopped
+before its own checks, and the metal-only own checks were run on their
+own.
 The own checks on eco_r15 passed, 8 of 8 (7 min 31 s), scan flush 26 of
 26 and four-state runs 4 of 4 among them.
+Own checks on metal_r16 (``tests/own_checks.sh metal``): 8 of 8 passed,
+``clk_core`` insertion 2.650 ns (2.782 ns with the derate), skew 0.548 ns
+over 6,473 registers (0.576 ns), scan flush 26 of 26 through the used
+spare flops' chain links, four-state runs 4 of 4, recommended rules: no
+marker.

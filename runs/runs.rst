@@ -921,3 +921,14 @@ the runs that decided something are beside this table.
      - 0
      - 478,782
      - ring_r1.rst
+   * - metal_r16
+     - vtx_chip_metal
+     - 3078e31 (857dc90's change step), on eco_r15
+     - GDS with fill; SIGNOFF PASS, record written; recommended rules clean
+     - +0.136 sign-off func
+     - 0
+     - +0.055 sign-off (shift, fast)
+     - 0
+     - 0
+     - 478,782
+     - ring_r1.rst

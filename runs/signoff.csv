@@ -28,19 +28,19 @@ vtx_chip_eco,synth_cells,17945
 vtx_chip_eco,timed_endpoints,21720
 vtx_chip_eco,wire_length_um,3.36148e+06
 vtx_chip_metal,bench_two_link_fps,81.58
-vtx_chip_metal,cell_area_um2,485742
+vtx_chip_metal,cell_area_um2,478782
 vtx_chip_metal,core_area_um2,6.13944e+06
 vtx_chip_metal,die_area_um2,1.024e+07
-vtx_chip_metal,excepted_endpoints,544
+vtx_chip_metal,excepted_endpoints,542
 vtx_chip_metal,exceptions,26
-vtx_chip_metal,hold_slack_ns,0.100057
+vtx_chip_metal,hold_slack_ns,0.055494
 vtx_chip_metal,max_delays_ns,8.695
 vtx_chip_metal,period_ns,8.695
-vtx_chip_metal,power_mw,144.937
-vtx_chip_metal,setup_slack_ns,0.053549
+vtx_chip_metal,power_mw,144.95
+vtx_chip_metal,setup_slack_ns,0.135604
 vtx_chip_metal,synth_cells,17978
-vtx_chip_metal,timed_endpoints,21746
-vtx_chip_metal,wire_length_um,3.37792e+06
+vtx_chip_metal,timed_endpoints,21745
+vtx_chip_metal,wire_length_um,3.36995e+06
 vtx_lane,bench_two_link_fps,81.58
 vtx_lane,cell_area_um2,111825
 vtx_lane,core_area_um2,193212

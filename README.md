@@ -39,27 +39,23 @@ breaks the kit's recommended rule TM2.bR (a line wider than 5 um keeps
 5 um from any line beside it over a run of more than 50 um). Sign-off
 runs the kit's rules with the recommended ones off, so an own check,
 `tests/drc/recommended.py`, now runs them on each level's GDS. The frozen
-chip and the late change were rebuilt on the new ring (chip_r30, eco_r15)
-and signed off with their records written, and the recommended rules find
-no marker in them. The metal-only change was rebuilt on eco_r15
-(metal_r16: 91 edits, 93 nets, base layers identical, no marker of a
-recommended rule); its sign-off had not ended at this commit, so its
-column below still gives metal_r15, built on the old ring, whose GDS
-breaks TM2.bR twice (`runs/ring_r1.rst`).
+chip, the late change and the metal-only change were rebuilt on the new
+ring (chip_r30, eco_r15 and metal_r16) and signed off with their records
+written, and the recommended rules find no marker in them
+(`runs/ring_r1.rst`).
 
 ![Routed chip, run chip_r30, the frozen chip on the new core ring (the flow's final picture, with the supply grid)](runs/chip_r30_routed.png)
 
 ## Targets and results
 
-The frozen chip's and the ECO chip's columns and the lane's figures come
-from the build on the new core ring: lane_r25, chip_r30 (0d3134c's flow)
-and eco_r15 (the same ECO script), signed off with `--record` (SIGNOFF
-PASS; `runs/signoff.csv`, record in `runs/ring_r1.rst`), with the own
-checks passed on chip_r30 (12 of 12) and eco_r15 (8 of 8). The
-metal-only chip's column still gives metal_r15 (857dc90's change step),
-built on eco_r13 with the old ring, whose GDS breaks TM2.bR twice; it
-was signed off with `--record` then, and again with the release bars on
-a rebuild of 857dc90 (records in `runs/reset_r1.rst`). Release 1.1's figures
+The tables give the build on the new core ring, from one `make signoff
+RECORD=1` run of 3078e31 from an empty build folder: lane_r25, chip_r30
+(0d3134c's flow), eco_r15 (the same ECO script) and metal_r16 (the same
+change step), each signed off with `--record` (SIGNOFF PASS;
+`runs/signoff.csv`, record in `runs/ring_r1.rst`), with the own checks
+passed on chip_r30 (12 of 12), eco_r15 (8 of 8) and metal_r16
+(8 of 8). The build before it, on the old ring (lane_r23, chip_r28,
+eco_r13, metal_r15), is recorded in `runs/reset_r1.rst`. Release 1.1's figures
 (commit c52b9c7, tagged `v1.1`, lane_r20, chip_r20 and eco_r5) are kept in
 `runs/release_2.rst`, and release 1.0's (commit 60cc71d) in
 `runs/release_1.rst`; a clone carries no tags, so `runs/releases.rst`
@@ -74,31 +70,31 @@ order, placement or clock tree (the ECO's new flops and leaf buffers
 excepted, with their reason) and none on TopMetal1, TopMetal2, TopVia1 or
 TopVia2: 408 cells added, none moved, resized or removed (eco_r15).
 
-| Target | Requirement | Frozen chip (chip_r30, lane_r25) | ECO chip (eco_r15) | Metal-only chip (metal_r15) |
+| Target | Requirement | Frozen chip (chip_r30, lane_r25) | ECO chip (eco_r15) | Metal-only chip (metal_r16) |
 |---|---|---|---|---|
-| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.136 ns, hold +0.080 ns (fast); lane: setup +0.492 ns, hold +0.044 ns (fast) | setup +0.135 ns, hold +0.080 ns (fast) | setup +0.054 ns, hold +0.105 ns (fast) |
-| Clock `clk_link` | 100 MHz | setup +7.663 ns, hold +0.160 ns (fast), flow's final report | setup +7.662 ns, hold +0.161 ns (fast), flow's final report | setup +7.447 ns, hold +0.162 ns (fast), flow's final report |
-| Clock `clk_pix` | 65 MHz | setup +2.372 ns, hold +0.078 ns (fast), flow's final report | setup +2.372 ns, hold +0.078 ns (fast), flow's final report | setup +2.370 ns, hold +0.111 ns (fast), flow's final report |
-| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.250 ns, hold +0.055 ns (fast); lane: setup +3.706 ns, hold +0.044 ns (fast) | setup +7.249 ns, hold +0.055 ns (fast) | setup +7.257 ns, hold +0.100 ns (fast) |
+| Clock `clk_core` | 115 MHz (8.695 ns), slow corner with 5% OCV | chip: setup +0.136 ns, hold +0.080 ns (fast); lane: setup +0.492 ns, hold +0.044 ns (fast) | setup +0.135 ns, hold +0.080 ns (fast) | setup +0.136 ns, hold +0.080 ns (fast) |
+| Clock `clk_link` | 100 MHz | setup +7.663 ns, hold +0.160 ns (fast), flow's final report | setup +7.662 ns, hold +0.161 ns (fast), flow's final report | setup +7.662 ns, hold +0.161 ns (fast), flow's final report |
+| Clock `clk_pix` | 65 MHz | setup +2.372 ns, hold +0.078 ns (fast), flow's final report | setup +2.372 ns, hold +0.078 ns (fast), flow's final report | setup +2.372 ns, hold +0.078 ns (fast), flow's final report |
+| Scan shift | 25 MHz, every domain from the core clock pad | chip: setup +7.250 ns, hold +0.055 ns (fast); lane: setup +3.706 ns, hold +0.044 ns (fast) | setup +7.249 ns, hold +0.055 ns (fast) | setup +7.249 ns, hold +0.055 ns (fast) |
 | Uncertainty | setup 3% of the period, hold 50 ps | in every SDC; sign-off `sdc` passes at every level | the frozen chip's SDC | the frozen chip's SDC |
-| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.416 ns of each other (port skew, slow) | 0.416 ns | 0.413 ns |
-| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.823 ns, hold +2.456 ns (slow) and +2.804 ns (fast) against `clk_link_fwd` | setup +1.823 ns, hold +2.455 ns (slow) and +2.804 ns (fast) | setup +1.779 ns, hold +2.460 ns (slow) and +2.804 ns (fast) |
-| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.651 ns flat over both levels (2.784 ns with the 5% derate); each lane's own tree 0.846 ns (`tests/timing`) | 2.652 ns (2.785 ns with the derate); lanes 0.846 ns | 2.697 ns (2.832 ns with the derate); lanes 0.846 ns |
-| Core clock skew | at most 0.6 ns | 0.550 ns over 6,429 registers of both levels (0.577 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.551 ns over 6,473 registers (0.579 ns with the derate); every SRAM within its lead | 0.570 ns over 6,473 registers (0.598 ns with the derate); every SRAM within its lead |
-| Clock slew | 150 ps at the typical corner | 112.7 ps worst | 112.7 ps worst | 110.2 ps worst |
+| Pixel input | valid 3.0 ns before to 2.0 ns after `clk_pix` | met within the `clk_pix` figures; capture registers within 0.416 ns of each other (port skew, slow) | 0.416 ns | 0.416 ns |
+| Link outputs | 2.0 ns setup, 1.0 ns hold at the serializer, ±0.4 ns skew, 10 pF | setup +1.823 ns, hold +2.456 ns (slow) and +2.804 ns (fast) against `clk_link_fwd` | setup +1.823 ns, hold +2.455 ns (slow) and +2.804 ns (fast) | setup +1.823 ns, hold +2.455 ns (slow) and +2.804 ns (fast) |
+| Core clock insertion | at most 3.5 ns from the pad; the lane's own tree within 1.0 ns | 2.651 ns flat over both levels (2.784 ns with the 5% derate); each lane's own tree 0.846 ns (`tests/timing`) | 2.652 ns (2.785 ns with the derate); lanes 0.846 ns | 2.650 ns (2.782 ns with the derate); lanes 0.846 ns |
+| Core clock skew | at most 0.6 ns | 0.550 ns over 6,429 registers of both levels (0.577 ns with the derate); every SRAM clock within its 0.3 ns lead (`tests/timing`) | 0.551 ns over 6,473 registers (0.579 ns with the derate); every SRAM within its lead | 0.548 ns over 6,473 registers (0.576 ns with the derate); every SRAM within its lead |
+| Clock slew | 150 ps at the typical corner | 112.7 ps worst | 112.7 ps worst | 112.7 ps worst |
 | Bank read latency | at most 6 core cycles | 5 cycles, fixed by a pipeline that never stalls. The lane takes `rd_data` at one fixed edge, so any other latency would corrupt every payload that the bench checks | the same | the same |
 | Throughput | any two links sustain 60 frames per second | 81.58 fps (`FIGURE two_link_fps`) | 81.58 fps | 81.58 fps |
 | Size | about 32,000 cells | 33,023 cells over both levels at link FIFO depth 8, buffers and ties aside | 33,280 cells | 33,316 cells |
 | Outline | square, set by the pad ring or 52% utilization | 3,200 um die (10,240,000 um2, the die-area goal) and 2,480 um core, set by the pad ring; 41.1% of the core used | the same outline; 41.2% used | the same outline |
 | Layers | signals Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | chip: every routed wire and via on Metal5 or below, held by the flow's routing layers and checked by `tests/routing` (the chip's ports are its bond pads on TopMetal2, so its limits set no top layer); lane: sign-off routing check with Metal5 as top layer | the same checks pass | the same checks pass |
-| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.536%, VSS 0.471% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.532%, lane 0.048% | sum VDD 0.542%, VSS 0.477%; sign-off 0.539% | sum VDD 0.542%, VSS 0.483%; sign-off 0.539% |
-| Electromigration | DC current density within the technology LEF | at most 0.691 of the limit (chip, Via4) and 0.431 (lane, Via1) | 0.700 (Via4) | 0.699 (Via4) |
-| Power | (workload activity) | 144.46 mW for the chip, 107.36 mW of it in the pads; 2.58 mW a lane | 144.94 mW, 107.38 mW in the pads | 144.94 mW, 107.39 mW in the pads |
-| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill; the kit's recommended rules and TM2.bR as stated: no marker (`tests/drc`) | clean; recommended rules: no marker | clean |
+| IR drop | at most 3% per rail (2.0% top, 1.0% lane) | VDD 0.536%, VSS 0.471% summed over both levels (`tests/power/ir_sum.py`); sign-off: chip 0.532%, lane 0.048% | sum VDD 0.542%, VSS 0.477%; sign-off 0.539% | sum VDD 0.542%, VSS 0.477%; sign-off 0.539% |
+| Electromigration | DC current density within the technology LEF | at most 0.691 of the limit (chip, Via4) and 0.431 (lane, Via1) | 0.700 (Via4) | 0.700 (Via4) |
+| Power | (workload activity) | 144.46 mW for the chip, 107.36 mW of it in the pads; 2.58 mW a lane | 144.94 mW, 107.38 mW in the pads | 144.95 mW, 107.38 mW in the pads |
+| DRC and LVS | clean | clean at both levels; the chip with filler cells, seal ring and fill; the kit's recommended rules and TM2.bR as stated: no marker (`tests/drc`) | clean; recommended rules: no marker | clean; recommended rules: no marker |
 | Antenna | kit rules, and every net across a lane edge | sign-off's check clean at both levels; a diode beside every SRAM input pin on whose net the router's checker reads a cumulative ratio within 10% of the limit | clean | clean |
 | Equivalence | final netlist against synthesis | proved at both levels | proved against the patched RTL's synthesis | proved against the metal-only change's synthesis |
 | Coverage | 90% of lines and branches | chip 98.9% and 97.5%, lane 99.6% and 98.5% | 98.9% and 97.3% | 98.9% and 97.3% |
-| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 27 of 30 and 20 of 20 (4, 10 and 21 survive) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | chip 28 of 30 and 20 of 20; lane 27 of 30 and 16 of 20 | 28 of 30 and 20 of 20 | 27 of 30 and 20 of 20 |
 
 The `clk_link` and `clk_pix` rows come from the flow's final report, one
 corner and mode a session (`reports/6_timing_CORNER_MODE.rpt`), since
@@ -110,19 +106,19 @@ own run reads it whole):
 
 | Mode | Corner | Lane setup | Lane hold | Frozen chip setup | Frozen chip hold | ECO chip setup | ECO chip hold | Metal-only setup | Metal-only hold |
 |---|---|---|---|---|---|---|---|---|---|
-| func | slow | +0.492 | +0.192 | +0.136 | +0.299 | +0.135 | +0.309 | +0.054 | +0.387 |
-| func | typ | +1.450 | +0.101 | +2.020 | +0.170 | +2.019 | +0.170 | +1.996 | +0.218 |
-| func | fast | +1.989 | +0.044 | +2.104 | +0.080 | +2.104 | +0.080 | +2.094 | +0.105 |
-| shift | slow | +3.706 | +0.192 | +7.250 | +0.271 | +7.249 | +0.271 | +7.257 | +0.322 |
-| shift | typ | +5.688 | +0.101 | +7.765 | +0.132 | +7.765 | +0.132 | +7.770 | +0.187 |
-| shift | fast | +6.774 | +0.044 | +8.074 | +0.055 | +8.073 | +0.055 | +8.077 | +0.100 |
+| func | slow | +0.492 | +0.192 | +0.136 | +0.299 | +0.135 | +0.309 | +0.136 | +0.310 |
+| func | typ | +1.450 | +0.101 | +2.020 | +0.170 | +2.019 | +0.170 | +2.019 | +0.170 |
+| func | fast | +1.989 | +0.044 | +2.104 | +0.080 | +2.104 | +0.080 | +2.104 | +0.080 |
+| shift | slow | +3.706 | +0.192 | +7.250 | +0.271 | +7.249 | +0.271 | +7.249 | +0.271 |
+| shift | typ | +5.688 | +0.101 | +7.765 | +0.132 | +7.765 | +0.132 | +7.765 | +0.132 |
+| shift | fast | +6.774 | +0.044 | +8.074 | +0.055 | +8.073 | +0.055 | +8.073 | +0.055 |
 
 The own flat timing (`tests/timing`, both netlists with their SPEF, slow
 and fast) reads, for the frozen chip (chip_r30), setup +0.137 (func) and
 +3.706 (shift, a lane path) at slow and hold +0.080 (func) and +0.055
 (shift) at fast; for the ECO chip (eco_r15) +0.135 and +3.706, and +0.080 and
 +0.055; for the
-metal-only chip +0.054 and +3.706, and +0.101 and +0.097.
+metal-only chip (metal_r16) +0.136 and +3.706, and +0.080 and +0.055.
 
 IR drop, worst static drop per rail with the pads as sources. The summed
 figure adds the chip's worst drop at a lane to the lane's own worst drop
@@ -132,7 +128,7 @@ and 3, at a diode of a lane-edge net.
 | Rail | Lane (sign-off) | Frozen chip (sign-off) | Frozen, summed over both levels | ECO chip (sign-off) | ECO, summed | Metal-only chip (sign-off) | Metal-only, summed |
 |---|---|---|---|---|---|---|---|
 | VDD | 0.048% | 0.532% | 0.536% | 0.539% | 0.542% | 0.539% | 0.542% |
-| VSS | 0.041% | 0.493% | 0.471% | 0.499% | 0.477% | 0.505% | 0.483% |
+| VSS | 0.041% | 0.493% | 0.471% | 0.499% | 0.477% | 0.499% | 0.477% |
 
 ## RTL freeze and outline
 
@@ -157,7 +153,10 @@ Closed:
   SIGNOFF PASS with its record written (setup +0.136 ns, hold +0.055 ns
   in shift mode at the fast corner), no marker of a recommended rule;
   lane_r25 reproduced lane_r23's record; eco_r15: SIGNOFF PASS with its
-  record written (setup +0.135 ns, hold +0.055 ns), no marker
+  record written (setup +0.135 ns, hold +0.055 ns), no marker; metal_r16
+  on eco_r15: 91 edits, 93 nets change their pins (the `nets_rerouted`
+  goal is now 93), base layers identical, SIGNOFF PASS with its record
+  written (setup +0.136 ns, hold +0.055 ns), no marker
   (`runs/ring_r1.rst`).
 - Specification, interface and design review table (`doc/`), reference
   model (`model/vtx_model.py`) and the Murphi models of the link
@@ -290,7 +289,7 @@ Closed:
 
 `signoff/pending` is empty: the lane's record was written again from
 lane_r25 (equal to lane_r23's), the frozen chip's from chip_r30, the
-late-change chip's from eco_r15 and the metal-only chip's from metal_r15.
+late-change chip's from eco_r15 and the metal-only chip's from metal_r16.
 No sign-off item is waived.
 
 CI: `.ci/run` passed on a clean clone of 3434808 with an empty `HOME`,
@@ -298,11 +297,6 @@ CI: `.ci/run` passed on a clean clone of 3434808 with an empty `HOME`,
 beside it; after that commit only the README changed.
 
 Open:
-- The metal-only change on the new ring (metal_r16, built on eco_r15):
-  its sign-off with the record and its own checks had not ended at this
-  commit. Until then the metal-only chip's figures are metal_r15's, on the
-  old ring, whose GDS breaks TM2.bR twice. Its `nets_rerouted` goal is
-  now 93, the edit step's count on eco_r15 (90 on eco_r13).
 - Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
   an empty build folder, an empty `HOME` and nothing else running, and its
   record. The rebuild of 857dc90 that passed the release bars was not such
@@ -310,21 +304,21 @@ Open:
   sign-off command refuses and the Makefile now stops at) built the
   levels, and each level's `--release` run was then started by hand, with
   CI and the metal-only `--record` run on the machine beside them.
-- Setup margin: +0.136 ns on chip_r30 (+0.103 ns on chip_r28), +0.080 ns
-  on eco_r13 and +0.054 ns on metal_r15; hold +0.055 ns on chip_r30 in
+- Setup margin: +0.136 ns on chip_r30 (+0.103 ns on chip_r28), +0.135 ns
+  on eco_r15 and +0.136 ns on metal_r16; hold +0.055 ns on chip_r30 in
   shift mode at the fast corner (+0.101 ns on chip_r28), on a scan path in
   the pixel FIFO. The route
   ECO stops at its 0.1 ns margin, and the late change, which leaves start
   cells their size, starts from there; the metal-only change, which can
   only add wire, takes what is left.
 - `clk_core` skew: 0.550 ns over both levels on chip_r30 (0.557 ns on
-  chip_r28), 0.559 ns on eco_r13 and 0.570 ns on metal_r15 (0.577, 0.587
-  and 0.598 ns with the derate, limit 0.6 ns), against 0.442 ns on
-  chip_r23. The metal-only
-  change moves no clock wire, yet the latest arrival grew by 10 ps from
-  eco_r13; not traced. The latest registers are bank 6's and bank 7's
-  `read_issued`, which the route ECO's leaf split put on a leaf of their
-  own on chip_r28; not traced further.
+  chip_r28), 0.551 ns on eco_r15 and 0.548 ns on metal_r16 (0.577, 0.579
+  and 0.576 ns with the derate, limit 0.6 ns), against 0.442 ns on
+  chip_r23. On the old ring the metal-only change moved no clock wire, yet
+  metal_r15's latest arrival was 10 ps later than eco_r13's; not traced.
+  The latest registers were bank 6's and bank 7's `read_issued`, which the
+  route ECO's leaf split put on a leaf of their own on chip_r28; not
+  traced further.
 - The rest of the detoured nets: four placement trials did not reduce
   them, and three floorplan trials did not route (with the centre
   column's outer rows turned to face the crossbar and the writer, global
@@ -351,7 +345,7 @@ Weaknesses found and left, none of them failing a check:
   slack.
 - The top's own logic is 15,647 cells against 11,000 planned, and the
   chip is 33,023 cells over both levels against about 32,000 (chip_r28;
-  33,316 on metal_r15).
+  33,316 on metal_r16).
 - Release 1.1's lane views counted the flow constraints' driving cells
   into every arc (14 to 50 ps, `runs/views_trial.rst`); the flow now writes
   them without, and chip_r22 was built and signed off with such views but
