@@ -294,7 +294,8 @@ No sign-off item is waived.
 
 CI: `.ci/run` passed on a clean clone of 3434808 with an empty `HOME`,
 10 of 10 steps in 18 min 38 s, with the late change's flow on the machine
-beside it; after that commit only the README changed.
+beside it; after that commit only the README, the run records, the
+sign-off record and the metal-only level's `nets_rerouted` goal changed.
 
 Open:
 - Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
