@@ -25,25 +25,6 @@ tells the host that a link went up from quiet. Every level of release
 1.2's design passes sign-off with the release bars, but the release run
 itself has not been made; see Status.
 
-A lane reset now reaches the link side by a handshake that leaves the link
-FIFO's pointers and words alone (4e7a758, `runs/reset_r1.rst`). The lane
-was rebuilt on it and signed off (lane_r23), and so were the frozen chip
-on that lane (chip_r28, 34f6576's flow) and the late change on that chip
-(eco_r13, faceab5's ECO script) and the metal-only change on the late
-change (metal_r15, 857dc90's change step), each SIGNOFF PASS with its
-record written; the tables below give their figures.
-
-The core ring's two loops now stand 5 um apart (0d3134c): their TopMetal2
-sides had run 2 um apart along the top and bottom of the core, which
-breaks the kit's recommended rule TM2.bR (a line wider than 5 um keeps
-5 um from any line beside it over a run of more than 50 um). Sign-off
-runs the kit's rules with the recommended ones off, so an own check,
-`tests/drc/recommended.py`, now runs them on each level's GDS. The frozen
-chip, the late change and the metal-only change were rebuilt on the new
-ring (chip_r30, eco_r15 and metal_r16) and signed off with their records
-written, and the recommended rules find no marker in them
-(`runs/ring_r1.rst`).
-
 ![Routed chip, run chip_r30, the frozen chip on the new core ring (the flow's final picture, with the supply grid)](runs/chip_r30_routed.png)
 
 ## Targets and results
@@ -144,20 +125,10 @@ outline: a 3,200 um square die and a core from (360, 360) to (2,840,
 ## Status
 
 Closed:
-- Core ring (0d3134c): its loops stand 5 um apart, and the own check
-  `tests/drc/recommended.py` runs the kit's recommended rules, and TM2.bR
-  as the kit states it with pairs of wide lines included, which the kit's
-  deck leaves unmarked. It is seen to reject a narrow line beside a wide
-  one, two wide lines, and the chip with its loops 2 um apart again
-  (`tests/drc/run_bad_inputs.sh`; CI runs the small cases). chip_r30:
-  SIGNOFF PASS with its record written (setup +0.136 ns, hold +0.055 ns
-  in shift mode at the fast corner), no marker of a recommended rule;
-  lane_r25 reproduced lane_r23's record; eco_r15: SIGNOFF PASS with its
-  record written (setup +0.135 ns, hold +0.055 ns), no marker; metal_r16
-  on eco_r15: 91 edits, 93 nets change their pins (the `nets_rerouted`
-  goal is now 93), base layers identical, SIGNOFF PASS with its record
-  written (setup +0.136 ns, hold +0.055 ns), no marker
-  (`runs/ring_r1.rst`).
+- Core ring: its two loops stand as the specification's Power grid
+  section states, and the own check `tests/drc/recommended.py` runs the
+  kit's recommended rules and TM2.bR as the kit states it on the GDS of
+  every level; it finds no marker.
 - Specification, interface and design review table (`doc/`), reference
   model (`model/vtx_model.py`) and the Murphi models of the link
   scheduler (`model/murphi`, run by `make model`); each of the three
@@ -271,21 +242,10 @@ Closed:
   (`runs/chip_r19.rst`) and with the release bars in release 1.1
   (`runs/release_2.rst`).
 
-- The levels on the repaired lane: lane_r23, chip_r28, eco_r13 and
-  metal_r15 signed off with their records written, and the own checks
-  passed on the three chips (ten on chip_r28, seven on eco_r13 and seven
-  on metal_r15). A rebuild of 857dc90 from an empty build folder
-  reproduced every recorded figure and passed sign-off with the release
-  bars at all four levels. chip_r27 had missed setup by
-  0.064 ns behind eight hold delay cells and had 214.7 ps of clock slew at
-  27 pixel FIFO pins, which the route ECO's two new edits mended
-  (chip_r28). The late change's first run on it (eco_r12) failed sign-off
-  on one clock leaf's fanout of 9, a new leaf that the tap step had not
-  counted on its parent (faceab5, eco_r13). The metal-only change took
-  nine change-step revisions on the repaired lane (metal_r6 to metal_r14)
-  before its timing passed. The own flat timing now bounds
-  the lane reset handshake's crossings as the lane's SDC does (9c7dbc2).
-  Records: `runs/reset_r1.rst`.
+- The levels in the tables (lane_r25, chip_r30, eco_r15 and metal_r16)
+  are signed off with their records written in `runs/signoff.csv`, and the
+  own checks pass on the three chips. The own flat timing bounds the lane
+  reset handshake's crossings as the lane's SDC does.
 
 `signoff/pending` is empty: the lane's record was written again from
 lane_r25 (equal to lane_r23's), the frozen chip's from chip_r30, the
