@@ -12,7 +12,7 @@ that commit on a clean checkout, with an empty build folder and an empty
 
    * - Release
      - Commit
-     - Runs (lane, frozen chip, late change)
+     - Runs (lane, frozen chip, late change, metal-only change)
      - Record
    * - 1.0
      - 60cc71d
@@ -22,3 +22,7 @@ that commit on a clean checkout, with an empty build folder and an empty
      - c52b9c7
      - lane_r20, chip_r20, eco_r5
      - ``runs/release_2.rst``
+   * - 1.2
+     - edf980e
+     - lane_r26, chip_r31, eco_r16, metal_r17
+     - ``runs/release_3.rst``

@@ -932,3 +932,47 @@ the runs that decided something are beside this table.
      - 0
      - 478,782
      - ring_r1.rst
+   * - lane_r26
+     - vtx_lane
+     - edf980e (release 1.2), clean checkout, empty build folder
+     - GDS and views; SIGNOFF PASS with --release
+     - +0.492 func
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 111,825
+     - release_3.rst
+   * - chip_r31
+     - vtx_chip
+     - edf980e (release 1.2), same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed (12 of 12)
+     - +0.136 func
+     - 0
+     - +0.055 (shift, fast)
+     - 0
+     - 0
+     - 472,586
+     - release_3.rst
+   * - eco_r16
+     - vtx_chip_eco
+     - edf980e (release 1.2), ECO on chip_r31's database, same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed (8 of 8)
+     - +0.135 func
+     - 0
+     - +0.055 (shift, fast)
+     - 0
+     - 0
+     - 478,782
+     - release_3.rst
+   * - metal_r17
+     - vtx_chip_metal
+     - edf980e (release 1.2), metal-only change on eco_r16, same run
+     - filled GDS; SIGNOFF PASS with --release, own checks passed (8 of 8)
+     - +0.136 func
+     - 0
+     - +0.055 (shift, fast)
+     - 0
+     - 0
+     - 478,782
+     - release_3.rst

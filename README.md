@@ -21,9 +21,8 @@ From release 1.2 on, the base of both levels holds spare cells (about 1%
 of each level's cells, in groups beside the logic that a fix is most likely
 to touch), and a fourth level, `vtx_chip_metal`, makes one functional
 change on the late-change chip with spare cells and metal only: FLAGS bit 7
-tells the host that a link went up from quiet. Every level of release
-1.2's design passes sign-off with the release bars, but the release run
-itself has not been made; see Status.
+tells the host that a link went up from quiet. Release 1.2 (commit
+edf980e) is the build in the tables (`runs/release_3.rst`).
 
 ![Routed chip, run chip_r30, the frozen chip on the new core ring (the flow's final picture, with the supply grid)](runs/chip_r30_routed.png)
 
@@ -36,8 +35,11 @@ change step), each signed off with `--record` (SIGNOFF PASS;
 `runs/signoff.csv`, record in `runs/ring_r1.rst`), with the own checks
 passed on chip_r30 (12 of 12), eco_r15 (8 of 8) and metal_r16
 (8 of 8). The build before it, on the old ring (lane_r23, chip_r28,
-eco_r13, metal_r15), is recorded in `runs/reset_r1.rst`. Release 1.1's figures
-(commit c52b9c7, tagged `v1.1`, lane_r20, chip_r20 and eco_r5) are kept in
+eco_r13, metal_r15), is recorded in `runs/reset_r1.rst`. Release 1.2's run of
+edf980e (lane_r26, chip_r31, eco_r16 and metal_r17), one `make signoff
+RELEASE=1` from an empty build folder, passed with the release bars at all
+four levels and gave every figure of the tables again
+(`runs/release_3.rst`). Release 1.1's figures (commit c52b9c7, tagged `v1.1`, lane_r20, chip_r20 and eco_r5) are kept in
 `runs/release_2.rst`, and release 1.0's (commit 60cc71d) in
 `runs/release_1.rst`; a clone carries no tags, so `runs/releases.rst`
 names each release by its commit.
@@ -167,13 +169,13 @@ Closed:
   moved, resized or removed, no special wire or via changed, incremental
   route, repair on touched paths only, fill. The account is in
   `doc/eco.rst`.
-- Sign-off of all three levels with the release bars from one
-  `make signoff RELEASE=1` run, and the own checks on both chips: flat
-  timing in both modes with clock insertion and skew, IR sum, current
-  density, pad list, routed layers, scan flush of every chain and
-  four-state runs. Release 1.1 (`runs/release_2.rst`) did so on the
-  present floorplan, as release 1.0 (`runs/release_1.rst`) did on the one
-  before; in both, sign-off's mutant analysis finished on the frozen chip.
+- Sign-off of all four levels with the release bars from one
+  `make signoff RELEASE=1` run, and the own checks on the three chips:
+  flat timing in both modes with clock insertion and skew, IR sum, current
+  density, pad list, routed layers, recommended rules, scan flush of every
+  chain and four-state runs. Release 1.2 (`runs/release_3.rst`) did so on
+  the present design; releases 1.1 (`runs/release_2.rst`) and 1.0
+  (`runs/release_1.rst`) did so for the three levels of their time.
 - Each own check is also fed
   broken inputs by `make own-checks-bad`: on release 1.0's build one of its
   40 cases (bank 0's slowed clock) failed, because the case expected a
@@ -252,19 +254,11 @@ lane_r25 (equal to lane_r23's), the frozen chip's from chip_r30, the
 late-change chip's from eco_r15 and the metal-only chip's from metal_r16.
 No sign-off item is waived.
 
-CI: `.ci/run` passed on a clean clone of 3434808 with an empty `HOME`,
-10 of 10 steps in 18 min 38 s, with the late change's flow on the machine
-beside it; after that commit only the README, the run records, the
-sign-off record and the metal-only level's `nets_rerouted` goal changed.
+CI: `.ci/run` passed on a clean clone of edf980e with an empty `HOME`,
+10 of 10 steps in 15 min 37 s, with nothing else running; after that
+commit only the README and the run records changed.
 
 Open:
-- Release 1.2: one `make signoff RELEASE=1` run on a clean checkout with
-  an empty build folder, an empty `HOME` and nothing else running, and its
-  record. The rebuild of 857dc90 that passed the release bars was not such
-  a run: `make` (started as `make signoff RELEASE=1 RECORD=1`, which the
-  sign-off command refuses and the Makefile now stops at) built the
-  levels, and each level's `--release` run was then started by hand, with
-  CI and the metal-only `--record` run on the machine beside them.
 - Setup margin: +0.136 ns on chip_r30 (+0.103 ns on chip_r28), +0.135 ns
   on eco_r15 and +0.136 ns on metal_r16; hold +0.055 ns on chip_r30 in
   shift mode at the fast corner (+0.101 ns on chip_r28), on a scan path in
@@ -373,7 +367,7 @@ model` also needs the Debian package `rumur`.
 | `make lane-STAGE`, `make chip-STAGE` | one flow stage of a level (synth, floorplan, place, cts, route, finish); `make lane-abstract` writes the lane's views one corner at a time |
 | `make eco-src`, `make eco-synth`, `make chip-eco` | the late change: patched copy of the sources in `build/eco/src`, its synthesis, and the ECO on the frozen chip's final database in `build/vtx_chip_eco` |
 | `make metal-src`, `make metal-synth`, `make chip-metal` | the metal-only change: its patched copy in `build/metal/src`, its synthesis, and the change on the late-change chip's final database in `build/vtx_chip_metal` |
-| `make signoff` | the lane, the frozen chip, the ECO chip and the metal-only chip to GDS, the sign-off command on each and the own checks on the three chips; prints one verdict line per level and per chip's own checks and fails unless all pass (153 minutes for three levels in release 1.1's run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
+| `make signoff` | the lane, the frozen chip, the ECO chip and the metal-only chip to GDS, the sign-off command on each and the own checks on the three chips; prints one verdict line per level and per chip's own checks and fails unless all pass (387 minutes for four levels in release 1.2's run). `make signoff RELEASE=1` runs each level's sign-off with `--release`, and `RECORD=1` with `--record`, which writes the figures to `runs/signoff.csv` after a change that moves them |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-metal`, `make own-checks-bad` | the own checks on the frozen chip's, the ECO chip's and the metal-only chip's sign-off runs and GDS (the kit's recommended rules among them), and each of them, the flow checks included, fed broken inputs |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC for both modes of each level, in `build/handoff/LEVEL` (see the integration notes) |
 
